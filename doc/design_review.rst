@@ -1,0 +1,175 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ============================================================================
+
+==================================
+Multihull-DBU Design Review Record
+==================================
+
+1 Scope
+=======
+
+The implementation plan was reviewed before design work by reviewers who
+had no part in it and had only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show.
+A second review of the plan and the requirements added four cases. Edges
+are counted from the acceptance edge 0. Testbench runs are named as in the
+Multihull-DBU Verification Plan.
+
+2 Findings
+==========
+
+The findings, their fixes and the test or run that covers each are listed
+below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A context is armed on line L in the spill buffer. A snoop to L is
+       accepted at edge 0 and a device write to L at edge 2, same bank.
+       The snoop clears the entry at edge 6 with no SRAM write, so
+       nothing stalls, and the write's spill compare at edge 6 still sees
+       the entry. The context wakes twice.
+     - serious
+     - RD compares against the spill buffer's next state, including both
+       banks' write-back updates of that edge. MT applies both banks'
+       write-back updates entry by entry.
+     - bench run ``spill`` (two lookups of a spilled line two cycles
+       apart, one wake), pipeline model
+   * - 2
+     - 15 of 16 spill entries are used. Two arms to full sets of one
+       slice are accepted at edges 0 and 1. Both searches see entry 15
+       free, B overwrites A, both are reported as spilled and A's context
+       never wakes.
+     - serious
+     - Entries are allocated in write-back from the live valid bits, bank
+       0 before bank 1, through two write ports. An arm that finds none
+       is refused.
+     - bench run ``spill`` (one short of full, arms to full sets of both
+       banks in consecutive cycles), pipeline model
+   * - 3
+     - Match split into correct and compare stages erases an armed
+       monitor, because a lookup's compare stage meets another operation
+       in write-back and writes a stale row. In RVT, Match misses by
+       about 208 ps at SS.
+     - serious
+     - Match stays one cycle, built in LVT with SLVT where needed, with
+       the SRAM budgeted at 240 ps. Spare cycles are used only outside
+       the read-to-write loop.
+     - placed timing of the Match path at SS in the trial netlist's run
+       record, pipeline model of the pipeline as built
+   * - 4
+     - ``hresetn`` rises and a master starts a write at the next edge. A
+       reset synchronizer still holds the slave in reset while
+       HREADYOUT is 1, so the write completes with OKAY and is lost.
+     - serious
+     - ``hresetn`` is used directly as the synchronous reset of the
+       fabric domain, timed with the AHB-Lite input budget.
+     - bench run ``fabric_reset`` (reset alone in mid-traffic, write and
+       read-back in the first cycle after release)
+   * - 5
+     - ``rst_n`` falls 300 ps after an edge while a port's valid and
+       ready are high. The ready flip-flop holds 1 until the next edge,
+       where the agent counts the transfer as accepted, and the reset
+       drops it.
+     - serious
+     - The asynchronous assertion of ``rst_n`` forces every ready
+       output, ``wake_valid`` and ``arm_rsp_valid`` low at once, bounded
+       by a maximum delay.
+     - bench run ``core_reset`` (mid-cycle assertion under traffic on
+       every port, access in the first cycle after release)
+   * - 6
+     - A 2-entry slice input FIFO against a 4-cycle credit loop cuts the
+       rate to about 2.7 lookups per cycle.
+     - serious
+     - Each bank's input FIFO in the slice holds 4 entries.
+     - bench run ``workload``, FIGURE lookups_per_kcycle of at least 4,500
+   * - 7
+     - Registering ``wake_vec`` on both sides of the slice edge sets the
+       ready bit at edge 8 and costs 1,024 flip-flops.
+     - minor
+     - The slice's ``wake_vec`` registers feed the four-input OR in front
+       of the ready bitmap directly, with about 150 ps left to the slice.
+     - bench run ``latency`` (FIGURE lines), flat timing of the wake path
+       in both orientations
+   * - 8
+     - A double-bit error in set S and ten lookups of other lines in S
+       count ten errors and raise the interrupt ten times.
+     - minor
+     - A double-bit error is handled like a hit without a wake, and its
+       write-back clears the slot.
+     - bench run ``ecc`` (one double error, ten lookups of its set, count
+       of one)
+   * - 9
+     - A static error-injection setting corrupts every arm until software
+       clears it.
+     - minor
+     - An AHB-Lite write arms a one-shot that marks exactly the next arm
+       with a flip field, and a done flag returns.
+     - bench run ``ecc`` (single and double injection, one arm each,
+       counters agree)
+   * - 10
+     - Scan ports have no external delay, so shift-mode paths from
+       ``scan_in`` and to ``scan_out`` are unconstrained.
+     - minor
+     - The constraints give the scan ports input and output delays in
+       shift mode on the clock of their chain.
+     - early sign-off run of each level in shift mode
+   * - 11
+     - 40 queues of 2 entries with load-enable multiplexers are about
+       8,800 cells, which puts the spine near 19,000.
+     - minor
+     - Queue entries are clock-gated, and the estimate is restated at the
+       first synthesis.
+     - the top's cell count at the first synthesis
+   * - 12
+     - M6 straps fed only where the top's M7 straps cross them drop about
+       0.55% in neither level's analysis.
+     - minor
+     - The top's M7 strap pitch over the slices is fixed, and the slice's
+       drop analysis feeds its M6 straps only at those positions.
+     - the slice's sign-off drop run with those sources, and the top's
+   * - 13
+     - Arm P waits in a slow bank and arm Q of context 7 goes to an idle
+       bank. A device write hits Q's monitor, and context 7 is handed off
+       before Q's response, which must wait for P's. The scheduler then
+       puts the context to sleep with its monitor gone.
+     - serious
+     - A context is withheld from the handoff while an arm or disarm of
+       it is in flight. Its ready bit is still set on time.
+     - bench run ``order`` (wake never offered before the context's arm
+       response), message model
+   * - 14
+     - After one double-bit injection the crossing toggle is 1 on both
+       sides. A reset of one domain alone returns its copy to 0, the
+       other side sees an edge and marks a real arm.
+     - serious
+     - The injection crosses as a level request and acknowledge that
+       idle at 0. A reset of either domain cancels a request and never
+       creates one.
+     - bench runs ``core_reset`` and ``fabric_reset`` (no injection after
+       a reset alone)
+   * - 15
+     - The trigger kind is stored but has no part in a hit, so a host read
+       of a line consumes a monitor meant for device writes.
+     - serious
+     - The snoop types and the four trigger kinds are defined, and Match
+       and the spill search fire a monitor only for a lookup of a kind
+       that it names. Other lookups leave it armed.
+     - bench run ``order`` (every kind against every lookup class),
+       message model
+   * - 16
+     - A disarm racing a write returns the same status whether the
+       monitor was removed or had already fired, so the scheduler cannot
+       tell whether a wake is pending.
+     - serious
+     - The response status is 3 bits wide, and a disarm answers REMOVED
+       or NOT_ARMED. After NOT_ARMED a wake may still be pending.
+     - bench run ``disarm``, message model

@@ -1,0 +1,442 @@
+.. ============================================================================
+.. interface.rst : ports, registers and ordering of the doorbell unit
+.. ============================================================================
+
+==========================================
+Multihull-DBU Interface Specification
+==========================================
+
+1 Overview
+==========
+
+The doorbell unit watches line addresses. An engine context arms a one-shot
+monitor on a 64-byte line and sleeps. Every line address seen on the snoop
+port and on the four device-write ports is looked up against the armed
+monitors. A lookup that meets a monitor whose trigger kind it fires clears
+that monitor and sets the context's bit in the ready bitmap, and the bitmap
+hands one woken context per cycle to the engine scheduler.
+
+All addresses are 46-bit line addresses. All core-side ports are sampled
+and driven on the rising edge of ``clk``. The AHB-Lite port is on ``hclk``.
+A transfer on a valid/ready port happens at a rising edge at which both
+valid and ready are high. That edge is the *acceptance edge* of the
+request, called edge 0 below.
+
+2 Top-level ports
+=================
+
+2.1 Snoop port
+--------------
+
+The snoop port carries the CXL.cache host-to-device snoops, one per cycle.
+
+============== ===== ====== ===============================================
+Port           Dir   Width  Function
+============== ===== ====== ===============================================
+snp_valid      in    1      snoop present
+snp_ready      out   1      the unit can take a snoop at the next edge
+snp_op         in    2      snoop type (table 2.6)
+snp_addr       in    46     line address
+============== ===== ====== ===============================================
+
+2.2 Device-write ports
+----------------------
+
+The four device-write ports (``dw0`` to ``dw3``) are identical.
+
+============== ===== ====== ===============================================
+Port           Dir   Width  Function
+============== ===== ====== ===============================================
+dwN_valid      in    1      write present
+dwN_ready      out   1      the unit can take a write at the next edge
+dwN_addr       in    46     line address
+============== ===== ====== ===============================================
+
+2.3 Arm/disarm port and arm response
+------------------------------------
+
+The arm/disarm port and its response are listed below.
+
+============== ===== ====== ===============================================
+Port           Dir   Width  Function
+============== ===== ====== ===============================================
+arm_valid      in    1      arm or disarm present
+arm_ready      out   1      the unit can take an arm or disarm
+arm_op         in    1      0 arm, 1 disarm
+arm_addr       in    46     line address of the monitor
+arm_ctx        in    8      engine context
+arm_kind       in    2      trigger kind (table 2.6), ignored by a disarm
+arm_rsp_valid  out   1      one response, in request order
+arm_rsp_ctx    out   8      context of the request answered
+arm_rsp_status out   3      outcome (table 2.7)
+============== ===== ====== ===============================================
+
+Responses return in the order in which their requests were accepted, one
+for each accepted arm or disarm. The response has no back-pressure. At most
+8 arms and disarms are in flight, counted from acceptance to the cycle in
+which the response is presented, and ``arm_ready`` is low while 8 are.
+
+2.4 Wake handoff
+----------------
+
+The wake handoff port gives woken contexts to the engine scheduler.
+
+============== ===== ====== ===============================================
+Port           Dir   Width  Function
+============== ===== ====== ===============================================
+wake_valid     out   1      a woken context is offered
+wake_ready     in    1      the scheduler takes it at the next edge
+wake_ctx       out   8      the context offered
+============== ===== ====== ===============================================
+
+``wake_valid`` and ``wake_ctx`` are driven from registers through the
+round-robin selection, and they can change only after a rising edge.
+
+2.5 AHB-Lite, clocks, resets and test
+-------------------------------------
+
+The remaining ports are listed below. The AHB-Lite port follows the
+AMBA 3 AHB-Lite protocol with ``ahb_sel`` as HSEL and ``ahb_ready`` as the
+HREADY input.
+
+============== ===== ====== ===============================================
+Port           Dir   Width  Function
+============== ===== ====== ===============================================
+clk            in    1      core clock, 1.125 GHz
+rst_n          in    1      core reset, active low, asynchronous assertion
+hclk           in    1      fabric clock, 400 MHz, asynchronous to clk
+hresetn        in    1      fabric reset, active low, synchronous to hclk
+ahb_sel        in    1      HSEL
+ahb_addr       in    12     HADDR
+ahb_trans      in    2      HTRANS
+ahb_write      in    1      HWRITE
+ahb_size       in    3      HSIZE
+ahb_wdata      in    32     HWDATA
+ahb_ready      in    1      HREADY
+ahb_readyout   out   1      HREADYOUT
+ahb_rdata      out   32     HRDATA
+ahb_resp       out   1      HRESP (0 OKAY, 1 ERROR)
+ahb_irq        out   1      interrupt, high while enabled and pending
+scan_en        in    1      scan shift enable
+test_mode      in    1      test mode, bypasses the core reset synchronizer
+scan_in        in    21     scan chain inputs
+scan_out       out   21     scan chain outputs
+============== ===== ====== ===============================================
+
+Scan chains 0 to 15 belong to the slices (chain ``4*s + c`` is chain ``c``
+of slice ``s``), chains 16 to 19 to the core clock in the spine and chain
+20 to the fabric clock. In the RTL, the spine's scan outputs are tied low.
+
+2.6 Snoop types and trigger kinds
+---------------------------------
+
+The snoop types are listed below. A snoop whose type lets the host write
+the line is *invalidating*.
+
+====== ========= ============================================
+snp_op Name      Class
+====== ========= ============================================
+0      SnpData   reading
+1      SnpInv    invalidating
+2      SnpCur    reading
+3      reserved  invalidating
+====== ========= ============================================
+
+Each monitor holds a trigger kind. A lookup fires a monitor only where the
+table below has a mark. A lookup of a kind that does not fire a monitor
+leaves that monitor armed.
+
+======== ========= ============ ================== ==================
+arm_kind Name      Device write Invalidating snoop Reading snoop
+======== ========= ============ ================== ==================
+0        WRITE     fires        fires              --
+1        DEVICE    fires        --                 --
+2        HOST      --           fires              --
+3        ACCESS    fires        fires              fires
+======== ========= ============ ================== ==================
+
+2.7 Arm response status
+-----------------------
+
+The status codes are listed below.
+
+====== ============ =======================================================
+Code   Name         Meaning
+====== ============ =======================================================
+0      ARMED        the monitor is in the table (new, or its kind updated)
+1      ARMED_SPILL  the monitor is in the spill buffer (new or updated)
+2      REFUSED      the set and the spill buffer are full, nothing stored
+3      --           not used
+4      REMOVED      disarm found the monitor and cleared it
+5      NOT_ARMED    disarm found no monitor of that line and context
+6, 7   --           not used
+====== ============ =======================================================
+
+After NOT_ARMED, the monitor may have fired before the disarm reached it.
+Its wake is then set in the ready bitmap, or was already handed off. After
+REMOVED, no wake of that monitor follows.
+
+3 Operation
+===========
+
+3.1 Address hash
+----------------
+
+The 11-bit index is ``addr[10:0] ^ addr[21:11] ^ addr[32:22] ^ addr[43:33]
+^ {9'b0, addr[45:44]}``. Index bits 10:9 select the slice, bit 8 the bank
+and bits 7:0 the set. The tag is ``addr[45:11]`` (35 bits). Tag and index
+identify the line. The global bank number is ``2 * slice + bank``.
+
+3.2 Monitors
+------------
+
+A monitor is a line (tag and index), a context and a trigger kind. A line
+and context pair is held at most once, in the table or in the spill
+buffer. Several contexts may watch one line.
+
+* An arm of a line and context that is already held updates its kind where
+  it is held and reports ARMED or ARMED_SPILL.
+* Otherwise the arm takes the lowest free way of its set (ARMED).
+* If the set is full and the spill buffer is enabled (``CTRL.SPILL_EN``)
+  and has a free entry, the arm takes the lowest free entry (ARMED_SPILL).
+* Otherwise the arm is refused (REFUSED). A refused arm stores nothing and
+  never fires.
+* A disarm clears the monitor of its line and context (REMOVED), or finds
+  none (NOT_ARMED).
+* A lookup clears every monitor of its line whose kind it fires, in the
+  table and in the spill buffer, and wakes each one's context. All these
+  wakes reach the ready bitmap in the same cycle.
+
+A context may be armed on several lines. Its bit in the ready bitmap is set
+by the first of them to fire. The other monitors stay armed until they
+fire or are disarmed.
+
+3.3 Latency
+-----------
+
+A lookup accepted at edge 0 and not delayed by other requests is read at
+edge 4, sets the ready bit at edge 7, and its context is offered on the
+wake port after edge 7. When ``wake_ready`` is high and no other context
+is ready, the handoff happens at edge 8. The *wake latency* is measured at
+the ports as the number of edges from the acceptance edge to the first
+edge at which ``wake_valid`` is high with that context. It is 8 for every
+observed port and every bank.
+
+An arm or disarm accepted at edge 0 and not delayed is answered with
+``arm_rsp_valid`` high after edge 8, unless an older request is still
+unanswered.
+
+3.4 Wake handoff
+----------------
+
+The ready bitmap has one bit for each context. Among the bits that are set
+and not withheld, the handoff picks the first at or after the context
+following the last one handed off, wrapping from 255 to 0.
+
+A context is *withheld* while an arm or disarm of that context has been
+accepted and its response has not yet been presented. Its bit stays set,
+and it is offered from the cycle after the last such response is
+presented. A scheduler therefore never receives a wake for a context
+before the response of the arm that put it to sleep.
+
+A wake that arrives in the cycle in which the same context is handed off
+leaves the bit set, so the context is offered again.
+
+3.5 Throughput
+--------------
+
+Each observed port and the arm port accept at most one request per cycle.
+With all five observed ports valid every cycle, addresses spread evenly
+over the banks and under 5% of the lookups hitting, the unit accepts at
+least 4,500 lookups per 1,000 cycles.
+
+3.6 Error correction
+--------------------
+
+Each table slot is protected by a (64,57) SEC-DED code. A single-bit error
+is corrected on read. The corrected row is written back with the next
+write to that row, and until then each read of the row corrects it again
+and counts it again. A double-bit error is handled like a hit without a
+wake. The write-back clears the slot, so it is counted once. The bank and
+set of the last double-bit error are recorded and ``IRQ_STATUS.ECC_DOUBLE``
+is set. The spill buffer has no error correction.
+
+A write of 1 or 2 to ``INJECT`` marks the next arm accepted on the arm port.
+If that arm writes a new slot into the table, one (1) or two (2) bits of
+the slot's tag field are inverted as it is written. An arm that updates an
+existing monitor, spills or is refused writes no new slot, and the marking
+is then used up without effect. ``STATUS.INJ_DONE`` is set once the core
+has marked an arm.
+
+4 Ordering where requests meet
+==============================
+
+Requests to one line always go to one bank. The cases below give the
+outcome, or say that the order is free.
+
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lookups of one line
+     - The bank handles them in the order its arbiter picks, which is
+       free between ports and kept within a port. The first that fires a
+       monitor clears it. The second sees it cleared and wakes nothing
+       for it. A monitor fires at most once.
+   * - A lookup and an arm of one line
+     - A lookup accepted after the arm's response was presented always
+       sees the arm. For a lookup accepted earlier, the order is free.
+   * - An arm and a disarm of one line and context
+     - Both use the arm port and are handled in acceptance order, so the
+       later request sees the earlier one's result.
+   * - A hit and a re-arm of the same line and context
+     - The re-arm is accepted after the wake was handed off, so it arms a
+       new monitor and the old one no longer exists.
+   * - A wake and a handoff of one context in one cycle
+     - The bit stays set and the context is offered again.
+   * - Both banks of a slice spill in one cycle
+     - Bank 0 takes the lowest free entry and bank 1 the next. If only one
+       is free, bank 0 gets it and bank 1's arm is REFUSED.
+   * - A refused arm
+     - Nothing is stored. No lookup can fire it.
+   * - A disarm and a lookup that fires the same monitor
+     - The order at the bank is free. Disarm first gives REMOVED and no
+       wake. Lookup first gives a wake and NOT_ARMED.
+   * - A double-bit error
+     - Cleared without a wake by the first operation that reads its row,
+       counted once, recorded, interrupt pending.
+   * - A wake while an arm of that context is in flight
+     - The bit is set on time and withheld until the response is
+       presented (3.4).
+
+5 Resets
+========
+
+5.1 Core reset alone
+--------------------
+
+``rst_n`` falling forces ``snp_ready``, ``arm_ready``, ``dw0_ready`` to
+``dw3_ready``, ``wake_valid`` and ``arm_rsp_valid`` low at once, so no
+transfer completes at or after the first edge of the reset. The reset is
+released through a two-stage synchronizer. It clears every monitor, spill
+entry, queue, bitmap bit, counter, snapshot and outstanding request.
+Requests in flight get no response. The fabric side sees ``STATUS.
+CORE_READY`` drop at once, and an AHB-Lite access to a core-side register
+completes with an ERROR response until the core is ready again. Fabric-side
+registers keep their values and stay accessible. A pending injection or
+snapshot request is cancelled.
+
+After release, each bank writes all 256 rows to zero, one per cycle. Every
+core-side ready output stays low until the sweeps of all eight banks end,
+which is at most 300 ``clk`` cycles after ``rst_n`` rises. A request
+presented in the first cycle after release is held by its valid signal
+until its ready rises, and is then accepted.
+
+5.2 Fabric reset alone
+----------------------
+
+``hresetn`` is sampled on ``hclk`` and used directly as the synchronous
+reset of the fabric registers, so the slave leaves reset in the same cycle
+as its master and takes the first access after release. It resets the
+AHB-Lite slave and the fabric registers (``CTRL``, ``IRQ_STATUS``,
+``STATUS.INJ_DONE``). A pending injection or snapshot request is cancelled.
+The core keeps running, and ``CTRL.SPILL_EN`` returns to 1 for it within
+three ``clk`` cycles.
+
+6 Registers
+===========
+
+Registers are 32 bits wide at word addresses. Only word accesses
+(``ahb_size`` = 2) are supported. Any other size completes with an ERROR
+response. Unmapped addresses read as zero and ignore writes. *Core-side*
+registers give an ERROR response while ``STATUS.CORE_READY`` is 0.
+
+====== ============ ====== ====== ===========================================
+Offset Name         Access Side   Fields
+====== ============ ====== ====== ===========================================
+0x000  ID           RO     fabric 0x4442_5501
+0x004  CTRL         RW     fabric bit 0 SPILL_EN (reset 1), bit 1 IRQ_EN
+                                  (reset 0)
+0x008  STATUS       RO     fabric bit 0 CORE_READY, bit 1 SNAP_BUSY,
+                                  bit 2 INJ_BUSY, bit 3 INJ_DONE
+0x00C  IRQ_STATUS   RW1C   fabric bit 0 ECC_DOUBLE
+0x010  INJECT       WO     core   bits 1:0, 1 single, 2 double; reads 0
+0x014  SNAPSHOT     WO     core   any write takes a snapshot; reads 0
+0x018  ECC_RECORD   RO     core   bit 31 VALID, bits 10:8 global bank,
+                                  bits 7:0 set of the last double error
+0x020  COUNT0       RO     core   lookups accepted on the observed ports
+0x024  COUNT1       RO     core   wakes handed off
+0x028  COUNT2       RO     core   arms answered ARMED or ARMED_SPILL
+0x02C  COUNT3       RO     core   arms answered ARMED_SPILL
+0x030  COUNT4       RO     core   arms answered REFUSED
+0x034  COUNT5       RO     core   disarms answered
+0x038  COUNT6       RO     core   reads that corrected a single-bit error
+0x03C  COUNT7       RO     core   double-bit errors cleared
+====== ============ ====== ====== ===========================================
+
+``ahb_irq`` is ``IRQ_STATUS.ECC_DOUBLE & CTRL.IRQ_EN``, from a register.
+
+The counters are 32 bits and wrap. They are read through a snapshot. A
+write to ``SNAPSHOT`` sets ``STATUS.SNAP_BUSY``, the core copies every
+counter and ``ECC_RECORD`` at one edge, and ``SNAP_BUSY`` clears. A read of
+``ECC_RECORD`` or a counter while ``SNAP_BUSY`` is 1 gives an ERROR
+response. A write to ``SNAPSHOT`` while ``SNAP_BUSY`` is 1 is ignored.
+
+A write of 1 or 2 to ``INJECT`` sets ``INJ_BUSY`` and clears ``INJ_DONE``.
+When the core has marked an arm, ``INJ_BUSY`` clears and ``INJ_DONE`` is
+set. A write to ``INJECT`` while ``INJ_BUSY`` is 1, or of 0 or 3, is
+ignored. Requests cross in both directions as level request and
+acknowledge pairs that idle at 0, so a reset of either domain cancels a
+request and never creates one.
+
+7 Slice ports
+=============
+
+The slice ``dbu_slice`` has the ports below, all on its spine edge. ``b``
+is the bank (0 or 1). Every slice port is registered inside the slice.
+
+=================== ===== ===== ==========================================
+Port                Dir   Width Function
+=================== ===== ===== ==========================================
+clk                 in    1     core clock
+rst_n               in    1     synchronized core reset, active low
+scan_en             in    1     scan shift enable
+test_mode           in    1     test mode
+scan_in             in    4     scan chain inputs
+scan_out            out   4     scan chain outputs, tied low in the RTL
+req{b}_valid        in    1     request present
+req{b}_op           in    2     0 lookup, 1 arm, 2 disarm
+req{b}_src          in    3     source class (table 7.1)
+req{b}_kind         in    2     trigger kind of an arm
+req{b}_set          in    8     set
+req{b}_tag          in    35    tag
+req{b}_ctx          in    8     context of an arm or disarm
+req{b}_flip         in    2     injection marking of an arm
+req{b}_credit       out   1     one pulse for each freed input FIFO entry
+rsp{b}_valid        out   1     arm or disarm answered
+rsp{b}_status       out   3     status (table 2.7)
+evt{b}_ecc_single   out   1     a read corrected a single-bit error
+evt{b}_ecc_double   out   1     a double-bit error was cleared
+evt{b}_ecc_set      out   8     its set, valid with evt{b}_ecc_double
+cfg_spill_en        in    1     spill buffer enabled
+init_done           out   1     both banks have ended their sweep
+wake_vec            out   256   contexts woken in this cycle
+=================== ===== ===== ==========================================
+
+The source classes are listed below.
+
+===== ==============================================
+src   Source
+===== ==============================================
+0     snoop, reading
+1     snoop, invalidating
+2-5   device-write port 0 to 3
+6     arm/disarm port
+===== ==============================================
+
+The slice's input FIFO holds 4 requests for each bank. After reset the
+spine holds 4 credits for each bank, spends one for each request it
+launches and gets one back for each ``req{b}_credit`` pulse. ``rsp{b}``
+answers arms and disarms in the order in which that bank received them.
+``wake_vec`` is a pulse for each woken context, one cycle long.
