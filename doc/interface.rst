@@ -261,8 +261,10 @@ wake. The write-back clears the slot, so it is counted once. The bank and
 set of the last double-bit error are recorded and ``IRQ_STATUS.ECC_DOUBLE``
 is set. The spill buffer has no error correction.
 
-A write of 1 or 2 to ``INJECT`` marks the next arm accepted on the arm port.
-If that arm writes a new slot into the table, one (1) or two (2) bits of
+A write of 1 or 2 to ``INJECT`` marks the next arm that the arm ordering
+unit sends to its bank after the request has crossed into the core clock
+domain, a few core cycles after the write. If that arm writes a new slot
+into the table, one (1) or two (2) bits of
 the slot's tag field are inverted as it is written. An arm that updates an
 existing monitor, spills or is refused writes no new slot, and the marking
 is then used up without effect. ``STATUS.INJ_DONE`` is set once the core
@@ -347,7 +349,8 @@ three ``clk`` cycles.
 6 Registers
 ===========
 
-Registers are 32 bits wide at word addresses. Only word accesses
+Registers are 32 bits wide at word addresses. A read takes one wait state
+and a write none. Only word accesses
 (``ahb_size`` = 2) are supported. Any other size completes with an ERROR
 response. Unmapped addresses read as zero and ignore writes. *Core-side*
 registers give an ERROR response while ``STATUS.CORE_READY`` is 0.
