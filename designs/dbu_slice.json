@@ -2,6 +2,7 @@
   "top": "dbu_slice",
   "files": [
     "rtl/dbu_pkg.sv",
+    "rtl/dbu_slot_pkg.sv",
     "rtl/dbu_sram.sv",
     "rtl/dbu_ecc_enc.sv",
     "rtl/dbu_ecc_dec.sv",
@@ -13,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dbu_tb",
     "instance": "dut.u_slice0",
@@ -37,13 +46,38 @@
     ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=spill",
+      "+test=disarm",
+      "+test=ecc",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=order",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dbu_ref_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dbu_slice/config.mk", "sdc": ["constraints/dbu_slice.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dbu_slice/config.mk",
+    "sdc": [
+      "constraints/dbu_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
