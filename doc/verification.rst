@@ -1,0 +1,268 @@
+.. ============================================================================
+.. verification.rst : test plan of the top-level testbench
+.. ============================================================================
+
+==================================
+Multihull-DBU Verification Plan
+==================================
+
+1 Testbench
+===========
+
+The testbench ``dbu_tb`` drives every port of one ``dbu_top`` instance,
+named ``dut``, and checks what it sees against a reference model written
+from the Multihull-DBU Interface Specification. The model is the package
+``dbu_ref_pkg``. The bench reaches the design only through its ports,
+overrides no parameter, uses no foreign-language call and writes no file.
+
+A run is selected with ``+test=NAME`` and may take ``+seed=N``. The core
+clock period is read from ``+period_ns`` (0.8888 ns at sign-off). The fabric
+clock runs at 2.5 ns with a phase offset of 0.37 ns, so its edges drift
+across every phase of the core clock. Inputs change a quarter of a period
+after the clock edge, and outputs are sampled at the edge. ``+trace`` prints
+every transfer at the ports with its edge number. A run ends with ``BENCH
+PASS``, or with ``BENCH FAIL`` after the mismatches it found, and a
+watchdog ends a run that hangs.
+
+Every run starts with both resets asserted. No output is judged before
+``rst_n`` has acted, so a run also holds from an unknown or random start
+state, as in gate-level simulation. The bench keeps its own random number
+generator and gives the same stimulus in any simulator.
+
+Each run compiles from the RTL file list (``rtl/dbu_pkg.sv``, the other
+packages, ``rtl/*.sv``), the SRAM and clock-gate models in ``sim/`` and the
+two bench files, with a time scale of 1 ns / 1 ps.
+
+2 Reference model
+=================
+
+2.1 Monitors and arm responses
+------------------------------
+
+The model holds every monitor by line and context, in the table of its bank
+and set or in the spill buffer of its slice. Arm and disarm responses are
+checked in acceptance order, each against the context of the oldest request
+in flight. No more than 8 requests may be in flight at an acceptance.
+
+Where the specification leaves an order free, the model allows every
+outcome and then follows the one seen. A lookup accepted before the
+response of an arm may reach the bank on either side of it, so each
+monitor that such a lookup can fire counts as possibly gone. A request to
+the other bank of the same slice that overlaps an arm may take or free a
+spill entry on either side of it, so each one widens the spill bounds by
+one entry. An arm must then answer ARMED when the set can have a free way,
+ARMED_SPILL when the set can be full and the spill buffer can have a free
+entry, and REFUSED when the set can be full and the spill buffer can be
+full or is disabled. A disarm must answer REMOVED when the monitor is
+surely held, NOT_ARMED when it is surely not, and either when a racing
+lookup may have fired it. REMOVED cancels the monitor's wake, and
+NOT_ARMED makes it certain.
+
+2.2 Wakes
+---------
+
+Each monitor that a lookup fires, or may fire, adds one firing to its
+context. The firing carries the earliest edge at which it can set the ready
+bit, which is the lookup's acceptance edge plus 7. A firing is certain when
+the lookup was accepted at or after the edge of the arm's response and no
+disarm or kind update of the monitor is in flight.
+
+The checks on the wake port are listed below.
+
+.. list-table:: Wake checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Cause
+     - The k-th handoff of a context needs k firings of it that can precede
+       that handoff. A monitor fires at most once, so a second wake from
+       one monitor fails here.
+   * - Offer
+     - A context is offered only with one more firing than handoffs so
+       far, and never while an arm or disarm of it is in flight.
+   * - Settling
+     - When all firings that can precede a handoff are needed, all of them
+       have happened by then. Later arms see those monitors gone.
+   * - No lost wake
+     - At the end of a run every monitor still armed is fired by a lookup
+       of a kind that fires it. With ``wake_ready`` high until the port has
+       been idle for 40 cycles, each certain firing must have a handoff
+       after its earliest edge.
+
+2.3 Counters and registers
+--------------------------
+
+The model counts lookups, handoffs and arm responses as section 6 of the
+specification defines them. A snapshot is compared counter by counter with
+the model's values from 16 edges before the write to ``SNAPSHOT`` up to the
+edge at which ``SNAP_BUSY`` was seen clear. The error counters
+(``COUNT6``, ``COUNT7``) and ``ECC_RECORD`` are predicted by the runs that
+inject errors, which space the operations on the affected set so that no
+bypass hides a read. Elsewhere they must stay zero.
+
+3 Runs
+======
+
+The runs are listed below with what each one checks and the review finding
+or ordering case (section 4 of the specification) that it covers.
+
+.. list-table:: Runs of the testbench
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``latency``
+     - An arm and one lookup of it, uncontended, from each observed port
+       to each bank, for a monitor in the table and one in the spill
+       buffer (80 cases). The wake must be offered 8 edges after
+       acceptance and the arm answered 9 edges after acceptance. Prints
+       the latency figures.
+     - Review finding 7, section 3.3
+   * - ``workload``
+     - 256 contexts armed, then 2,000 cycles with all five observed ports
+       valid in every cycle, random addresses and about 3% of lookups aimed
+       at armed lines, with each woken context armed again on a new line.
+       Prints the throughput figure.
+     - Review finding 6, hit and re-arm of one context
+   * - ``spill``
+     - A spilled monitor looked up by a snoop and a device write 0 to 4
+       cycles apart, in both banks of a slice, fires once. The spill
+       buffer one entry short of full, then two arms to full sets of both
+       banks in consecutive cycles, in each order, give one ARMED_SPILL
+       and one REFUSED, and only the spilled one fires. Also a full buffer,
+       a disarm that frees an entry, a kind update in the spill buffer,
+       ``CTRL.SPILL_EN`` cleared and set, and one lookup that clears a
+       table and a spill monitor of one line in the same cycle.
+     - Review findings 1 and 2, both banks spill, a refused arm
+   * - ``disarm``
+     - REMOVED and NOT_ARMED for an armed line, a line never armed,
+       another context and a monitor already fired. Arm, disarm, arm,
+       disarm back to back. Kind update. Disarms racing a firing lookup at
+       offsets of -3 to +3 cycles, with either outcome checked for its
+       wake. Twelve arms behind a busy bank, never more than 8 in flight.
+     - An arm and a disarm of one line, a disarm and a lookup
+   * - ``ecc``
+     - A double-bit injection, ten lookups of its set, one count, one
+       record and one interrupt, RW1C of ``IRQ_STATUS``. A second double
+       injection followed by two more arms in the set, where only the
+       marked arm is lost. A single-bit injection counted on each read
+       until an arm writes the row back. A marking used by an update.
+       Writes to ``INJECT`` of 0, of 3 and while busy.
+     - Review findings 8 and 9, a double-bit error
+   * - ``ahb``
+     - Every register's reset value, read-only and unmapped addresses,
+       ``CTRL`` fields, ERROR for every size other than a word, transfers
+       with HREADY low, HTRANS IDLE or HSEL low that must not write, the
+       counters against the model when quiet and under traffic, ERROR for a
+       counter read while ``SNAP_BUSY``, and ERROR for core-side registers
+       while the core is in reset and while it sweeps.
+     - Section 6
+   * - ``core_reset``
+     - ``rst_n`` falls mid-cycle under traffic on every port. Ready
+       outputs, ``wake_valid`` and ``arm_rsp_valid`` must fall within 1 ps,
+       and no transfer may complete while it is low. Requests presented
+       in the first cycle after release are held until ready rises, which
+       must be between 256 and 300 cycles after release, and are then
+       served. Fabric registers keep their values. After a served double
+       injection, and after a pending one, a core reset must leave later
+       arms unmarked.
+     - Review finding 5, section 5.1
+   * - ``fabric_reset``
+     - ``hresetn`` asserted alone under core traffic with an interrupt
+       pending and the spill buffer disabled. Fabric registers return to
+       their reset values, ``SPILL_EN`` returns to 1 for the core, and core
+       traffic stays correct throughout. A write in the first ``hclk``
+       cycle after release is read back. After a served injection, and
+       after a pending one, a fabric reset must leave later arms
+       unmarked.
+     - Review finding 4, section 5.2
+   * - ``order``
+     - An arm to an idle bank queued behind slow arms to a busy bank, and
+       a device write to its line in every cycle until the arm's
+       response. The wake must not be offered before the response and is
+       offered in the cycle after it. Every
+       trigger kind against a device write and each snoop type, with the
+       monitors that did not fire fired later. Round-robin order of five
+       held wakes. Two wakes of one context one cycle apart across its
+       handoff. Three contexts on one line. Lookups accepted one edge
+       before, at and after the edge of an arm's response.
+     - Table 2.6, a wake while an arm is in flight, a wake and a handoff
+       in one cycle, a lookup and an arm of one line
+   * - ``random`` (seeds 1 and 2)
+     - 2,400 cycles of random lookups of missing, armed and crowded lines
+       on all ports, arms, re-arms, kind updates and disarms that race
+       them, and ``wake_ready`` at random, in four phases of rising load.
+       Every response and wake is checked by the model.
+     - Two lookups of one line, all racing cases
+
+4 Figures
+=========
+
+Two runs print figures for sign-off, as listed below.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+     - Limit
+   * - ``lookups_per_kcycle``
+     - ``workload``
+     - Lookups accepted on the five observed ports in a window of 2,000
+       cycles that starts 200 cycles after the traffic, per 1,000 cycles
+     - at least 4,500
+   * - ``wake_latency_max``, ``wake_latency_min``
+     - ``latency``
+     - Edges from acceptance to the first edge with ``wake_valid`` high
+       for that context, uncontended, over all ports and banks
+     - at most 9, and equal
+
+5 Decisions and limits
+======================
+
+The bench takes some values and readings that the specification leaves
+open, as listed below.
+
+.. list-table:: Decisions taken by the bench
+   :header-rows: 1
+
+   * - Subject
+     - Decision
+   * - Spill buffer depth
+     - 16 entries for each slice, as planned. The specification does not
+       state it.
+   * - Reserved register bits
+     - Read as zero, so ``CTRL`` written with all ones reads 3.
+   * - Requests in flight
+     - A request whose response is presented in the same cycle no longer
+       counts toward the limit of 8.
+   * - Injection marking
+     - Only an arm uses the marking, and the runs keep disarms away from a
+       pending injection.
+   * - Injection and core reset
+     - A pending injection cancelled by a core reset leaves ``INJ_BUSY``
+       clear.
+   * - Busy snapshot
+     - A counter read started right after the write to ``SNAPSHOT`` must
+       give ERROR, which holds because the request and its
+       acknowledgement each cross two synchronizer stages.
+
+The bench has these known limits.
+
+* A lookup accepted before an arm's response may fire the new monitor,
+  however early it was accepted, because the specification leaves that
+  order free. Such monitors are checked loosely until a later lookup,
+  disarm or handoff settles them, so a spurious early wake of a re-armed
+  line can pass. The directed runs arm fresh lines to avoid this.
+* The spill bounds are kept for each arm alone. Two overlapping arms to
+  the two banks of a slice that both answer ARMED_SPILL for the last free
+  entry pass the model, and only the ``spill`` run checks that case
+  exactly.
+* The error counters are not predicted under random traffic, and no run
+  injects errors into the spill buffer, which has no error correction.
+* Scan shift and ``test_mode`` are not exercised. ``scan_en``,
+  ``test_mode`` and ``scan_in`` are held at 0.
