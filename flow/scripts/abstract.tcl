@@ -1,0 +1,18 @@
+# ============================================================================
+# abstract.tcl : slice LEF and slow-corner timing view
+# ============================================================================
+
+foreach library $::env(FLOW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(FLOW_DB)
+
+# The view is written from the SDC without driving cells, which would be
+# counted into every arc.
+set ::skip_driving_cells 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $::env(FLOW_ABSTRACT)/dbu_slice.lef
+write_timing_model -library_name dbu_slice_ss $::env(FLOW_ABSTRACT)/dbu_slice.lib

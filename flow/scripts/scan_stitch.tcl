@@ -1,0 +1,158 @@
+# ============================================================================
+# scan_stitch.tcl : stitch scan chains by placement
+# ============================================================================
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Clock port behind a pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst  [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Driver chain left without loads, removed back to its source
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set inst  [$driver getInst]
+    set input [$inst findITerm A]
+    set next  "NULL"
+    if {$input ne "NULL"} {
+      set next [$input getNet]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops by clock
+# ----------------------------------------------------------------------------
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    error "scan_stitch: no clock port found for [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $root [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+# Flip-flops are ordered along a serpentine of horizontal bands and cut into
+# chains of equal length, so that each chain covers one stretch of the block.
+set band        10.0
+set inverter    [$db findMaster $::env(SCAN_INVERTER)]
+if {$inverter eq "NULL"} {
+  error "scan_stitch: no master $::env(SCAN_INVERTER)"
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+foreach {clock first count} $::env(SCAN_PLAN) {
+  if {![dict exists $flops $clock]} {
+    error "scan_stitch: no scan flip-flop on clock $clock"
+  }
+  set keyed {}
+  foreach entry [dict get $flops $clock] {
+    lassign $entry inst x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+  set total   [llength $ordered]
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set port  [expr {$first + $chain}]
+    set start [expr {$chain * $total / $count}]
+    set stop  [expr {($chain + 1) * $total / $count - 1}]
+    set scan_in  [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan_stitch: no port scan_in\[$port\] or scan_out\[$port\]"
+    }
+
+    set previous [$scan_in getNet]
+    foreach entry [lrange $ordered $start $stop] {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # Every stage passes QN to the next SI, so a chain of odd length comes
+    # out inverted. An inverter at its end makes every chain a plain delay.
+    set length [expr {$stop - $start + 1}]
+    if {$length % 2} {
+      set tail [odb::dbInst_create $block $inverter "scan_tail_$port"]
+      set tail_net [odb::dbNet_create $block "scan_tail_$port"]
+      [$tail findITerm A] connect $previous
+      [$tail findITerm Y] connect $tail_net
+      set last [lindex $ordered $stop 2]
+      $tail setLocation {*}[$last getLocation]
+      $tail setPlacementStatus PLACED
+      set previous $tail_net
+    }
+
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    remove_unloaded $old
+
+    puts $report [format "chain %2d  clock %-5s  flip-flops %5d  inverted end %s" \
+                    $port $clock $length [expr {$length % 2 ? "yes" : "no"}]]
+  }
+}
+close $report
+global_connect
+puts "scan_stitch: chains written to $::env(REPORTS_DIR)/scan_chains.rpt"
