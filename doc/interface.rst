@@ -89,8 +89,8 @@ wake_ready     in    1      the scheduler takes it at the next edge
 wake_ctx       out   8      the context offered
 ============== ===== ====== ===============================================
 
-``wake_valid`` and ``wake_ctx`` are driven from registers through the
-round-robin selection, and they can change only after a rising edge.
+``wake_valid`` and ``wake_ctx`` come straight from an output register at
+the north edge, so they change only after a rising edge.
 
 2.5 AHB-Lite, clocks, resets and test
 -------------------------------------
@@ -207,6 +207,9 @@ buffer. Several contexts may watch one line.
   table and in the spill buffer, and wakes each one's context. All these
   wakes reach the ready bitmap in the same cycle.
 
+Each slice's spill buffer holds ``SPILL_DEPTH`` entries (16), shared by
+the two banks of the slice. Only monitors of a full set go there.
+
 A context may be armed on several lines. Its bit in the ready bitmap is set
 by the first of them to fire. The other monitors stay armed until they
 fire or are disarmed.
@@ -215,12 +218,12 @@ fire or are disarmed.
 -----------
 
 A lookup accepted at edge 0 and not delayed by other requests is read at
-edge 4, sets the ready bit at edge 7, and its context is offered on the
-wake port after edge 7. When ``wake_ready`` is high and no other context
-is ready, the handoff happens at edge 8. The *wake latency* is measured at
-the ports as the number of edges from the acceptance edge to the first
-edge at which ``wake_valid`` is high with that context. It is 8 for every
-observed port and every bank.
+edge 4 and sets the ready bit at edge 7. The handoff selection moves the
+context into the wake output register at edge 8, so it is offered after
+edge 8, and when ``wake_ready`` is high the handoff happens at edge 9. The
+*wake latency* is measured at the ports as the number of edges from the
+acceptance edge to the first edge at which ``wake_valid`` is high with
+that context. It is 9 for every observed port and every bank.
 
 An arm or disarm accepted at edge 0 and not delayed is answered with
 ``arm_rsp_valid`` high after edge 8, unless an older request is still
@@ -233,10 +236,13 @@ The ready bitmap has one bit for each context. Among the bits that are set
 and not withheld, the handoff picks the first at or after the context
 following the last one handed off, wrapping from 255 to 0.
 
-A context is *withheld* while an arm or disarm of that context has been
-accepted and its response has not yet been presented. Its bit stays set,
-and it is offered from the cycle after the last such response is
-presented. A scheduler therefore never receives a wake for a context
+A context is *withheld* from the edge after the acceptance of an arm or
+disarm of that context until its response has been presented. Its bit
+stays set, and it can be offered from the cycle after the last such
+response is presented. A context that becomes withheld while it waits in
+the wake output register is taken back into the bitmap, and
+``wake_valid`` is low from the next edge. A handoff at the acceptance edge
+of an arm of the same context precedes that arm. A scheduler therefore never receives a wake for a context
 before the response of the arm that put it to sleep.
 
 A wake that arrives in the cycle in which the same context is handed off
@@ -267,7 +273,7 @@ domain, a few core cycles after the write. If that arm writes a new slot
 into the table, one (1) or two (2) bits of
 the slot's tag field are inverted as it is written. An arm that updates an
 existing monitor, spills or is refused writes no new slot, and the marking
-is then used up without effect. ``STATUS.INJ_DONE`` is set once the core
+is then used up without effect. Disarms are never marked. ``STATUS.INJ_DONE`` is set once the core
 has marked an arm.
 
 4 Ordering where requests meet
@@ -327,7 +333,8 @@ Requests in flight get no response. The fabric side sees ``STATUS.
 CORE_READY`` drop at once, and an AHB-Lite access to a core-side register
 completes with an ERROR response until the core is ready again. Fabric-side
 registers keep their values and stay accessible. A pending injection or
-snapshot request is cancelled.
+snapshot request is cancelled, and ``INJ_BUSY`` and ``SNAP_BUSY`` clear
+without ``INJ_DONE``.
 
 After release, each bank writes all 256 rows to zero, one per cycle. Every
 core-side ready output stays low until the sweeps of all eight banks end,
@@ -352,7 +359,8 @@ three ``clk`` cycles.
 Registers are 32 bits wide at word addresses. A read takes one wait state
 and a write none. Only word accesses
 (``ahb_size`` = 2) are supported. Any other size completes with an ERROR
-response. Unmapped addresses read as zero and ignore writes. *Core-side*
+response. Unmapped addresses and reserved bits read as zero and ignore
+writes. *Core-side*
 registers give an ERROR response while ``STATUS.CORE_READY`` is 0.
 
 ====== ============ ====== ====== ===========================================

@@ -118,10 +118,13 @@ Edge Stage   Level            Work in the cycle before the edge
 7    Ready   top, mid-spine   four ``wake_vec`` ORed into the ready bitmap
 ==== ======= ================ ===============================================
 
-The ready bit is set 7 edges after acceptance for every bank, and the
-context is offered on the wake port from edge 7, so it can be taken at
-edge 8. The limit is 9. The spare edge is kept outside the bank's
-read-to-write loop.
+The ready bit is set 7 edges after acceptance for every bank. The
+handoff selection at mid-spine moves the context into the wake output
+register at the north edge at edge 8, and the scheduler can take it at
+edge 9, against the limit of 9. The output register spends the two spare
+edges outside the bank's read-to-write loop. It was added because the
+selection and the 180 um from mid-spine to the north pins missed the
+wake output budget by 121 ps at placement.
 
 3.2 Bank pipeline
 -----------------
