@@ -175,9 +175,13 @@ Left for syndrome, correction and compare   581.8
 
 Syndrome, correction and a 35-bit compare take about 553 ps in LVT and
 753 ps in RVT at SS, so the path is built from LVT cells, with SLVT where
-needed within the limit of 35% of all cells. The tag comparison runs on
-the raw data beside the syndrome, and the one-bit correction is folded
-into it, which shortens the path by the depth of the correction. If Match
+needed within the limit of 35% of all cells. The comparison does not wait
+for the correction. Because the code is linear, the corrected field equals
+the key exactly when the raw field differs from the key in no bit and the
+syndrome names no bit of the field, or differs in one bit and the syndrome
+of the word with the key in its place is zero. That second syndrome is
+built beside the first, straight from the SRAM data and the key's check
+bits, so the error decode and the correction leave the path. If Match
 were ever split, every stage between RD and WB would need the bypasses and
 a register of the row written in the previous cycle, and the pipeline
 model would be changed first.
