@@ -1,0 +1,162 @@
+# ============================================================================
+# tools.mk : synthesis, simulation and equivalence rules
+# ============================================================================
+
+GATESYN   ?= gatesyn
+EQCHECK   ?= eqcheck
+POPPY     ?= poppy
+LAYPNR    ?= laypnr
+
+# The layout flow takes the place-and-route executable by its full path.
+PLACE_ROUTE_EXE ?= $(shell command -v $(LAYPNR))
+THREADS   ?= 4
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+export FLOW_HOME
+export SYNTH_THREADS = $(THREADS)
+
+# A field of a design description, as words.
+json_words = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); [d := d[k] for k in sys.argv[2:]]; print(" ".join(d) if isinstance(d, list) else d)' $(1) $(2))
+
+TOP_RTL     := $(call json_words,design.json,files)
+SLICE_RTL   := $(call json_words,designs/dbu_slice.json,files)
+BENCH_TOP   := $(call json_words,design.json,bench top)
+BENCH_FILES := $(call json_words,design.json,bench files)
+
+# SS corner, every threshold voltage, in the order that synthesis reads them.
+SS_LIBS := $(foreach vt,LVT RVT SLVT, \
+             $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+             $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+             $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIB := $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+LIB_LIST := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SS_LIBS) $(SRAM_LIB),'$(lib)')))]
+
+.PHONY: synth-slice synth-top equiv-slice sim lint FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the sums of a stage's inputs and the tool's version, and is
+# rewritten only when they change. A stage depends on its stamp, so touching
+# a file without changing it reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SLICE_SYNTH   := $(BUILD)/dbu_slice/synth
+TOP_SYNTH     := $(BUILD)/dbu_top/synth
+SLICE_NETLIST := $(SLICE_SYNTH)/dbu_slice.v
+TOP_NETLIST   := $(TOP_SYNTH)/dbu_top.v
+SLICE_PARAMS  ?=
+
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(SLICE_RTL) tools/synth.tcl constraints/dbu_slice.sdc,$(shell $(GATESYN) --version) $(SLICE_PARAMS))
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(TOP_RTL) tools/synth.tcl constraints/dbu_top.sdc,$(shell $(GATESYN) --version))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha256
+	@echo "gatesyn dbu_slice $(SLICE_PARAMS) -> $(SLICE_SYNTH)"
+	@$(GATESYN) tools/synth.tcl dbu_slice $(SLICE_SYNTH) $(SLICE_PARAMS) $(SLICE_RTL) > $(SLICE_SYNTH)/synth.log 2>&1 \
+	    || { tail -n 30 $(SLICE_SYNTH)/synth.log; exit 1; }
+	@cat $(SLICE_SYNTH)/summary.txt
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
+	@echo "gatesyn dbu_top -> $(TOP_SYNTH)"
+	@$(GATESYN) tools/synth.tcl dbu_top $(TOP_SYNTH) $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 \
+	    || { tail -n 30 $(TOP_SYNTH)/synth.log; exit 1; }
+	@cat $(TOP_SYNTH)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the slice
+# ----------------------------------------------------------------------------
+
+# The proof has two jobs. The RTL job proves synthesis's netlist against the
+# RTL with synthesis's stages as hints. The layout job proves the last
+# netlist of the layout flow against synthesis's, register by register, with
+# scan_en held at 0 and the scan outputs removed from both. Together they
+# prove the layout netlist equal to the RTL.
+EQ_NETLIST ?= $(SLICE_NETLIST)
+EQ_DIR     := $(BUILD)/eqcheck/dbu_slice
+
+equiv-slice: $(EQ_DIR)/pass
+
+$(EQ_DIR)/inputs.sha256: FORCE $(SLICE_NETLIST) $(EQ_NETLIST)
+	$(call stamp,$(SLICE_RTL) $(SLICE_NETLIST) $(EQ_NETLIST) tools/eqcheck_slice_rtl.yaml tools/eqcheck_slice_layout.yaml tools/drop_outputs.tcl,$(shell $(EQCHECK) --version))
+
+# A job file from its template, and eqcheck run on it. eqcheck refuses a
+# path through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs in in/ below. Only exit 0 passes.
+define eqcheck_job
+	@sed -e "s|@LIBS@|$(LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_slice_$(1).yaml > $(EQ_DIR)/$(1).yaml
+	@cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config $(1).yaml > $(1).out 2>&1; \
+	    status=$$?; grep 'Verdict' $(1).out | tail -n 1; \
+	    if [ $$status -ne 0 ]; then echo "equiv-slice: $(1) job exit $$status, not proved equal"; exit 1; fi
+endef
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
+	@echo "eqcheck $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
+	@rm -rf $(EQ_DIR)/in $(EQ_DIR)/pass
+	@mkdir -p $(EQ_DIR)/in
+	@$(GATESYN) ref --top dbu_slice $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) \
+	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SLICE_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	    || { tail -n 30 $(EQ_DIR)/ref.log; exit 1; }
+	@cp $(SLICE_NETLIST) $(EQ_DIR)/in/synth.v
+	@cp -r $(SLICE_SYNTH)/stages $(EQ_DIR)/in/stages
+	$(call eqcheck_job,rtl)
+	@tclsh tools/drop_outputs.tcl $(SLICE_NETLIST) $(EQ_DIR)/in/synth_noscan.v scan_out
+	@tclsh tools/drop_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/layout.v scan_out
+	$(call eqcheck_job,layout)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Simulation and lint
+# ----------------------------------------------------------------------------
+
+SIM_DIR       := $(BUILD)/sim
+SIM_MODELS    ?= $(wildcard sim/*.sv)
+SIM_TIMESCALE ?= 1ns/1ps
+
+# Every run of the bench, each in a log of its own. A run passes when the
+# simulator exits 0 and its last line is BENCH PASS, with no BENCH FAIL.
+# Files without a timescale get sign-off's 1ns/1ps, because the bench's
+# clock delays are fractions of a nanosecond.
+sim:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(SIM_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
+	@test -s $(SIM_DIR)/runs.txt || { echo "sim: the bench lists no run"; exit 1; }
+	@failed=0; \
+	while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g; s/[^a-zA-Z0-9_=,]/_/g'); \
+	    $(POPPY) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --timescale $(SIM_TIMESCALE) --threads $(THREADS) $$run > $(SIM_DIR)/$$name.log 2>&1 < /dev/null; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ] \
+	       && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; then \
+	        echo "$$run: PASS"; \
+	    else \
+	        echo "$$run: FAIL (exit $$status, $(SIM_DIR)/$$name.log)"; failed=1; \
+	    fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$failed
+
+lint:
+	$(GATESYN) lint --top dbu_top --rules chip $(addprefix --ours ,$(SIM_MODELS)) $(TOP_RTL)
