@@ -232,9 +232,13 @@ unanswered.
 3.4 Wake handoff
 ----------------
 
-The ready bitmap has one bit for each context. Among the bits that are set
-and not withheld, the handoff picks the first at or after the context
-following the last one handed off, wrapping from 255 to 0.
+The ready bitmap has one bit for each context. Whenever the wake output
+register is empty or is being handed off, the selection picks, among the
+bits that are set and not withheld, the first at or after the context
+following the last one handed off, wrapping from 255 to 0. It clears that
+bit and loads the context into the output register, where it stays offered
+until it is taken. While ``wake_ready`` is low, the context first loaded
+therefore stays in front of contexts woken later.
 
 A context is *withheld* from the edge after the acceptance of an arm or
 disarm of that context until its response has been presented. Its bit
