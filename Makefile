@@ -41,9 +41,15 @@ early-top: synth-top
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS ?= function-top function-slice synth-slice synth-top slice-gp \
-            equiv-slice early-slice early-top check-floorplan-slice \
-            check-floorplan-selftest
+# Two lanes side by side: the bench and its mutants, then the layout of the
+# slice through global placement with everything that reads it.
+CI_STEPS ?= function-top function-slice :: \
+            synth-slice synth-top slice-gp equiv-placed early-slice early-top \
+            check-floorplan-slice check-floorplan-selftest
+
+.PHONY: equiv-placed
+equiv-placed: slice-gp
+	$(MAKE) --no-print-directory equiv-slice EQ_NETLIST=$(SLICE_RESULTS)/3_3_place_gp.v
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
