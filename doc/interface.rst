@@ -207,7 +207,7 @@ buffer. Several contexts may watch one line.
   table and in the spill buffer, and wakes each one's context. All these
   wakes reach the ready bitmap in the same cycle.
 
-Each slice's spill buffer holds ``SPILL_DEPTH`` entries (16), shared by
+Each slice's spill buffer holds ``SPILL_DEPTH`` entries (23), shared by
 the two banks of the slice. Only monitors of a full set go there.
 
 A context may be armed on several lines. Its bit in the ready bitmap is set
