@@ -1,0 +1,95 @@
+.. ============================================================================
+.. runs.rst : table of the layout and verification runs
+.. ============================================================================
+
+=================
+Multihull-DBU Runs
+=================
+
+1 Run table
+===========
+
+Each run that decided something is listed below, with its record. Slack is
+at SS in func mode with the project's constraints, in ps. A dash marks a
+figure that the stage does not give.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - RTL commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area um2
+   * - 001
+     - 2026-12-22
+     - 66ef1e7
+     - slice
+     - synthesis, SPILL_DEPTH 8 to 32
+     - +0.0 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 2,703 at depth 16
+   * - 002
+     - 2026-12-22
+     - 66ef1e7
+     - slice
+     - placement
+     - +26.0
+     - 0
+     - --
+     - --
+     - --
+     - 2,940
+   * - 002
+     - 2026-12-22
+     - ff5c23e
+     - top
+     - placement
+     - -121.4
+     - -1,469
+     - --
+     - --
+     - --
+     - 4,375
+   * - 003
+     - 2026-12-22
+     - de1056f
+     - slice
+     - placement (Match restructured)
+     - +20.1
+     - 0
+     - --
+     - --
+     - --
+     - 2,885 (scan)
+   * - 004
+     - 2026-12-22
+     - 9f8ada7
+     - top
+     - placement (wake output register)
+     - -8.2
+     - -16.8
+     - --
+     - --
+     - --
+     - 3,300 (synthesis)
+   * - 005
+     - 2026-12-22
+     - 94b3070
+     - top
+     - mutants and coverage on RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
