@@ -321,6 +321,17 @@ outcome, or say that the order is free.
    * - A wake while an arm of that context is in flight
      - The bit is set on time and withheld until the response is
        presented (3.4).
+   * - A spill entry freed and an arm that needs one in the same cycle
+     - An entry freed by a write-back is free from the next edge. An arm of
+       either bank that allocates at the same edge is REFUSED unless
+       another entry is free.
+   * - A context armed on several lines
+     - The first monitor to fire wakes the context. The others stay armed,
+       so the scheduler must accept a later wake from a line that the
+       context no longer waits on, or disarm those lines.
+
+Every operation takes effect at its bank's write-back edge, in the order in
+which the bank issues them.
 
 5 Resets
 ========
