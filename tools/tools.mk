@@ -160,3 +160,44 @@ sim:
 
 lint:
 	$(GATESYN) lint --top dbu_top --rules chip $(addprefix --ours ,$(SIM_MODELS)) $(TOP_RTL)
+
+# ----------------------------------------------------------------------------
+# Four-state netlist check of the control outputs after reset
+# ----------------------------------------------------------------------------
+
+XCHECK_DIR          := $(BUILD)/xcheck
+XCHECK_TOP_NETLIST  ?= $(TOP_NETLIST)
+XCHECK_SLICE_NETLIST ?= $(SLICE_NETLIST)
+KIT_CELL_MODELS     := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+# The kit ships RVT models only; the LVT and SLVT cells behave alike, so
+# their models are renamed copies made at run time.
+$(XCHECK_DIR)/cells_L.v $(XCHECK_DIR)/cells_SL.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELL_MODELS) > $(XCHECK_DIR)/cells_L.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_CELL_MODELS) > $(XCHECK_DIR)/cells_SL.v
+
+# $(1) top netlist, $(2) log
+define xcheck_run
+	$(POPPY) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) \
+	    $(KIT_CELL_MODELS) $(XCHECK_DIR)/cells_L.v $(XCHECK_DIR)/cells_SL.v \
+	    sim/fakeram_256x128.sv $(XCHECK_SLICE_NETLIST) $(1) tests/xcheck/dbu_xcheck_tb.sv \
+	    --top dbu_xcheck_tb > $(2) 2>&1 < /dev/null
+endef
+
+.PHONY: xcheck xcheck-selftest
+xcheck: $(XCHECK_DIR)/cells_L.v $(XCHECK_DIR)/cells_SL.v
+	@test -f $(XCHECK_TOP_NETLIST) && test -f $(XCHECK_SLICE_NETLIST) || { echo "xcheck: netlist missing"; exit 1; }
+	$(call xcheck_run,$(XCHECK_TOP_NETLIST),$(XCHECK_DIR)/xcheck.log) || { tail -n 20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { tail -n 20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# The check must fail when the gate that drives snp_ready reads an
+# undriven net.
+xcheck-selftest: $(XCHECK_DIR)/cells_L.v $(XCHECK_DIR)/cells_SL.v
+	awk '/\.Y\(snp_ready\)/ { cut = 1 } cut && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(undriven_net)"); cut = 0 } { print }' \
+	    $(XCHECK_TOP_NETLIST) > $(XCHECK_DIR)/broken_top.v
+	grep -q 'undriven_net' $(XCHECK_DIR)/broken_top.v
+	! $(call xcheck_run,$(XCHECK_DIR)/broken_top.v,$(XCHECK_DIR)/broken.log)
+	grep -q '^XCHECK FAIL' $(XCHECK_DIR)/broken.log
+	@echo "xcheck-selftest: the check failed on the broken netlist"
