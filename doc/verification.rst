@@ -90,13 +90,27 @@ The checks on the wake port are listed below.
        been idle for 40 cycles, each certain firing must have a handoff
        after its earliest edge.
 
-2.3 Counters and registers
+2.3 Arm port and arbitration
+----------------------------
+
+At every edge with 8 requests in flight after the responses of that edge,
+``arm_ready`` must be low. The bench also keeps, for each observed port, the
+longest run of cycles with its valid high and its ready low, and for the arm
+port the longest run of cycles with requests in flight and no response. The
+``order`` run holds these waits to 32 cycles while all six sources contend
+for one bank. Six sources served in turn, each op holding the bank for at
+most two cycles, with two queue entries ahead give a wait of about 24
+cycles. A source that the arbiter passes over waits for the whole stream of
+the others, which in that run is 96 lookups or more.
+
+2.4 Counters and registers
 --------------------------
 
 The model counts lookups, handoffs and arm responses as section 6 of the
 specification defines them. A snapshot is compared counter by counter with
 the model's values from 16 edges before the write to ``SNAPSHOT`` up to the
-edge at which ``SNAP_BUSY`` was seen clear. The error counters
+edge at which ``SNAP_BUSY`` was seen clear. While the unit is quiet, a
+snapshot must equal the model's counts exactly. The error counters
 (``COUNT6``, ``COUNT7``) and ``ECC_RECORD`` are predicted by the runs that
 inject errors, which space the operations on the affected set so that no
 bypass hides a read. Elsewhere they must stay zero.
@@ -117,10 +131,13 @@ or ordering case (section 4 of the specification) that it covers.
    * - ``latency``
      - An arm and one lookup of it, uncontended, from each observed port
        to each bank, for a monitor in the table and one in the spill
-       buffer (80 cases). The wake must be offered 8 edges after
+       buffer (80 cases). The wake must be offered 9 edges after
        acceptance and the arm answered 9 edges after acceptance. Prints
-       the latency figures.
-     - Review finding 7, section 3.3
+       the latency figures. Then, for each observed port, 47 lines that
+       give every address bit both values (a random line and each of its
+       46 one-bit neighbours) are armed and looked up on that port, and
+       each must wake its context once.
+     - Review finding 7, sections 3.1 and 3.3
    * - ``workload``
      - 256 contexts armed, then 2,000 cycles with all five observed ports
        valid in every cycle, random addresses and about 3% of lookups aimed
@@ -128,14 +145,30 @@ or ordering case (section 4 of the specification) that it covers.
        Prints the throughput figure.
      - Review finding 6, hit and re-arm of one context
    * - ``spill``
-     - A spilled monitor looked up by a snoop and a device write 0 to 4
-       cycles apart, in both banks of a slice, fires once. The spill
-       buffer one entry short of full, then two arms to full sets of both
-       banks in consecutive cycles, in each order, give one ARMED_SPILL
-       and one REFUSED, and only the spilled one fires. Also a full buffer,
-       a disarm that frees an entry, a kind update in the spill buffer,
-       ``CTRL.SPILL_EN`` cleared and set, and one lookup that clears a
-       table and a spill monitor of one line in the same cycle.
+     - In each slice, twice, both sets full and every spill entry used,
+       even entries by one bank and odd ones by the other (the banks swap
+       in the second round), then one REFUSED arm for each bank. Each
+       spilled monitor is looked up one tag or index bit away, updated in
+       place to a new kind (ARMED_SPILL, and a lookup of the old kind only
+       must not fire it) and disarmed with a context one bit away
+       (NOT_ARMED). Every fourth entry is disarmed (REMOVED), and every
+       other monitor must fire once. The contexts (0x01 to 0x80, their
+       complements, 0x00, 0xFF and other patterns) give every context bit
+       both values in wakes from every way and every entry of every
+       slice. Then, in each slice, pairs of arms to full sets of both banks
+       behind an update that stalls one bank, with 0, 1, 2, 3 and 6 free
+       entries. Over the 0 to 2 updates placed between them in either
+       order, both banks insert in the same cycle at every free count. As
+       many arms as there are free entries, up to two, must spill, and
+       only those fire. Also a spilled monitor looked up by a snoop and a
+       device write 0 to 4 cycles apart, in both banks of a slice, fires
+       once. The spill buffer one entry short of full, then two arms to
+       full sets of both banks in consecutive cycles, in each order, give
+       one ARMED_SPILL and one REFUSED, and only the spilled one fires.
+       Also a full buffer, a disarm that frees an entry, a kind update in
+       the spill buffer, ``CTRL.SPILL_EN`` cleared and set, and one lookup
+       that clears a table and a spill monitor of one line in the same
+       cycle.
      - Review findings 1 and 2, both banks spill, a refused arm
    * - ``disarm``
      - REMOVED and NOT_ARMED for an armed line, a line never armed,
@@ -143,6 +176,12 @@ or ordering case (section 4 of the specification) that it covers.
        disarm back to back. Kind update. Disarms racing a firing lookup at
        offsets of -3 to +3 cycles, with either outcome checked for its
        wake. Twelve arms behind a busy bank, never more than 8 in flight.
+       Near misses: four ways and a spilled monitor in one set of each bank,
+       and lookups of every line one tag or index bit away from each of
+       them, the port turning with the bit, must wake nothing. Disarms of
+       lines one bit away and of contexts one bit away answer NOT_ARMED. An
+       arm of a tag one bit away in the full set must spill
+       (ARMED_SPILL), not update a way. Each monitor then fires once.
      - An arm and a disarm of one line, a disarm and a lookup
    * - ``ecc``
      - A double-bit injection, ten lookups of its set, one count, one
@@ -150,15 +189,26 @@ or ordering case (section 4 of the specification) that it covers.
        injection followed by two more arms in the set, where only the
        marked arm is lost. A single-bit injection counted on each read
        until an arm writes the row back. A marking used by an update.
-       Writes to ``INJECT`` of 0, of 3 and while busy.
-     - Review findings 8 and 9, a double-bit error
+       Writes to ``INJECT`` of 0, of 3 and while busy. Then a double error
+       in each bank, in sets 0x00 and 0xFF for even banks and 0xA5 and
+       0x5A for odd ones, with ``ECC_RECORD`` and ``COUNT7`` read back
+       after each. Last, a single error in every way of every bank. The
+       injection inverts tag bit 0, so the line as stored and the 34 lines
+       one tag bit away from it must not fire the monitor, and its own
+       line must fire it after correction. All 36 reads count the error.
+     - Review findings 8 and 9, a double-bit error, section 6
    * - ``ahb``
      - Every register's reset value, read-only and unmapped addresses,
        ``CTRL`` fields, ERROR for every size other than a word, transfers
        with HREADY low, HTRANS IDLE or HSEL low that must not write, the
        counters against the model when quiet and under traffic, ERROR for a
        counter read while ``SNAP_BUSY``, and ERROR for core-side registers
-       while the core is in reset and while it sweeps.
+       while the core is in reset and while it sweeps. Two snapshots of a
+       quiet unit around known events must differ by exactly those events,
+       and a read of ``SNAPSHOT`` between them must leave the counters as
+       they were. A counter read whose address phase falls in the data
+       phase of the ``SNAPSHOT`` write must give ERROR. Pipelined write and
+       read of ``CTRL``.
      - Section 6
    * - ``core_reset``
      - ``rst_n`` falls mid-cycle under traffic on every port. Ready
@@ -188,9 +238,23 @@ or ordering case (section 4 of the specification) that it covers.
        monitors that did not fire fired later. Round-robin order of five
        held wakes. Two wakes of one context one cycle apart across its
        handoff. Three contexts on one line. Lookups accepted one edge
-       before, at and after the edge of an arm's response.
+       before, at and after the edge of an arm's response. Round-robin
+       order from every position: one context is woken alone and held in
+       the wake output register while the others are woken, then all are
+       taken in turn from the one after it. This is done with all 256
+       contexts from two starting points, and for each group of 16
+       contexts with a context of that group behind the held one, which
+       must wait for those after it. Sixteen arms
+       and their disarms, alternating between a bank kept busy by lookups
+       from every port and idle banks, so that the banks answer out of
+       acceptance order. The limit of 8 in flight must be reached. Then, for each
+       bank, all six sources contend for it: 24 lookups from each port,
+       every third one hitting, and six arms with their disarms. No
+       source may wait more than 32 cycles, every port must have been held
+       by a full queue to the bank, and every hit must wake its context
+       once.
      - Table 2.6, a wake while an arm is in flight, a wake and a handoff
-       in one cycle, a lookup and an arm of one line
+       in one cycle, a lookup and an arm of one line, section 3.4, section 2.3
    * - ``random`` (seeds 1 and 2)
      - 2,400 cycles of random lookups of missing, armed and crowded lines
        on all ports, arms, re-arms, kind updates and disarms that race
@@ -232,9 +296,13 @@ open, as listed below.
 
    * - Subject
      - Decision
-   * - Spill buffer depth
-     - 16 entries for each slice, as planned. The specification does not
-       state it.
+   * - Busy snapshot, pipelined
+     - A counter read whose address phase falls in the data phase of the
+       ``SNAPSHOT`` write is taken to follow the write, so it must give
+       ERROR.
+   * - Fairness bound
+     - The specification gives no bound on a source's wait at a shared
+       bank. The bench allows 32 cycles, derived in section 2.3.
    * - Reserved register bits
      - Read as zero, so ``CTRL`` written with all ones reads 3.
    * - Requests in flight
@@ -264,5 +332,14 @@ The bench has these known limits.
   exactly.
 * The error counters are not predicted under random traffic, and no run
   injects errors into the spill buffer, which has no error correction.
+* Errors can be injected only into tag bits 0 and 1 of a new slot, so a
+  single error in any other bit of a slot (the other tag bits, the
+  context, the kind or the check bits) is never seen. The decoder's
+  handling of those syndromes, including the kind correction, is not
+  tested.
+* Whether both banks of a slice insert in the same cycle cannot be seen at
+  the ports. The ``spill`` run places its pairs so that they do, which was
+  confirmed once on the present RTL by a probe outside the bench, and a
+  change of the bank pipeline can move that alignment.
 * Scan shift and ``test_mode`` are not exercised. ``scan_en``,
   ``test_mode`` and ``scan_in`` are held at 0.
