@@ -23,9 +23,20 @@ export FLOW_SDC_FILE       = $(PROJECT_DIR)/constraints/dbu_slice.sdc
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Slow corner throughout, because the flow defaults to the fast one.
+# Slow corner for the steps that read one Liberty set, because the flow
+# defaults to the fast one.
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
+
+# Repair at SS and FF. The SRAM has only its typical view, so both corners
+# read it.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's wire values, with clock wires estimated on M5, where the
+# tree routes, instead of the platform's 51 ohm/um.
+export LAYER_PARASITICS_FILE = $(HOOKS)/slice_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -79,3 +90,39 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins are taken off the clock net before the tree is built,
+# because the tree builder would give the SRAMs a tree of their own, clocked
+# apart from the registers. After it each SRAM gets a buffer level with the
+# register tree's leaf buffers.
+export PRE_CTS_TCL            = $(HOOKS)/slice_cts_pre.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# The port budgets count from the mean clock arrival, so timing is repaired
+# only after the SDC has been read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOKS)/slice_cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Repair runs on estimated wires, which read setup about 6 ps better than
+# the extracted routed slice. The rest of the margins is kept for the top,
+# where hold inside a block reads 4 to 6 ps worse in flat timing than alone
+# and the slice's ports see the top's tree. The 20 ps of hold cost about 200
+# hold buffers over a margin of 10.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 15
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_REPORT_METRICS    = 1
+export PRE_FINAL_REPORT_TCL   = $(HOOKS)/slice_final_pre.tcl

@@ -1,0 +1,164 @@
+# ============================================================================
+# slice.mk : slice clock tree, routing, finish and hand-off views
+# ============================================================================
+
+# Read after flow.mk, whose run_flow, stage DEF rule and slice folders it
+# uses.
+
+SLICE_FINAL     = $(CURDIR)/build/dbu_slice/final
+SLICE_VIEWS     = $(CURDIR)/build/dbu_slice/views
+SLICE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+SLICE_RCX       = $(SLICE_PLATFORM)/rcx_patterns.rules
+SLICE_SRAM_LIB  = $(SLICE_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+SLICE_SRAM_LEF  = $(SLICE_PLATFORM)/lef/fakeram_256x128.lef
+LAYOUT_STREAMER ?= klayout
+
+# Liberty of every threshold voltage at one corner, with the SRAM's typical
+# view. The FF set holds two files of the SIMPLE cells, and only the older
+# one, which the platform names, is read. $(1) SS, TT or FF
+slice_libs = $(wildcard $(SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_2[12]*) $(SLICE_SRAM_LIB)
+
+# $(1) database, $(2) script, further settings in the environment
+define slice_session
+	FLOW_DB=$(1) FLOW_SDC=$(CURDIR)/constraints/dbu_slice.sdc FLOW_RCX=$(SLICE_RCX) \
+	FLOW_PLATFORM=$(SLICE_PLATFORM) PLATFORM_DIR=$(SLICE_PLATFORM) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/$(2)
+endef
+
+CTS_STAGES    = 4_1_cts
+GRT_STAGES    = 5_1_grt
+ROUTE_STAGES  = 5_2_route 5_route
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-cts slice-grt slice-route slice-finish
+slice-cts: $(SLICE_RESULTS)/1_2_yosys.v
+	$(call run_flow,dbu_slice,$(SLICE_RESULTS),cts)
+	$(call write_defs,$(SLICE_RESULTS),$(CTS_STAGES))
+
+slice-grt: $(SLICE_RESULTS)/1_2_yosys.v
+	$(call run_flow,dbu_slice,$(SLICE_RESULTS),grt)
+	$(call write_defs,$(SLICE_RESULTS),$(GRT_STAGES))
+
+slice-route: $(SLICE_RESULTS)/1_2_yosys.v
+	$(call run_flow,dbu_slice,$(SLICE_RESULTS),route)
+	$(call write_defs,$(SLICE_RESULTS),$(ROUTE_STAGES))
+
+slice-finish: $(SLICE_RESULTS)/1_2_yosys.v
+	$(call run_flow,dbu_slice,$(SLICE_RESULTS),finish)
+
+# ----------------------------------------------------------------------------
+# Timing of a stage at SS and FF
+# ----------------------------------------------------------------------------
+
+# Placement-based wires up to global route, extracted wires after detailed
+# routing. STAGE names the database, e.g. make slice-timing STAGE=5_1_grt
+STAGE ?= 6_final
+
+.PHONY: slice-timing
+slice-timing:
+	FLOW_SLOW_LIBS="$(call slice_libs,SS)" FLOW_FAST_LIBS="$(call slice_libs,FF)" \
+	    $(call slice_session,$(SLICE_RESULTS)/$(STAGE).odb,slice_timing.tcl) \
+	    > $(SLICE_REPORTS)/$(STAGE)_timing.rpt
+	grep -E '^(slice_timing|worst|tns)' $(SLICE_REPORTS)/$(STAGE)_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+# The routed database after the ECO round, or as the flow left it where no
+# round has been run.
+SLICE_ECO_DB  = $(SLICE_RESULTS)/6_2_eco.odb
+
+.PHONY: slice-eco slice-final
+slice-eco: $(SLICE_ECO_DB)
+
+# The fill cells of the platform, in every threshold voltage
+SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# The ECO times extracted wires, so it keeps 5 ps of hold in hand where the
+# flow's repair on estimated wires keeps 20. With 20 it padded 37 ends that
+# already met hold with 755 buffers.
+$(SLICE_ECO_DB): $(SLICE_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/slice_eco.tcl
+	FLOW_SLOW_LIBS="$(call slice_libs,SS)" FLOW_FAST_LIBS="$(call slice_libs,FF)" \
+	FLOW_OUT=$@ FLOW_REPORTS=$(SLICE_REPORTS) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_HOLD_MARGIN=5 \
+	    $(call slice_session,$<,slice_eco.tcl) > $(SLICE_REPORTS)/6_2_eco.log 2>&1 \
+	    || { tail -n 30 $(SLICE_REPORTS)/6_2_eco.log; exit 1; }
+	grep -E '^slice_eco' $(SLICE_REPORTS)/6_2_eco.log
+
+SLICE_LAST_DB = $(if $(wildcard $(SLICE_ECO_DB)),$(SLICE_ECO_DB),$(SLICE_RESULTS)/6_final.odb)
+
+slice-final: $(SLICE_FINAL)/dbu_slice.gds
+
+# The flow's finish writes the technology file that the stream reads.
+$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds &: $(SLICE_RESULTS)/1_2_yosys.v
+	$(call run_flow,dbu_slice,$(SLICE_RESULTS),finish)
+
+$(SLICE_FINAL)/dbu_slice.def: $(SLICE_LAST_DB)
+	mkdir -p $(SLICE_FINAL)
+	cp $< $(SLICE_FINAL)/dbu_slice.odb
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_NETLIST=$(SLICE_FINAL)/dbu_slice.v \
+	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/write_def.tcl
+
+# The layout is streamed from the final DEF with the flow's technology file,
+# whose LEF paths count from the DEF's folder, so the DEF is streamed where
+# the flow wrote its own.
+$(SLICE_FINAL)/dbu_slice.gds: $(SLICE_FINAL)/dbu_slice.def $(SLICE_RESULTS)/6_final.gds
+	cp $< $(SLICE_RESULTS)/6_3_final.def
+	GDS_ALLOW_EMPTY='fakeram.*' $(LAYOUT_STREAMER) -zz -rd design_name=dbu_slice \
+	    -rd in_def=$(SLICE_RESULTS)/6_3_final.def \
+	    -rd in_files="$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(SLICE_WORK)/objects/asap7/dbu_slice/base/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_REPORTS)/6_3_stream.log 2>&1 \
+	    || { tail -n 30 $(SLICE_REPORTS)/6_3_stream.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty view is written in a session of its own, because
+# with several corners loaded every view gets the slow clock-to-output.
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS)/dbu_slice_SS.lib $(SLICE_VIEWS)/dbu_slice_TT.lib $(SLICE_VIEWS)/dbu_slice_FF.lib
+
+$(SLICE_VIEWS)/dbu_slice_%.lib: $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc $(FLOW_SCRIPTS)/slice_views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	FLOW_LIBS="$(call slice_libs,$*)" FLOW_CORNER=$* FLOW_VIEWS=$(SLICE_VIEWS) \
+	    $(call slice_session,$(SLICE_FINAL)/dbu_slice.odb,slice_views.tcl) > $(SLICE_VIEWS)/views_$*.log 2>&1 \
+	    || { tail -n 30 $(SLICE_VIEWS)/views_$*.log; exit 1; }
+	grep -E '^slice_views' $(SLICE_VIEWS)/views_$*.log
+
+# ----------------------------------------------------------------------------
+# Port budgets at the top
+# ----------------------------------------------------------------------------
+
+# Time that the spine spends on each slice port group, read from the top's
+# placed database with the slice's view, against the slice SDC's budgets.
+TOP_BUDGET_DB ?= $(TOP_RESULTS)/3_place.odb
+SLICE_BUDGET_LIB ?= $(SLICE_VIEWS)/dbu_slice_SS.lib
+
+.PHONY: slice-budgets
+slice-budgets:
+	FLOW_DB=$(TOP_BUDGET_DB) FLOW_SDC=$(CURDIR)/constraints/dbu_top.sdc \
+	FLOW_LIBS="$(call slice_libs,SS) $(SLICE_BUDGET_LIB)" FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	PLATFORM_DIR=$(SLICE_PLATFORM) \
+	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/slice_budgets.tcl \
+	    > $(SLICE_REPORTS)/budgets.rpt 2>&1 || { tail -n 20 $(SLICE_REPORTS)/budgets.rpt; exit 1; }
+	grep '^slice_budgets' $(SLICE_REPORTS)/budgets.rpt
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-image
+slice-image: $(SLICE_FINAL)/dbu_slice.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(PLATFORM_LEFS) $(SLICE_SRAM_LEF)" \
+	IMAGE_OUT=$(CURDIR)/doc/images/dbu_slice_routed.png IMAGE_RESOLUTION=0.3 \
+	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_SCRIPTS)/save_image.tcl

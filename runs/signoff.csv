@@ -1,0 +1,16 @@
+name,figure,value
+dbu_slice,bench_lookups_per_kcycle,4883
+dbu_slice,bench_wake_latency_max,9
+dbu_slice,bench_wake_latency_min,9
+dbu_slice,cell_area_um2,3811.71
+dbu_slice,core_area_um2,12911.2
+dbu_slice,die_area_um2,16718.2
+dbu_slice,excepted_endpoints,0
+dbu_slice,exceptions,4
+dbu_slice,hold_slack_ns,0.01855
+dbu_slice,period_ns,0.8888
+dbu_slice,power_mw,33.6886
+dbu_slice,setup_slack_ns,0.039743
+dbu_slice,synth_cells,23854
+dbu_slice,timed_endpoints,13318
+dbu_slice,wire_length_um,253764
