@@ -93,3 +93,36 @@ figure that the stage does not give.
      - --
      - --
      - --
+   * - 006 B
+     - 2026-12-22
+     - 6f366d4
+     - slice
+     - GDS, sign-off (VDD drop failed)
+     - +26.0
+     - 0
+     - +17.5
+     - 0 (74 edges over adjusted capacity)
+     - 0
+     - 3,785
+   * - 006 C
+     - 2026-12-22
+     - 6f366d4
+     - slice
+     - GDS, sign-off (mutants open)
+     - +39.7
+     - 0
+     - +18.6
+     - 0 (42 edges over adjusted capacity)
+     - 0
+     - 3,812
+   * - 007
+     - 2026-12-22
+     - 839f0a2
+     - top
+     - mutants and coverage on RTL, strengthened bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
