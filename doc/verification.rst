@@ -168,8 +168,10 @@ or ordering case (section 4 of the specification) that it covers.
        Also a full buffer, a disarm that frees an entry, a kind update in
        the spill buffer, ``CTRL.SPILL_EN`` cleared and set, and one lookup
        that clears a table and a spill monitor of one line in the same
-       cycle.
-     - Review findings 1 and 2, both banks spill, a refused arm
+       cycle. Last, the cases P1, P2 and P4 of section 3.1 in banks 1
+       and 6.
+     - Review findings 1 and 2, both banks spill, a refused arm, a spill
+       entry freed and an arm that needs one
    * - ``disarm``
      - REMOVED and NOT_ARMED for an armed line, a line never armed,
        another context and a monitor already fired. Arm, disarm, arm,
@@ -230,10 +232,11 @@ or ordering case (section 4 of the specification) that it covers.
        unmarked.
      - Review finding 4, section 5.2
    * - ``order``
-     - An arm to an idle bank queued behind slow arms to a busy bank, and
-       a device write to its line in every cycle until the arm's
-       response. The wake must not be offered before the response and is
-       offered in the cycle after it. Every
+     - An arm to an idle bank, alone and queued behind seven slow arms to
+       a busy bank, and a device write to its line in every cycle from the
+       edge after its acceptance to the edge of its response. The wake
+       must not be offered before the response, is offered in the cycle
+       after it, and the context wakes once. Every
        trigger kind against a device write and each snoop type, with the
        monitors that did not fire fired later. Round-robin order of five
        held wakes. Two wakes of one context one cycle apart across its
@@ -252,7 +255,8 @@ or ordering case (section 4 of the specification) that it covers.
        every third one hitting, and six arms with their disarms. No
        source may wait more than 32 cycles, every port must have been held
        by a full queue to the bank, and every hit must wake its context
-       once.
+       once. Also case P3 of section 3.1, a lookup that clears a way
+       followed by an arm to the same set.
      - Table 2.6, a wake while an arm is in flight, a wake and a handoff
        in one cycle, a lookup and an arm of one line, section 3.4, section 2.3
    * - ``random`` (seeds 1 and 2)
@@ -261,6 +265,97 @@ or ordering case (section 4 of the specification) that it covers.
        them, and ``wake_ready`` at random, in four phases of rising load.
        Every response and wake is checked by the model.
      - Two lookups of one line, all racing cases
+
+3.1 Cases from the protocol models
+----------------------------------
+
+The Multihull-DBU Protocol and Pipeline Models, section 5, lists the
+counterexample that each model gave with one of its rules removed. Each of
+them is a directed case of the bench, as listed below. M1 and M2 come from
+the message model and P1 to P4 from the pipeline model. Distances are
+counted at the bank. An uncontended arm, disarm or lookup is read there 4
+edges after its acceptance, so the cases place their requests by
+acceptance edge, and a run prints a note when a request was not accepted
+at the edge meant.
+
+.. list-table:: Cases from the protocol models
+   :header-rows: 1
+   :widths: 7 27 10 56
+
+   * - Case
+     - Counterexample
+     - Run
+     - Check
+   * - M1
+     - A wake reaches a context before the response of its arm.
+     - ``order``
+     - Device writes to the armed line from the edge after the arm's
+       acceptance to the edge of its response, for context 1 (WRITE) alone
+       and for context 230 behind seven older arms, whose response came
+       20 edges after acceptance in the last run. No offer before the
+       response, the first offer in the cycle after it, and one wake in
+       all.
+   * - M2
+     - A disarm of a spilled monitor answers NOT_ARMED and leaves it
+       armed.
+     - ``spill``
+     - In the spill sweep every fourth spilled monitor is disarmed and
+       must answer REMOVED, and the lookup that then fires every other
+       monitor of the sweep wakes nothing for it.
+   * - P1
+     - A second arm of a spilled line and context misses the entry that
+       the first one takes at the same edge and takes a second one.
+     - ``spill``
+     - A line and context armed twice in a full set, the arms 1 and 2
+       cycles apart at the bank. Both answer ARMED_SPILL, and with the
+       slice's buffer empty before, 22 more arms then spill and the next
+       one is refused. The disarm answers REMOVED, a lookup wakes
+       nothing, and one more arm spills before the next is refused. Two
+       lookups of a spilled line 2 cycles apart give one wake (the lookups
+       0 to 4 cycles apart in the same run).
+   * - P2
+     - An arm one cycle behind a disarm that frees the only entry is
+       refused.
+     - ``spill``
+     - With the buffer full, a disarm of a spilled monitor and an arm to
+       the full set one cycle behind it at the same bank answer REMOVED
+       and ARMED_SPILL, and the next arm is refused. With one entry free,
+       arms to full sets of both banks in consecutive cycles give one
+       ARMED_SPILL and one REFUSED, and only the spilled one fires.
+   * - P3
+     - An operation one cycle behind a write to its set reads the row
+       without that write.
+     - ``spill``, ``order``
+     - The spill sweep arms the four ways of a set back to back, so that
+       two arms meet the bank one cycle apart, and each way must fire
+       once. In the ``order`` run a lookup clears way 0 or way 2 of a set
+       in banks 0 and 5, and an arm to the same set follows it one cycle
+       later. The arm answers ARMED, the hit wakes once, a second lookup
+       of the cleared line wakes nothing more, and the new monitor wakes
+       once.
+   * - P4
+     - A lookup one cycle behind an arm that spills its line misses the
+       new entry.
+     - ``spill``
+     - A lookup 1 and 2 cycles behind an arm that spills its line, and
+       one more lookup after the response, give one wake in all. Two
+       lookups of a spilled line 0 to 4 cycles apart give one wake. A
+       lookup 1 and 2 cycles behind a disarm of a spilled monitor gives
+       REMOVED and no wake, or NOT_ARMED and one wake.
+
+The pipeline model also settled a point that section 4 of the
+Multihull-DBU Interface Specification now states. A spill entry freed by a
+write-back is free from the next edge, so the arm of case P2, which
+allocates one edge after the disarm's write-back, must take it. An arm
+that allocates at the same edge as the write-back does not see the entry.
+No run places that alignment exactly, and the model allows either answer
+there.
+
+Each check of these cases was seen to fail at least once on a copy of the
+RTL with one rule broken, such as the row bypass, the spill search against
+the next state, the allocation from the present valid bits, the clear
+bypass of the spill match or the wake withholding. Section 5 names the one
+fault that the cases do not catch.
 
 4 Figures
 =========
@@ -341,5 +436,16 @@ The bench has these known limits.
   the ports. The ``spill`` run places its pairs so that they do, which was
   confirmed once on the present RTL by a probe outside the bench, and a
   change of the bank pipeline can move that alignment.
+* The requests of the cases in section 3.1 are placed by acceptance
+  edge. That they meet the bank at the distances meant was confirmed once
+  on the present RTL by a probe outside the bench, and a change of the
+  path from the ports to the banks can move them.
+* The specification leaves free the order of a lookup and an arm whose
+  response has not been presented. A lookup one cycle behind an arm that
+  spills (case P4) may therefore miss the new entry, and only a lost or a
+  second wake fails. A copy of the RTL whose lookups miss a spill entry
+  inserted in the same cycle passed the ``order``, ``spill``, ``disarm``
+  and ``random`` runs. The ``spill`` run prints how many wakes the lookup
+  behind the arm gave, which is 1 on the present RTL and 0 on that copy.
 * Scan shift and ``test_mode`` are not exercised. ``scan_en``,
   ``test_mode`` and ``scan_in`` are held at 0.
