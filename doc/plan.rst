@@ -259,6 +259,37 @@ wake, AHB-Lite, clocks, resets, scan) and the south edge (device writes).
 The top routes M1 to M7, and M7 over the slices carries the long
 north-south buses. The slice routes M1 to M6. M8 and M9 carry power.
 
+4.3 Die outline
+---------------
+
+The outline follows from the slice's starting utilization and the
+spine's routing. It is derived below from the netlist of SPILL_DEPTH 23
+(run 006 C and run 021 E).
+
+========================================== ================
+Quantity                                   Value
+========================================== ================
+Slice cell area with scan flip-flops       3,416 um2
+Slice SRAM area                            5,618 um2
+Slice core at 56% utilization              16,139 um2
+Slice core height (two banks and halos)    172.26 um
+Slice core width                           93.69 um
+Slice die with 1.08 um margins             95.85 x 174.42 um
+Channel between north and south slices     4.32 um
+Die height, 2 slices, channel, margins     355.32 um
+Die width at 2:3                           236.90 um
+Spine width (die width less two slices)    43.04 um
+Die area                                   84,174 um2
+========================================== ================
+
+The slice came out about 9 um narrower than the 105 um first planned,
+because its cells take 3,416 um2 against the 4,400 um2 estimated. The
+spine was widened to keep the die at 2:3 as planned. At 43 um its global
+route ended with 11 gcell edges over their adjusted capacity and none short
+of tracks, so the routing would also close on a narrower spine. The
+narrowest spine that routes has not been searched, and the outline is
+kept at 2:3.
+
 5 Clock, power, threshold voltage and scan
 ==========================================
 
