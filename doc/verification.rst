@@ -449,3 +449,8 @@ The bench has these known limits.
   behind the arm gave, which is 1 on the present RTL and 0 on that copy.
 * Scan shift and ``test_mode`` are not exercised. ``scan_en``,
   ``test_mode`` and ``scan_in`` are held at 0.
+* The input FIFO of each bank had an immediate assertion that a push
+  never finds it full. It was removed, because in the gate-level runs of
+  the sign-off, which start from random register values, it fired before
+  the reset had acted. Overflow is now seen only through its effects at
+  the ports (a lost or a second wake, or a wrong response).
