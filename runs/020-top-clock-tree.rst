@@ -80,10 +80,13 @@ Gated clock trees                81, built before the spine tree
 Largest register slew, SS        33 ps at the tree builder
 ================================ ============================
 
-On the extracted wires of the final layout (record 021) the spine
-registers read 307.7 to 327.3 ps at SS (mean 316.0 ps) and the slice pins
-166.4 to 170.4 ps, so the slices' registers come 2 to 6 ps after the
-spine's mean. At FF the spine registers read 187.5 to 208.4 ps.
+On the extracted wires of run E of record 021 the spine registers read
+307.7 to 327.3 ps at SS (mean 316.0 ps) and the slice pins 166.4 to 170.4
+ps, so the slices' registers came 2 to 6 ps after the spine's mean. At FF
+the spine registers read 187.5 to 208.4 ps. Builds 1 to 5 were made on
+the old top netlist named in record 021; the final layout (run F there)
+repeats build 5 on the present netlist, with the pins at 172.8 to 173.6
+ps against an aim of 176.5 ps.
 
 4 Not checked here
 ==================

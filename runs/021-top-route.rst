@@ -9,7 +9,8 @@ Run 021: Top from Placement to GDS
 1 Design
 ========
 
-The top netlist (SHA-256 3090acfc9000, RTL of commit 839f0a2) was placed,
+The top netlist (SHA-256 9514fe9fedf6, synthesized from the RTL of commit
+839f0a2) was placed,
 given its clock tree (record 020), routed on M2 to M7 and finished in the
 stock flow, with the slice's routed views (LEF b3a7edd243df, slow Liberty
 46f7b4d94270, GDS 6146e93223ba, the views of run 006 C). The slice is
@@ -25,31 +26,37 @@ with the four slices merged from the slice's GDS.
 2 Stages
 ========
 
-The stages of the final layout are listed below, read with ``make
-top-timing`` in func mode: slack in ps, setup at SS and hold at FF, area
-over the core with the four slices (66,873 um2 of it).
+The stages of the final layout (run F below) are listed below, read with
+``make top-timing`` in func mode: slack in ps, setup at SS and hold at FF,
+area over the core with the four slices (66,873 um2 of it).
 
 ============= ========== ========= ========== ========== ===== ===========
 Stage         Wires      WNS       TNS        Hold WNS   DRC   Area um2
 ============= ========== ========= ========== ========== ===== ===========
-3_place       placement  -66.9     -1,748.1   +8.8       --    71,194
-4_cts         placement  -4.4      -8.3       +8.7       --    71,454
-5_1_grt       global     -34.8     -461.6     +7.4       --    72,153
-6_final       extracted  -36.4     -161.8     +4.5       0     72,153
-7_eco         extracted  +3.9      0          +9.8       0     72,200
+3_place       placement  -52.2     -309.6     +8.9       --    71,085
+4_cts         placement  -4.0      -7.6       +9.6       --    71,274
+5_1_grt       global     -4.3      -7.4       +10.1      --    72,087
+6_final       extracted  -2.6      -2.6       +7.5       0     72,087
+7_eco         extracted  +16.4     0          +10.3      0     72,131
 ============= ========== ========= ========== ========== ===== ===========
 
-Global routing ended with 11 gcell edges over their adjusted capacity and
-none short of tracks, and detailed routing with no violation. In shift
-mode the final layout has +50.4 ps of setup. The flow's own constraints,
-which leave scan_en free, read -32 ps, all of it from scan_en into the
-slices at the func period, a path that neither sign-off mode times.
+Placement is timed with ideal clocks. Global routing ended with 40 gcell
+edges over their adjusted capacity and none short of tracks, and detailed
+routing, before and after the ECO, with no violation. One ECO round was
+enough. In shift mode the final layout has +80.9 ps of setup. The flow's
+own constraints, which leave scan_en free, read -33.7 ps, all of it from
+scan_en into the slices at the func period, a path that neither sign-off
+mode times. The top's own cells take about 5,260 um2.
 
 3 Trials
 ========
 
 The layouts made on the way are listed below (6_final and 7_eco on
-extracted wires, func mode, SS). Flat timing is that of record 022.
+extracted wires, func mode, SS). Flat timing is that of record 022. Runs A
+to E were made, by mistake, from the top netlist of run 002 (SHA-256
+9f100cfd7459), which the top's results folder still held, and sign-off's
+equivalence check showed it. Run F is the same flow on the netlist of the
+present RTL.
 
 ===== ============================== ========= ========= ==============
 Run   Change                         6_final   7_eco     Flat SS setup
@@ -60,6 +67,7 @@ B     slice views with wires         -19.5     +12.8     +16.6
 C     slice drivers on the hub       -8.2      -2.8      -7.0
 D     C with an SLVT trunk           -33.8     -10.6     not run
 E     D with the spine root delayed  -36.4     +3.9      +4.6
+F     E on the present netlist       -2.6      +16.4     +13.4
 ===== ============================== ========= ========= ==============
 
 In run A the slice's Liberty views had been written before its
@@ -68,7 +76,9 @@ A and B used a repair command of the router's own and was then rewritten
 with OpenROAD's commands (repair_timing, incremental global route,
 detailed route), which runs C to E use.
 
-Runs C and D ended on the scan outputs of the south slices. Each runs
+In the old netlist the wake handoff outputs came straight from the
+search logic, and runs C and D ended on the scan outputs of the south
+slices. Each runs
 from the slice's last scan flip-flop (490 ps from the slice's clock pin
 in its slow view) through about 350 um of buffered wire to its port on
 the north edge, against the 40% budget that the SDC gives scan ports in
@@ -83,7 +93,7 @@ The slack of these paths follows the slices' clock against the spine's
 mean. Run D made the trunk faster, which moved the spine as much as the
 slices and left them later, and run E delays the spine root until the
 slice pins meet their aim. Results moved by up to 25 ps between runs of
-the same settings, so the +3.9 ps of run E is a narrow margin.
+the same settings.
 
 4 Not done or not checked
 =========================

@@ -31,23 +31,24 @@ no summary; it did::
 2 Results
 =========
 
-The layout is run E of record 021, with the slice views of run 006 C.
+The layout is run F of record 021, with the slice views of run 006 C.
 Slack is in ps over all paths, inside the slices too.
 
 =========== =========== =========== =========== =========== ============
 Mode        Corner      Setup WNS   Setup TNS   Hold WNS    Unannotated
 =========== =========== =========== =========== =========== ============
-func        SS          +4.6        0           +28.1       0
-func        FF          +169.8      0           +11.3       0
-shift       SS          +50.4       0           +28.1       0
-shift       FF          +199.5      0           +11.3       0
+func        SS          +13.4       0           +31.9       0
+func        FF          +172.3      0           +10.3       0
+shift       SS          +80.9       0           +31.9       0
+shift       FF          +192.2      0           +10.3       0
 =========== =========== =========== =========== =========== ============
 
-The worst setup paths at SS are the wake handoff outputs (``wake_ctx``,
-+6.7 ps) and the scan outputs of the slices. The port budgets count from
-the mean clock arrival at the registers, which in the flat design takes
-in the slices' registers too. That mean came 8 ps later than the top's
-own in run A of record 021, so the top's repair aims 15 ps past zero.
+The worst setup paths at SS end in the ready map (``low_after_q``,
+``bitmap_q``, ``group_after_q``, +23.5 ps and less margin inside). The
+port budgets count from the mean clock arrival at the registers, which in
+the flat design takes in the slices' registers too. That mean came 8 ps
+later than the top's own in run A of record 021, so the top's repair aims
+15 ps past zero.
 
 3 Slice boundary
 ================
@@ -55,23 +56,23 @@ own in run A of record 021, so the top's repair aims 15 ps past zero.
 The worst path through each slice's pins is listed below (func mode).
 Slices 0 and 1 stand as drawn, slices 2 and 3 are mirrored. The wake
 path starts at a ``wake_vec`` register of the slice and ends at the ready
-bitmap at mid-spine. The request group takes the request and credit pins.
+map's ``eligible_q`` at mid-spine. The request group takes the request and
+credit pins.
 
 ========= =========== ============= ============ ============= ============
 Slice     Orientation Wake setup SS Wake hold FF Request setup Request hold
                                                  SS            FF
 ========= =========== ============= ============ ============= ============
-u_slice0  R0, north   +276.4        +62.7        +130.7        +47.1
-u_slice1  R0, south   +145.8        +142.0       +260.8        +41.1
-u_slice2  MY, north   +279.8        +62.7        +117.9        +50.5
-u_slice3  MY, south   +117.5        +122.4       +236.6        +52.6
+u_slice0  R0, north   +515.1        +54.4        +150.1        +61.6
+u_slice1  R0, south   +101.5        +114.2       +211.3        +69.2
+u_slice2  MY, north   +511.6        +53.8        +124.3        +61.2
+u_slice3  MY, south   +93.7         +145.6       +253.7        +56.7
 ========= =========== ============= ============ ============= ============
 
 The wake path of review finding 7 meets its period in both orientations.
-A mirrored slice and its copy as drawn differ by 3 to 28 ps. The south
-slices have about 150 ps less than the north ones on their way to the
-group flags of the ready bitmap; where the flags were placed was not
-traced.
+A mirrored slice and its copy as drawn differ by 4 to 8 ps. The south
+slices have about 410 ps less than the north ones; where the ready map's
+registers were placed was not traced.
 
 4 Not checked
 =============

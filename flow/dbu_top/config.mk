@@ -4,7 +4,13 @@
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 HOOKS       := $(PROJECT_DIR)/flow/scripts
-ABSTRACT    := $(PROJECT_DIR)/build/dbu_slice/abstract
+
+# The slice enters by its routed views. Before they exist, the placed
+# abstract can stand in for them (see flow/top.mk).
+SLICE_LEF       ?= $(PROJECT_DIR)/build/dbu_slice/views/dbu_slice.lef
+SLICE_LIB_SLOW  ?= $(PROJECT_DIR)/build/dbu_slice/views/dbu_slice_SS.lib
+SLICE_LIB_FAST  ?= $(PROJECT_DIR)/build/dbu_slice/views/dbu_slice_FF.lib
+SLICE_GDS       ?= $(PROJECT_DIR)/build/dbu_slice/final/dbu_slice.gds
 
 # ----------------------------------------------------------------------------
 # Design
@@ -21,12 +27,17 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/dbu_top.sdc
 # the flow clears SDC_FILE after synthesis.
 export FLOW_SDC_FILE       = $(PROJECT_DIR)/constraints/dbu_top.sdc
 
-# The slice enters as its placed abstract and slow-corner view.
-export ADDITIONAL_LEFS     = $(ABSTRACT)/dbu_slice.lef
-export ADDITIONAL_LIBS     = $(ABSTRACT)/dbu_slice.lib
+export ADDITIONAL_LEFS     = $(SLICE_LEF)
+export ADDITIONAL_LIBS     = $(SLICE_LIB_SLOW)
+export ADDITIONAL_GDS      = $(SLICE_GDS)
 
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
+
+# Setup is repaired at the slow corner and hold at both.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -81,3 +92,34 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk is built by the hook. The tree builder then works below the two
+# spine roots, the fabric clock and the gated clocks, and the port budgets
+# are read again once the tree stands.
+export PRE_CTS_TCL            = $(HOOKS)/top_clock.tcl
+export TOP_CLOCK_TRUNK_CELL   = BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_SLICE_CELL   = BUFx24_ASAP7_75t_SL
+export TOP_CLOCK_TRUNK_STEP   = 60.0
+export TOP_CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -max_sink_slew 70
+
+# Buffers that delay a slice clock pin, and how near its registers must come
+# to the spine's (ps)
+export TOP_CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_SLICE_TOLERANCE = 10
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOKS)/top_cts_repair.tcl
+
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER  = M4
+export PRE_FINAL_REPORT_TCL   = $(HOOKS)/top_layer_rc.tcl
