@@ -21,7 +21,7 @@ all: slice-place top-place
 # ------------------------------------------------------------------------------
 
 SIGNOFF       ?= signoff
-FUNCTION_ONLY ?= lock,design,bench,mutants
+FUNCTION_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: function-top function-slice early-slice early-top
 function-top:
