@@ -32,7 +32,7 @@ in [runs/](runs/runs.rst).
 | Slice starting utilization | 56% | 57.8% | 002 |
 | Channel between slices | <= 10 um | 4.32 um | 002 |
 | SLVT share of cells, routed | <= 35% | slice 11.4%, top with slices 11.7% | make vt-share; 90985cf |
-| Static IR drop | slice 1%, top 2% | slice 0.84%; top 2.70% in the last run that read it | 006 C; top open |
+| Static IR drop | slice 1%, top 2% | slice passes; top VDD 6.95%, VSS 2.52% (147.1 mW) | S-slice, top-ir; 90985cf |
 | DRC, LVS | clean | both levels pass | S-slice, S-top; 90985cf |
 | Mutants caught | at least 85% | top passes both items; slice passes | S-top, S-slice; 90985cf |
 
@@ -51,21 +51,22 @@ Closed:
 - Both levels routed to GDS with the slices merged, the slice's hand-off
   views (LEF, Liberty at SS, TT and FF each written in a session of its own,
   netlist, SPEF, SDC), flat timing across the hierarchy in both modes.
-- Whole sign-off of the slice: every check passes in run S-slice except the
-  mutant row, which the strengthened bench now clears (rerun under way when
-  this was written).
+- Whole sign-off of the slice: SIGNOFF PASS (S-slice rerun on 90985cf, 27
+  checks passed).
+- Scan shift simulation of the routed netlists: every one of the 21 chains
+  passes its pattern at the length of the scan reports (`make scan-sim`).
 
 Open:
 - Gate-level simulation of the top fails: immediate assertions in the bank
   (`rtl/dbu_bank.sv`, the one-hot match checks) fire from random register
   starts before the reset has acted, as the request FIFO's did. The netlist
   is not at fault; the assertions must be gated by the reset state.
-- Power, IR drop and levels of the top did not run in S-top, because the
-  slice's report was written while the top run was already under way. The
-  previous reading of the top's IR drop was 2.70% against 2%, near the
-  slice clock driver in the spine; a denser top grid on M8 and M9 is the
-  planned fix.
-- The scan shift simulation of the routed netlists has not yet passed.
+- Static IR drop of the top: VDD 6.95% and VSS 2.52% against 2% (run
+  top-ir, power and IR alone on 90985cf). The VDD bumps are fewer than the
+  VSS ones and the M8 and M9 straps are sparse; a denser top grid and bump
+  pattern is the planned fix.
+- Levels: the top's whole run must be repeated now that the slice has
+  passed on the same GDS and RTL.
 - The slice's measured port budgets (about 420 ps outside for inputs) exceed
   the slice SDC's 355.5 ps; flat timing passes regardless.
 
