@@ -126,3 +126,25 @@ figure that the stage does not give.
      - --
      - --
      - --
+   * - 024
+     - 2026-12-22
+     - 90985cf
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +39.7
+     - 0
+     - +18.6
+     - --
+     - 0
+     - 3,812
+   * - 025
+     - 2026-12-22
+     - 90985cf
+     - top
+     - whole sign-off, FAIL on gatesim, IR (VDD 6.95%) and levels
+     - +15.2
+     - 0
+     - +10.2
+     - --
+     - 0
+     - 5,163
