@@ -414,6 +414,28 @@ open, as listed below.
        give ERROR, which holds because the request and its
        acknowledgement each cross two synchronizer stages.
 
+Assertions in the design
+------------------------
+
+The RTL carries immediate assertions in the bank (the way and spill
+matches are one-hot at most, the spill-found flag agrees with the spill
+match, and a line is never in the table and the spill buffer at once)
+and in each bank's request FIFO (a push never finds it full, because the
+spine sends only against credits). They are written inside the
+deasserted reset, but the reset synchronizers and the distributed reset
+of the banks start from random values in the gate-level runs of the
+sign-off, so on the first edges they read unrelated register values.
+
+The bench therefore turns every assertion of the design off at time
+zero (``$assertoff``) and on again (``$asserton``) once both resets have
+been held for four fabric clock cycles, just before the core reset is
+released. From then on they check every cycle of every run, through the
+later core and fabric resets too, which the assertions' own reset terms
+cover. This enable was added after the RTL freeze, as was the request
+FIFO's assertion, which had been removed for the same reason; the
+failing gate-level runs of the top's sign-off (run record 024) allow
+both changes. Neither changes the netlist.
+
 The bench has these known limits.
 
 * A lookup accepted before an arm's response may fire the new monitor,
@@ -449,8 +471,3 @@ The bench has these known limits.
   behind the arm gave, which is 1 on the present RTL and 0 on that copy.
 * Scan shift and ``test_mode`` are not exercised. ``scan_en``,
   ``test_mode`` and ``scan_in`` are held at 0.
-* The input FIFO of each bank had an immediate assertion that a push
-  never finds it full. It was removed, because in the gate-level runs of
-  the sign-off, which start from random register values, it fired before
-  the reset had acted. Overflow is now seen only through its effects at
-  the ports (a lost or a second wake, or a wrong response).
