@@ -148,3 +148,25 @@ figure that the stage does not give.
      - --
      - 0
      - 5,163
+   * - 030
+     - 2026-12-22
+     - 8100890
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +39.7
+     - 0
+     - +18.6
+     - --
+     - 0
+     - 3,812
+   * - 031
+     - 2026-12-22
+     - 8100890
+     - top
+     - every check but drc, FAIL on IR only (VDD 6.95%), gatesim 22 of 22
+     - +15.2
+     - 0
+     - +10.2
+     - --
+     - --
+     - 5,163
