@@ -80,14 +80,186 @@ vt-share-selftest:
 	@echo "vt-share-selftest: the check failed on both bad inputs"
 
 # ------------------------------------------------------------------------------
+# Own checks of the final layouts
+# ------------------------------------------------------------------------------
+
+OWN_DIR     = $(CURDIR)/build/own_checks
+CHECK_EXE   = $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES)
+SLICE_FINAL_NETLIST = $(SLICE_VIEWS)/dbu_slice.v
+
+# Utilization of the routed slice and of the spine. The plan gives only the
+# slice's starting utilization, so both figures are reported without a limit.
+UTIL_SLICE_DB ?= $(SLICE_FINAL)/dbu_slice.odb
+UTIL_TOP_DB   ?= $(TOP_FINAL)/dbu_top.odb
+
+.PHONY: utilization utilization-selftest
+utilization:
+	mkdir -p $(OWN_DIR)
+	UTIL_LEVEL=dbu_slice UTIL_DB=$(UTIL_SLICE_DB) UTIL_REPORT=$(OWN_DIR)/utilization_dbu_slice.rpt \
+	    $(CHECK_EXE) $(CURDIR)/scripts/utilization.tcl > $(OWN_DIR)/utilization_dbu_slice.log 2>&1 \
+	    || { tail -n 5 $(OWN_DIR)/utilization_dbu_slice.log; echo "utilization: FAIL slice"; exit 1; }
+	UTIL_LEVEL=dbu_top UTIL_DB=$(UTIL_TOP_DB) UTIL_REPORT=$(OWN_DIR)/utilization_dbu_top.rpt \
+	    $(CHECK_EXE) $(CURDIR)/scripts/utilization.tcl > $(OWN_DIR)/utilization_dbu_top.log 2>&1 \
+	    || { tail -n 5 $(OWN_DIR)/utilization_dbu_top.log; echo "utilization: FAIL top"; exit 1; }
+	@cat $(OWN_DIR)/utilization_dbu_slice.rpt $(OWN_DIR)/utilization_dbu_top.rpt
+	@echo "utilization: PASS, slice $$(awk '$$1 == "utilization" {print $$2}' $(OWN_DIR)/utilization_dbu_slice.rpt)%," \
+	    "spine $$(awk '$$1 == "utilization" {print $$2}' $(OWN_DIR)/utilization_dbu_top.rpt)%, figures only"
+
+# The script must stop on a missing database and on a slice database read
+# as the top.
+utilization-selftest:
+	mkdir -p $(OWN_DIR)/selftest
+	! UTIL_LEVEL=dbu_slice UTIL_DB=$(OWN_DIR)/selftest/missing.odb UTIL_REPORT=$(OWN_DIR)/selftest/util_missing.rpt \
+	    $(CHECK_EXE) $(CURDIR)/scripts/utilization.tcl > $(OWN_DIR)/selftest/util_missing.log 2>&1
+	grep -q 'missing or empty input' $(OWN_DIR)/selftest/util_missing.log
+	! UTIL_LEVEL=dbu_top UTIL_DB=$(UTIL_SLICE_DB) UTIL_REPORT=$(OWN_DIR)/selftest/util_wrong.rpt \
+	    $(CHECK_EXE) $(CURDIR)/scripts/utilization.tcl > $(OWN_DIR)/selftest/util_wrong.log 2>&1
+	grep -q 'holds no block dbu_top' $(OWN_DIR)/selftest/util_wrong.log
+	test ! -e $(OWN_DIR)/selftest/util_missing.rpt && test ! -e $(OWN_DIR)/selftest/util_wrong.rpt
+	@echo "utilization-selftest: the script failed on both bad inputs"
+
+# Clock insertion delay and skew at SS and FF: the slice from its clk port,
+# the top with the slice's timing view, and flat through the slices.
+CLOCK_DIR  = $(OWN_DIR)/clock_tree
+CLOCK_RUNS = slice_SS slice_FF top_SS top_FF flat_SS flat_FF
+CLOCK_SLICE_SPEF_SS ?= $(SLICE_VIEWS)/dbu_slice_SS.spef
+CLOCK_SLICE_SPEF_FF ?= $(SLICE_VIEWS)/dbu_slice_FF.spef
+
+# $(1) level, $(2) SS or FF, $(3) folder, further inputs in the environment
+define clock_session
+	CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3)/$(1)_$(2).rpt \
+	    $(CHECK_EXE) $(CURDIR)/scripts/clock_tree.tcl > $(3)/$(1)_$(2).log 2>&1 \
+	    || { tail -n 5 $(3)/$(1)_$(2).log; echo "clock-tree: $(1) $(2) did not run"; exit 1; }
+endef
+
+# $(1) SS or FF
+define clock_levels
+	CLOCK_SDC=$(CURDIR)/constraints/dbu_slice.sdc CLOCK_LIBS="$(call slice_libs,$(1))" \
+	CLOCK_DB=$(SLICE_FINAL)/dbu_slice.odb CLOCK_SPEF=$(SLICE_VIEWS)/dbu_slice_$(1).spef \
+	    $(call clock_session,slice,$(1),$(CLOCK_DIR))
+	CLOCK_SDC=$(CURDIR)/constraints/dbu_top.sdc CLOCK_LIBS="$(call top_libs,$(1)) $(SLICE_VIEWS)/dbu_slice_$(1).lib" \
+	CLOCK_LEFS="$(PLATFORM_LEFS) $(SLICE_VIEWS)/dbu_slice.lef" \
+	CLOCK_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v CLOCK_TOP_SPEF=$(TOP_FINAL)/dbu_top.spef \
+	    $(call clock_session,top,$(1),$(CLOCK_DIR))
+	CLOCK_SDC=$(CURDIR)/constraints/dbu_top.sdc CLOCK_LIBS="$(call top_libs,$(1))" CLOCK_LEFS="$(FLAT_LEFS)" \
+	CLOCK_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v CLOCK_TOP_SPEF=$(TOP_FINAL)/dbu_top.spef \
+	CLOCK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) CLOCK_SLICE_SPEF=$(CLOCK_SLICE_SPEF_$(1)) \
+	    $(call clock_session,flat,$(1),$(CLOCK_DIR))
+endef
+
+.PHONY: clock-tree clock-tree-selftest
+clock-tree:
+	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	$(call clock_levels,SS)
+	$(call clock_levels,FF)
+	set -o pipefail; tclsh scripts/clock_summary.tcl $(CLOCK_DIR) $(CLOCK_RUNS) | tee $(CLOCK_DIR)/summary.rpt
+
+# The flat session must stop on a missing slice SPEF, and the summary must
+# fail on a run without sinks.
+clock-tree-selftest:
+	rm -rf $(CLOCK_DIR)_selftest && mkdir -p $(CLOCK_DIR)_selftest
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree \
+	    CLOCK_DIR=$(CLOCK_DIR)_selftest CLOCK_SLICE_SPEF_SS=$(CLOCK_DIR)_selftest/missing.spef \
+	    > $(CLOCK_DIR)_selftest.log 2>&1
+	grep -q 'missing or empty input .*missing.spef' $(CLOCK_DIR)_selftest/flat_SS.log
+	test ! -e $(CLOCK_DIR)_selftest/flat_SS.summary
+	printf 'spine_flip_flops 0 0.0 0.0 0.0 0.0\n' > $(CLOCK_DIR)_selftest/empty.summary
+	! tclsh scripts/clock_summary.tcl $(CLOCK_DIR)_selftest empty > $(CLOCK_DIR)_selftest/empty.log
+	grep -q 'FAIL empty spine_flip_flops: 0 sinks' $(CLOCK_DIR)_selftest/empty.log
+	@echo "clock-tree-selftest: the check failed on both bad inputs"
+
+# SLVT share of the final netlists
+.PHONY: vt-share-final
+vt-share-final:
+	mkdir -p $(OWN_DIR)
+	set -o pipefail; $(MAKE) --no-print-directory vt-share VT_SLICE_NETLIST=$(SLICE_FINAL)/dbu_slice.v \
+	    VT_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v | tee $(OWN_DIR)/vt_share.rpt
+
+# Four-state check of the final netlists. The synthesis netlist's
+# self-test cuts an input pin that the port buffer of the final netlist
+# does not have, so the final netlist gets a cut of its own.
+XCHECK_FINAL_DIR = $(OWN_DIR)/xcheck
+
+.PHONY: xcheck-final xcheck-final-selftest
+xcheck-final:
+	mkdir -p $(XCHECK_FINAL_DIR)
+	set -o pipefail; $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_FINAL_DIR) \
+	    XCHECK_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	    | tee $(XCHECK_FINAL_DIR)/xcheck.rpt
+	@grep -E '^XCHECK' $(XCHECK_FINAL_DIR)/xcheck.log | tail -n 5
+
+xcheck-final-selftest:
+	mkdir -p $(XCHECK_FINAL_DIR)/selftest
+	tclsh scripts/cut_driver.tcl $(TOP_FINAL)/dbu_top.v $(XCHECK_FINAL_DIR)/selftest/cut.v snp_ready
+	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_FINAL_DIR)/selftest \
+	    XCHECK_TOP_NETLIST=$(XCHECK_FINAL_DIR)/selftest/cut.v XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	    > $(XCHECK_FINAL_DIR)/selftest.log 2>&1
+	grep -q '^XCHECK FAIL' $(XCHECK_FINAL_DIR)/selftest/xcheck.log
+	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_FINAL_DIR)/selftest \
+	    XCHECK_TOP_NETLIST=$(XCHECK_FINAL_DIR)/selftest/missing.v XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	    > $(XCHECK_FINAL_DIR)/selftest_missing.log 2>&1
+	grep -q 'netlist missing' $(XCHECK_FINAL_DIR)/selftest_missing.log
+	@echo "xcheck-final-selftest: the check failed on both bad inputs"
+
+# Floorplan check of both final layouts. Both levels are checked before
+# the target fails.
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	mkdir -p $(OWN_DIR)
+	@status=0; \
+	CHECK_LEVEL=dbu_slice CHECK_DEF=$(SLICE_FINAL)/dbu_slice.def CHECK_CONFIG=$(CURDIR)/flow/dbu_slice/config.mk \
+	CHECK_LEFS="$(PLATFORM_LEFS) $(SLICE_SRAM_LEF)" \
+	    $(FLOORPLAN_CHECK) > $(OWN_DIR)/floorplan_dbu_slice.log 2>&1 || status=1; \
+	CHECK_LEVEL=dbu_top CHECK_DEF=$(TOP_FINAL)/dbu_top.def CHECK_CONFIG=$(CURDIR)/flow/dbu_top/config.mk \
+	CHECK_LEFS="$(PLATFORM_LEFS) $(SLICE_VIEWS)/dbu_slice.lef" \
+	    $(FLOORPLAN_CHECK) > $(OWN_DIR)/floorplan_dbu_top.log 2>&1 || status=1; \
+	for level in dbu_slice dbu_top; do \
+	    grep -E '^(PASS|FAIL) |^[0-9]+ passed' $(OWN_DIR)/floorplan_$$level.log > $(OWN_DIR)/floorplan_$$level.rpt; \
+	    echo "$$level"; cat $(OWN_DIR)/floorplan_$$level.rpt; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-floorplan-final: FAIL"; exit 1; fi; \
+	echo "check-floorplan-final: PASS, both levels"
+
+# The floorplan check's self-test spoils the placed slice, which the final
+# build leaves as a database only.
+check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
+
+# Every own check and self-test, each run even after a failure. The SLVT
+# share and its self-test read the final netlists.
+OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
+             vt-share-final vt-share-selftest utilization utilization-selftest \
+             clock-tree clock-tree-selftest xcheck-final xcheck-final-selftest \
+             check-floorplan-final check-floorplan-selftest
+
+.PHONY: own-checks
+own-checks:
+	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.new
+	@mkdir -p $(OWN_DIR)
+	@for target in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
+	        VT_SLICE_NETLIST=$(SLICE_FINAL)/dbu_slice.v VT_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v; then \
+	        echo "$$target PASS" >> $(OWN_DIR)/results.new; \
+	    else \
+	        echo "$$target FAIL" >> $(OWN_DIR)/results.new; echo $$target >> $(OWN_DIR)/failed; \
+	    fi; \
+	done; \
+	mv $(OWN_DIR)/results.new $(OWN_DIR)/results.txt; cat $(OWN_DIR)/results.txt; \
+	test ! -e $(OWN_DIR)/failed || { echo "own-checks: FAIL $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
+	@echo "own-checks: PASS, $(words $(OWN_CHECKS)) targets"
+
+# ------------------------------------------------------------------------------
 # Whole sign-off of both levels, from the committed files
 # ------------------------------------------------------------------------------
 
 SLICE_SIGNOFF_JOBS ?= 5
 
+# The own checks run between the two levels' runs. A failed own check
+# does not hold back the top's run, but fails the target at its end.
 signoff: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory flat-timing flat-timing-selftest scan-sim scan-sim-selftest
-	$(MAKE) --no-print-directory vt-share VT_SLICE_NETLIST=$(SLICE_FINAL)/dbu_slice.v VT_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v
+	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
+	$(MAKE) --no-print-directory own-checks || { mkdir -p $(OWN_DIR); echo own-checks >> $(OWN_DIR)/failed; }
 	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full
+	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
+	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
