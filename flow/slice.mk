@@ -103,6 +103,7 @@ $(SLICE_FINAL)/dbu_slice.def: $(SLICE_LAST_DB)
 	cp $< $(SLICE_FINAL)/dbu_slice.odb
 	FLOW_DB=$< FLOW_DEF=$@ FLOW_NETLIST=$(SLICE_FINAL)/dbu_slice.v \
 	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/write_def.tcl
+	$(call build_stamp,$(SLICE_FINAL)/build.stamp)
 
 # The layout is streamed from the final DEF with the flow's technology file,
 # whose LEF paths count from the DEF's folder, so the DEF is streamed where
@@ -124,8 +125,9 @@ $(SLICE_FINAL)/dbu_slice.gds: $(SLICE_FINAL)/dbu_slice.def $(SLICE_RESULTS)/6_fi
 
 # Each corner's Liberty view is written in a session of its own, because
 # with several corners loaded every view gets the slow clock-to-output.
-.PHONY: slice-views
+.PHONY: slice-views slice-mode-sdc
 slice-views: $(SLICE_VIEWS)/dbu_slice_SS.lib $(SLICE_VIEWS)/dbu_slice_TT.lib $(SLICE_VIEWS)/dbu_slice_FF.lib
+slice-mode-sdc: $(SLICE_VIEWS)/dbu_slice_func.sdc $(SLICE_VIEWS)/dbu_slice_shift.sdc
 
 $(SLICE_VIEWS)/dbu_slice_%.lib: $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc $(FLOW_SCRIPTS)/slice_views.tcl
 	mkdir -p $(SLICE_VIEWS)
@@ -133,6 +135,15 @@ $(SLICE_VIEWS)/dbu_slice_%.lib: $(SLICE_FINAL)/dbu_slice.def constraints/dbu_sli
 	    $(call slice_session,$(SLICE_FINAL)/dbu_slice.odb,slice_views.tcl) > $(SLICE_VIEWS)/views_$*.log 2>&1 \
 	    || { tail -n 30 $(SLICE_VIEWS)/views_$*.log; exit 1; }
 	grep -E '^slice_views' $(SLICE_VIEWS)/views_$*.log
+
+# Constraints of each sign-off mode, written by the timer from the SDC
+$(SLICE_VIEWS)/dbu_slice_func.sdc $(SLICE_VIEWS)/dbu_slice_shift.sdc: $(SLICE_VIEWS)/dbu_slice_%.sdc: \
+        $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc $(FLOW_SCRIPTS)/mode_sdc.tcl
+	mkdir -p $(SLICE_VIEWS)
+	FLOW_DB=$(SLICE_FINAL)/dbu_slice.odb FLOW_SDC=$(CURDIR)/constraints/dbu_slice.sdc FLOW_MODE=$* FLOW_OUT=$@ \
+	FLOW_LIBS="$(call slice_libs,SS)" \
+	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/mode_sdc.tcl > $(SLICE_VIEWS)/sdc_$*.log 2>&1 \
+	    || { tail -n 30 $(SLICE_VIEWS)/sdc_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Port budgets at the top

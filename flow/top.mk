@@ -18,7 +18,7 @@ SLICE_GDS      ?= $(CURDIR)/build/dbu_slice/final/dbu_slice.gds
 export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST SLICE_GDS
 
 # Liberty of every threshold voltage at one corner, then with the SRAM's
-# typical view. $(1) SS or FF
+# typical view. $(1) SS, TT or FF
 top_cell_libs = $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_2[12]*)
 top_libs      = $(call top_cell_libs,$(1)) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 
@@ -108,6 +108,7 @@ $(TOP_FINAL)/dbu_top.def: $(TOP_ECO_DB)
 	FLOW_DB=$< FLOW_DEF=$@ FLOW_NETLIST=$(TOP_FINAL)/dbu_top.v FLOW_SPEF=$(TOP_FINAL)/dbu_top.spef \
 	    $(call top_session,$<,top_export.tcl) > $(TOP_REPORTS)/7_export.log 2>&1 \
 	    || { tail -n 30 $(TOP_REPORTS)/7_export.log; exit 1; }
+	$(call build_stamp,$(TOP_FINAL)/build.stamp)
 
 $(TOP_FINAL)/dbu_top.v $(TOP_FINAL)/dbu_top.spef: $(TOP_FINAL)/dbu_top.def
 
@@ -128,6 +129,41 @@ $(TOP_FINAL)/dbu_top.gds: $(TOP_FINAL)/dbu_top.def $(TOP_RESULTS)/6_final.gds $(
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_REPORTS)/7_stream.log 2>&1 \
 	    || { tail -n 30 $(TOP_REPORTS)/7_stream.log; exit 1; }
 	grep -q 'dbu_slice' $(TOP_REPORTS)/7_stream.log || { echo "top-final: the slice GDS was not merged"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view and parasitics in a session of its own, with
+# the slice's view of the same corner, as the slice's views are written.
+# The final database keeps the names from before the export, so the
+# netlist is written again with the views.
+TOP_VIEWS = $(CURDIR)/build/dbu_top/views
+
+.PHONY: top-views top-mode-sdc
+top-views: $(TOP_VIEWS)/dbu_top_SS.lib $(TOP_VIEWS)/dbu_top_TT.lib $(TOP_VIEWS)/dbu_top_FF.lib
+top-mode-sdc: $(TOP_VIEWS)/dbu_top_func.sdc $(TOP_VIEWS)/dbu_top_shift.sdc
+
+$(TOP_VIEWS)/dbu_top_%.lib: $(TOP_FINAL)/dbu_top.def $(TOP_SLICE_VIEWS)/dbu_slice_%.lib \
+                            constraints/dbu_top.sdc $(FLOW_SCRIPTS)/top_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	FLOW_DB=$(TOP_FINAL)/dbu_top.odb FLOW_SDC=$(CURDIR)/constraints/dbu_top.sdc FLOW_RCX=$(TOP_RCX) \
+	FLOW_PLATFORM=$(TOP_PLATFORM) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_CORNER=$* FLOW_VIEWS=$(TOP_VIEWS) \
+	FLOW_LIBS="$(call top_libs,$*) $(TOP_SLICE_VIEWS)/dbu_slice_$*.lib" \
+	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/top_views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 \
+	    || { tail -n 30 $(TOP_VIEWS)/views_$*.log; exit 1; }
+	grep -E '^top_views' $(TOP_VIEWS)/views_$*.log
+
+$(TOP_VIEWS)/dbu_top.lef $(TOP_VIEWS)/dbu_top.v: $(TOP_VIEWS)/dbu_top_SS.lib
+
+# Constraints of each sign-off mode, written by the timer from the SDC
+$(TOP_VIEWS)/dbu_top_func.sdc $(TOP_VIEWS)/dbu_top_shift.sdc: $(TOP_VIEWS)/dbu_top_%.sdc: \
+        $(TOP_FINAL)/dbu_top.def $(SLICE_LIB_SLOW) constraints/dbu_top.sdc $(FLOW_SCRIPTS)/mode_sdc.tcl
+	mkdir -p $(TOP_VIEWS)
+	FLOW_DB=$(TOP_FINAL)/dbu_top.odb FLOW_SDC=$(CURDIR)/constraints/dbu_top.sdc FLOW_MODE=$* FLOW_OUT=$@ \
+	FLOW_LIBS="$(call top_libs,SS) $(SLICE_LIB_SLOW)" \
+	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/mode_sdc.tcl > $(TOP_VIEWS)/sdc_$*.log 2>&1 \
+	    || { tail -n 30 $(TOP_VIEWS)/sdc_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
