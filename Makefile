@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/slice.mk
 -include flow/top.mk
+include flow/handoff.mk
 -include model/model.mk
 
 .PHONY: all ci signoff clean-signoff
@@ -254,12 +255,14 @@ own-checks:
 SLICE_SIGNOFF_JOBS ?= 5
 
 # The own checks run between the two levels' runs. A failed own check
-# does not hold back the top's run, but fails the target at its end.
+# does not hold back the top's run or the hand-off, but fails the target at
+# its end.
 signoff: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
 	$(MAKE) --no-print-directory own-checks || { mkdir -p $(OWN_DIR); echo own-checks >> $(OWN_DIR)/failed; }
 	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full
+	$(MAKE) --no-print-directory handoff handoff-selftest
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
