@@ -187,6 +187,7 @@ xcheck-final:
 	set -o pipefail; $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_FINAL_DIR) \
 	    XCHECK_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
 	    | tee $(XCHECK_FINAL_DIR)/xcheck.rpt
+	@printf '%-6s %s\n' top $(TOP_FINAL)/dbu_top.v slice $(SLICE_FINAL_NETLIST) | tee -a $(XCHECK_FINAL_DIR)/xcheck.rpt
 	@grep -E '^XCHECK' $(XCHECK_FINAL_DIR)/xcheck.log | tail -n 5
 
 xcheck-final-selftest:
