@@ -93,11 +93,12 @@ manifest=$out/MANIFEST.txt
     echo "commit     $commit"
     echo "tree       $tree"
     echo "collected  $(date -u +%Y-%m-%dT%H:%M:%SZ)"
-    for stamp in "$slice_final/build.stamp" "$top_final/build.stamp"; do
+    for level in dbu_slice dbu_top; do
+        if [ "$level" = dbu_slice ]; then stamp=$slice_final/build.stamp; else stamp=$top_final/build.stamp; fi
         if [ -s "$stamp" ]; then
-            echo "build      $(tr '\n' ' ' < "$stamp")"
+            printf "%-10s %s\n" "$level" "$(tr '\n' ' ' < "$stamp")"
         else
-            echo "build      no stamp in $(dirname "$stamp"), built before stamps were written"
+            printf "%-10s %s\n" "$level" "no build stamp in $(dirname "$stamp")"
         fi
     done
     echo
