@@ -148,3 +148,27 @@ figure that the stage does not give.
      - --
      - 0
      - 5,163
+   * - 028
+     - 2026-12-22
+     - 93d8570
+     - slice
+     - own checks on the final layout, utilization 58.9%, clock skew
+       13.2 ps at SS, floorplan check FAIL (utilization, chain tracer)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,812
+   * - 028
+     - 2026-12-22
+     - 93d8570
+     - top
+     - own checks and hand-off, spine utilization 34.6%, flat clock
+       skew 35.3 ps at SS
+     - +13.4
+     - 0
+     - +10.3
+     - --
+     - --
+     - 5,163
