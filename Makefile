@@ -203,20 +203,25 @@ xcheck-final-selftest:
 	grep -q 'netlist missing' $(XCHECK_FINAL_DIR)/selftest_missing.log
 	@echo "xcheck-final-selftest: the check failed on both bad inputs"
 
-# Floorplan check of both final layouts. Both levels are checked before
-# the target fails.
+# Floorplan check of both final layouts, and of the placed slice, on which
+# the plan's starting utilization is judged. The final slice reports its
+# routed utilization without a bound. Every layout is checked before the
+# target fails.
 .PHONY: check-floorplan-final
-check-floorplan-final:
+check-floorplan-final: $(SLICE_RESULTS)/3_3_place_gp.def
 	mkdir -p $(OWN_DIR)
 	@status=0; \
-	CHECK_LEVEL=dbu_slice CHECK_DEF=$(SLICE_FINAL)/dbu_slice.def CHECK_CONFIG=$(CURDIR)/flow/dbu_slice/config.mk \
+	CHECK_LEVEL=dbu_slice CHECK_DEF=$(SLICE_RESULTS)/3_3_place_gp.def CHECK_CONFIG=$(CURDIR)/flow/dbu_slice/config.mk \
 	CHECK_LEFS="$(PLATFORM_LEFS) $(SLICE_SRAM_LEF)" \
+	    $(FLOORPLAN_CHECK) > $(OWN_DIR)/floorplan_dbu_slice_placed.log 2>&1 || status=1; \
+	CHECK_LEVEL=dbu_slice CHECK_DEF=$(SLICE_FINAL)/dbu_slice.def CHECK_CONFIG=$(CURDIR)/flow/dbu_slice/config.mk \
+	CHECK_LEFS="$(PLATFORM_LEFS) $(SLICE_SRAM_LEF)" CHECK_ROUTED=1 \
 	    $(FLOORPLAN_CHECK) > $(OWN_DIR)/floorplan_dbu_slice.log 2>&1 || status=1; \
 	CHECK_LEVEL=dbu_top CHECK_DEF=$(TOP_FINAL)/dbu_top.def CHECK_CONFIG=$(CURDIR)/flow/dbu_top/config.mk \
-	CHECK_LEFS="$(PLATFORM_LEFS) $(SLICE_VIEWS)/dbu_slice.lef" \
+	CHECK_LEFS="$(PLATFORM_LEFS) $(SLICE_VIEWS)/dbu_slice.lef" CHECK_ROUTED=1 \
 	    $(FLOORPLAN_CHECK) > $(OWN_DIR)/floorplan_dbu_top.log 2>&1 || status=1; \
-	for level in dbu_slice dbu_top; do \
-	    grep -E '^(PASS|FAIL) |^[0-9]+ passed' $(OWN_DIR)/floorplan_$$level.log > $(OWN_DIR)/floorplan_$$level.rpt; \
+	for level in dbu_slice_placed dbu_slice dbu_top; do \
+	    grep -E '^(PASS|FAIL|INFO) |^[0-9]+ passed' $(OWN_DIR)/floorplan_$$level.log > $(OWN_DIR)/floorplan_$$level.rpt; \
 	    echo "$$level"; cat $(OWN_DIR)/floorplan_$$level.rpt; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-floorplan-final: FAIL"; exit 1; fi; \

@@ -364,8 +364,16 @@ if {$level eq "dbu_slice"} {
   }
   set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
   set utilization [expr {$area / $core_area}]
-  result utilization [expr {abs($utilization - 0.56) <= 0.02}] \
-    [format "%.1f%% of %.0f um2 with SRAMs, plan 56 +-2" [expr {100 * $utilization}] $core_area]
+  set figure [format "%.1f%% of %.0f um2 with SRAMs" [expr {100 * $utilization}] $core_area]
+
+  # The plan's 56% is a starting utilization, so it is judged on the placed
+  # layout. A routed layout also holds the clock tree and the repair
+  # buffers, and its figure is only reported.
+  if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    puts [format "INFO  %-26s %s, routed, not judged: the plan's 56 +-2 applies to the placed layout" utilization $figure]
+  } else {
+    result utilization [expr {abs($utilization - 0.56) <= 0.02}] "$figure, plan 56 +-2"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -401,6 +409,24 @@ proc clock_root {iterm} {
   return ""
 }
 
+# A buffer or inverter of any family (BUF, INV, CKINVDC, HB): one signal
+# input, one output Y
+proc repeater {master} {
+  set inputs 0
+  set output 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT" && [$mterm getName] eq "Y"} {
+      incr output
+    }
+  }
+  return [expr {$inputs == 1 && $output == 1}]
+}
+
 # A net and the nets behind buffers and inverters that it drives
 proc repeated_nets {net} {
   set found [list $net]
@@ -410,7 +436,7 @@ proc repeated_nets {net} {
     foreach current $frontier {
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [repeater [$inst getMaster]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
             lappend found $output
