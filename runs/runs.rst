@@ -2,9 +2,9 @@
 .. runs.rst : table of the layout and verification runs
 .. ============================================================================
 
-=================
+==================
 Multihull-DBU Runs
-=================
+==================
 
 1 Run table
 ===========
@@ -48,7 +48,7 @@ figure that the stage does not give.
      - --
      - --
      - --
-     - 2,940
+     - --
    * - 002
      - 2026-12-22
      - ff5c23e
@@ -59,7 +59,7 @@ figure that the stage does not give.
      - --
      - --
      - --
-     - 4,375
+     - --
    * - 003
      - 2026-12-22
      - de1056f
@@ -70,7 +70,7 @@ figure that the stage does not give.
      - --
      - --
      - --
-     - 2,885 (scan)
+     - --
    * - 004
      - 2026-12-22
      - 9f8ada7
@@ -81,7 +81,7 @@ figure that the stage does not give.
      - --
      - --
      - --
-     - 3,300 (synthesis)
+     - --
    * - 005
      - 2026-12-22
      - 94b3070
@@ -98,12 +98,12 @@ figure that the stage does not give.
      - 6f366d4
      - slice
      - GDS, sign-off (VDD drop failed)
-     - +26.0
-     - 0
-     - +17.5
+     - +12.5
+     - --
+     - +16.9
      - 0 (74 edges over adjusted capacity)
-     - 0
-     - 3,785
+     - --
+     - --
    * - 006 C
      - 2026-12-22
      - 6f366d4
@@ -120,6 +120,50 @@ figure that the stage does not give.
      - 839f0a2
      - top
      - mutants and coverage on RTL, strengthened bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 020
+     - 2026-12-22
+     - ff5c23e
+     - top
+     - clock tree, five builds
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 021
+     - 2026-12-22
+     - 839f0a2
+     - top
+     - GDS, run F after ECO
+     - +16.4
+     - 0
+     - +10.3
+     - 0 (40 edges over adjusted capacity)
+     - 0
+     - about 5,260 (own cells)
+   * - 022
+     - 2026-12-22
+     - 839f0a2
+     - top
+     - flat timing, run 021 F with slice 006 C
+     - +13.4
+     - 0
+     - +10.3
+     - --
+     - --
+     - --
+   * - 023
+     - 2026-12-22
+     - ff5c23e
+     - top
+     - scan shift simulation, 21 chains
      - --
      - --
      - --
@@ -148,3 +192,14 @@ figure that the stage does not give.
      - --
      - 0
      - 5,163
+   * - 029
+     - 2026-12-22
+     - d2bd097
+     - top
+     - GDS, flat timing, scan shift, spine count
+     - +16.4
+     - 0
+     - +10.3
+     - 0 (39 edges over adjusted capacity)
+     - 0
+     - 3,300 (synthesis)
