@@ -100,10 +100,8 @@ foreach clock {clk hclk} {
     puts $output [format "%-6s %-5s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $corner $clock $group \
                     [llength $sorted] $low $high [expr {$sum / [llength $sorted]}] [expr {$high - $low}]]
   }
-  foreach port [list $clock] {
-    puts $output [format "%-6s %-5s %-10s %7s %9.1f" $corner $clock port - \
-                    [clock_arrival [get_ports $port] $clock]]
-  }
+  puts $output [format "%-6s %-5s %-10s %7s %9.1f" $corner $clock port - \
+                  [clock_arrival [get_ports $clock] $clock]]
 }
 foreach slice $slices {
   puts $output [format "%-6s %-5s %-10s %7s %9.1f" $corner clk $slice/clk - \
