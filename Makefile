@@ -255,6 +255,26 @@ own-checks:
 	@echo "own-checks: PASS, $(words $(OWN_CHECKS)) targets"
 
 # ------------------------------------------------------------------------------
+# Tables of the documents
+# ------------------------------------------------------------------------------
+
+# The pin table of the integration notes, from the routed top, and the
+# spine's cells by unit in the plan, from the synthesized top. Each script
+# must fail on bad inputs.
+DOC_TABLES = $(BUILD)/doc_tables
+
+.PHONY: doc-tables doc-tables-selftest
+doc-tables:
+	mkdir -p $(DOC_TABLES)
+	python3 scripts/def_pins.py $(TOP_FINAL)/dbu_top.def > $(DOC_TABLES)/pins.rst
+	python3 scripts/spine_cells.py $(TOP_NETLIST) --lib $(call top_cell_libs,SS) > $(DOC_TABLES)/spine_cells.rst
+	@echo "doc-tables: $(DOC_TABLES)/pins.rst $(DOC_TABLES)/spine_cells.rst"
+
+doc-tables-selftest:
+	SELFTEST_DIR=$(BUILD)/selftest/def_pins bash scripts/def_pins_selftest.sh $(TOP_FINAL)/dbu_top.def
+	SELFTEST_DIR=$(BUILD)/selftest/spine_cells bash scripts/spine_cells_selftest.sh $(TOP_NETLIST) $(call top_cell_libs,SS)
+
+# ------------------------------------------------------------------------------
 # Whole sign-off of both levels, from the committed files
 # ------------------------------------------------------------------------------
 
