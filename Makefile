@@ -263,7 +263,7 @@ own-checks:
 # must fail on bad inputs.
 DOC_TABLES = $(BUILD)/doc_tables
 
-.PHONY: doc-tables doc-tables-selftest
+.PHONY: doc-tables doc-tables-selftest layout-image
 doc-tables:
 	mkdir -p $(DOC_TABLES)
 	python3 scripts/def_pins.py $(TOP_FINAL)/dbu_top.def > $(DOC_TABLES)/pins.rst
@@ -273,6 +273,13 @@ doc-tables:
 doc-tables-selftest:
 	SELFTEST_DIR=$(BUILD)/selftest/def_pins bash scripts/def_pins_selftest.sh $(TOP_FINAL)/dbu_top.def
 	SELFTEST_DIR=$(BUILD)/selftest/spine_cells bash scripts/spine_cells_selftest.sh $(TOP_NETLIST) $(call top_cell_libs,SS)
+
+# The README's picture: the merged top GDS, with the SRAMs' outlines drawn
+PYTHON_EXE ?= python3
+layout-image:
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP_FINAL)/dbu_top.gds \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef doc/images/dbu_top_layout.png 480
 
 # ------------------------------------------------------------------------------
 # Whole sign-off of both levels, from the committed files
