@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/slice.mk
 -include flow/top.mk
 -include model/model.mk
+-include flow/budget.mk
 
 .PHONY: all ci signoff clean-signoff
 all: slice-place top-place
