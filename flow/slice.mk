@@ -138,19 +138,10 @@ $(SLICE_VIEWS)/dbu_slice_%.lib: $(SLICE_FINAL)/dbu_slice.def constraints/dbu_sli
 # Port budgets at the top
 # ----------------------------------------------------------------------------
 
-# Time that the spine spends on each slice port group, read from the top's
-# placed database with the slice's view, against the slice SDC's budgets.
-TOP_BUDGET_DB ?= $(TOP_RESULTS)/3_place.odb
-SLICE_BUDGET_LIB ?= $(SLICE_VIEWS)/dbu_slice_SS.lib
-
+# Outside time of each slice port group, measured by flat timing of the
+# routed top (budget.mk)
 .PHONY: slice-budgets
-slice-budgets:
-	FLOW_DB=$(TOP_BUDGET_DB) FLOW_SDC=$(CURDIR)/constraints/dbu_top.sdc \
-	FLOW_LIBS="$(call slice_libs,SS) $(SLICE_BUDGET_LIB)" FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
-	PLATFORM_DIR=$(SLICE_PLATFORM) \
-	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/slice_budgets.tcl \
-	    > $(SLICE_REPORTS)/budgets.rpt 2>&1 || { tail -n 20 $(SLICE_REPORTS)/budgets.rpt; exit 1; }
-	grep '^slice_budgets' $(SLICE_REPORTS)/budgets.rpt
+slice-budgets: slice-budget-measure
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -143,6 +143,7 @@ FLAT_TOP_SPEF ?= $(TOP_FINAL)/dbu_top.spef
 FLAT_SLICE_V  ?= $(TOP_SLICE_VIEWS)/dbu_slice.v
 FLAT_SLICE_SPEF_SS ?= $(TOP_SLICE_VIEWS)/dbu_slice_SS.spef
 FLAT_SLICE_SPEF_FF ?= $(TOP_SLICE_VIEWS)/dbu_slice_FF.spef
+FLAT_SLICE_SDC ?= $(TOP_SLICE_VIEWS)/dbu_slice.sdc
 FLAT_LEFS      = $(PLATFORM_LEFS) $(TOP_PLATFORM)/lef/fakeram_256x128.lef
 FLAT_RUNS      = func_slow func_fast shift_slow shift_fast
 
@@ -150,7 +151,7 @@ FLAT_RUNS      = func_slow func_fast shift_slow shift_fast
 define flat_session
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(4) FLAT_SDC=$(CURDIR)/constraints/dbu_top.sdc \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_V) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_SLICE_NETLIST=$(FLAT_SLICE_V) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(3)) \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_V) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(3)) FLAT_SLICE_SDC=$(FLAT_SLICE_SDC) \
 	FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call top_libs,$(3))" \
 	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(CURDIR)/scripts/flat_timing.tcl \
 	    > $(4)/$(1)_$(2).log 2>&1 \
@@ -165,6 +166,8 @@ flat-timing: $(TOP_FINAL)/dbu_top.spef $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call flat_session,shift,slow,SS,$(FLAT_DIR))
 	$(call flat_session,shift,fast,FF,$(FLAT_DIR))
 	tclsh scripts/flat_summary.tcl $(FLAT_DIR) $(FLAT_RUNS)
+	tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(FLAT_DIR) $(FLAT_RUNS) > $(FLAT_DIR)/budgets.rpt; \
+	    status=$$?; grep -E '^flat_budgets' $(FLAT_DIR)/budgets.rpt; test $$status -eq 0
 
 # The script must stop on a missing slice SPEF and give no summary.
 flat-timing-selftest: $(TOP_FINAL)/dbu_top.spef $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)

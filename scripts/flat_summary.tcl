@@ -80,6 +80,30 @@ foreach run $runs {
   }
 }
 
+# Worst path of each class, setup at SS and hold at FF
+puts ""
+puts [format "%-12s %-16s %-5s %9s  %s" run class check slack path]
+foreach run $runs {
+  set path $folder/$run.classes.rpt
+  if {![file isfile $path]} {
+    lappend failures "$run has no path classes"
+    continue
+  }
+  set check [expr {[string match *_slow $run] ? "setup" : "hold"}]
+  set file [open $path]
+  set found 0
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 1] eq $check} {
+      puts [format "%-12s %-16s %-5s %9s  %s" $run [lindex $line 0] $check [lindex $line 2] [join [lrange $line 3 end]]]
+      incr found
+    }
+  }
+  close $file
+  if {$found != 5} {
+    lappend failures "$run: $found path classes, not 5"
+  }
+}
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "flat_summary: FAIL $failure"

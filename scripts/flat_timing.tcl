@@ -173,6 +173,73 @@ foreach slice $slices {
 }
 
 # ----------------------------------------------------------------------------
+# Slice pin budgets
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] slice_pin_times.tcl]
+
+# ----------------------------------------------------------------------------
+# Worst path of each class
+# ----------------------------------------------------------------------------
+
+# The spine is every leaf cell outside the four slices. Port to register
+# takes the paths from the top's data inputs to any register or SRAM.
+set spine_cells {}
+foreach cell [get_cells *] {
+  if {[get_full_name $cell] ni $slices} {
+    lappend spine_cells $cell
+  }
+}
+set slice_inputs  {}
+set slice_outputs {}
+foreach slice $slices {
+  foreach pin [get_pins $slice/*] {
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "$slice/clk"} {
+      lappend slice_inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend slice_outputs $pin
+    }
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk hclk}} {
+    lappend data_inputs $port
+  }
+}
+
+set classes [open $prefix.classes.rpt w]
+foreach side {max min} {
+  set class_paths {}
+  foreach slice $slices {
+    set cells [get_cells $slice/*]
+    lappend class_paths slice_internal [find_timing_paths -from $cells -to $cells -path_delay $side -group_path_count 1]
+  }
+  lappend class_paths spine_to_slice [find_timing_paths -from $spine_cells -through $slice_inputs -path_delay $side -group_path_count 1]
+  lappend class_paths slice_to_spine [find_timing_paths -through $slice_outputs -to $spine_cells -path_delay $side -group_path_count 1]
+  lappend class_paths spine_internal [find_timing_paths -from $spine_cells -to $spine_cells -path_delay $side -group_path_count 1]
+  lappend class_paths port_to_register [find_timing_paths -from $data_inputs -to [all_registers -data_pins] -path_delay $side -group_path_count 1]
+
+  set worst [dict create]
+  foreach {class paths} $class_paths {
+    foreach path $paths {
+      set value [sta::time_sta_ui [$path slack]]
+      if {![dict exists $worst $class] || $value < [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $value [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+      }
+    }
+  }
+  foreach class {slice_internal spine_to_slice slice_to_spine spine_internal port_to_register} {
+    if {![dict exists $worst $class]} {
+      error "flat_timing: no $side path of class $class"
+    }
+    lassign [dict get $worst $class] value from to
+    puts $classes [format "%-16s %-5s %9.1f  %s -> %s" $class [expr {$side eq "max" ? "setup" : "hold"}] $value $from $to]
+  }
+}
+close $classes
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
