@@ -102,10 +102,13 @@ foreach slice $slices {
   while {[clock_arrival $pin] < $target - $tolerance && $added < 12} {
     incr added
     set name clock_${slice}_delay_$added
+    set feed [[[$block findInst $slice] findITerm clk] getNet]
+    unset_dont_touch [$feed getName]
     set buffer [insert_buffer -buffer_cell $step_cell -load_pins [get_pins $pin] \
                   -buffer_name ${name}_buffer -net_name $name \
                   -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     set_dont_touch $buffer
+    set_dont_touch [list [$feed getName] $name]
     estimate_parasitics -placement
   }
   puts [format "top_cts_repair: %s clock pin at %.1f ps after %d buffers" $slice [clock_arrival $pin] $added]
