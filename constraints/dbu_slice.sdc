@@ -71,36 +71,47 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Every port but wake_vec is a wire of 30 to 100 um between a spine register
-# and a slice register. An input's spine side is only its launch register
-# and the wire, so it gets 40% of the period. An output is read by logic in
-# the spine, so the spine side gets 60%.
-set input_budget  [expr {0.4 * $core_period}]
-set output_budget [expr {0.6 * $core_period}]
+# Outside time of each port group in ps, counted like the delays below from
+# the clock at the slice's reference register. Measured by flat timing at
+# SS as the latest arrival at an input pin, or for an output the time from
+# the pin to the spine's capturing register with its setup, worst of the
+# four instances in two routed tops (Timing Constraints, section 6). The
+# func figure also serves the layout mode, and a shift figure of - takes
+# it. The budget adds the margin, and never falls below the floor, in
+# percent of the period, that the sign-off configuration sets for the
+# port. It is rounded up to 0.1 ps, so that a floor is met exactly.
+set port_margin 50.0
 
-# wake_vec feeds the four-input OR in front of the ready bitmap at mid-spine,
-# which leaves the slice 150 ps from its clock to the pin.
-set wake_budget [expr {$core_period - 150.0}]
+# test_mode reaches nothing inside the slice and takes its floor.
+#   group       direction ports             func     shift   floor
+set port_budgets {
+    req0        input     {req0_*}          499.1    -       40.0
+    req1        input     {req1_*}          417.2    -       40.0
+    cfg         input     {cfg_*}           527.5    -       40.0
+    rst_n       input     {rst_n}           572.5    -       40.0
+    scan_in     input     {scan_in[*]}      595.0    4239.5  40.0
+    scan_en     input     {scan_en}         540.4    -       40.0
+    test_mode   input     {test_mode}       0.0      -       40.0
+    req0_credit output    {req0_credit}     268.8    -       60.0
+    req1_credit output    {req1_credit}     311.4    -       60.0
+    rsp0        output    {rsp0_*}          447.8    -       60.0
+    rsp1        output    {rsp1_*}          456.3    -       60.0
+    evt0        output    {evt0_*}          356.6    -       60.0
+    evt1        output    {evt1_*}          512.5    -       60.0
+    init_done   output    {init_done}       505.7    -       60.0
+    wake_vec    output    {wake_vec[*]}     688.5    -       83.1
+    scan_out    output    {scan_out[*]}     694.7    4339.2  40.0
+}
 
-set inputs  [get_ports {req0_* req1_* cfg_spill_en rst_n scan_en test_mode} -filter "direction == input"]
-set outputs [get_ports {req0_* req1_* rsp0_* rsp1_* evt0_* evt1_* init_done} -filter "direction == output"]
-set wake    [get_ports {wake_vec[*]}]
-
-set_input_delay  {*}$core -max $input_budget  $inputs
-set_input_delay  {*}$core -min 0              $inputs
-set_output_delay {*}$core -max $output_budget $outputs
-set_output_delay {*}$core -min 0              $outputs
-set_output_delay {*}$core -max $wake_budget   $wake
-set_output_delay {*}$core -min 0              $wake
-
-# ----------------------------------------------------------------------------
-# Scan ports
-# ----------------------------------------------------------------------------
-
-# Each scan port gets 40% of the period outside, in every mode.
-set scan_budget [expr {0.4 * $core_period}]
-
-set_input_delay  {*}$core -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0            [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0            [get_ports {scan_out[*]}]
+foreach {group direction patterns func shift floor} $port_budgets {
+    set measured [expr {$mode eq "shift" && $shift ne "-" ? $shift : $func}]
+    set budget   [expr {ceil(10.0 * max($measured + $port_margin, $floor / 100.0 * $core_period)) / 10.0}]
+    set ports    [get_ports $patterns -filter "direction == $direction"]
+    if {$direction eq "input"} {
+        set_input_delay  {*}$core -max $budget $ports
+        set_input_delay  {*}$core -min 0       $ports
+    } else {
+        set_output_delay {*}$core -max $budget $ports
+        set_output_delay {*}$core -min 0       $ports
+    }
+}
