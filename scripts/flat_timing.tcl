@@ -182,11 +182,12 @@ source [file join [file dirname [file normalize [info script]]] slice_pin_times.
 # Worst path of each class
 # ----------------------------------------------------------------------------
 
-# The spine is every leaf cell outside the four slices. Port to register
+# The spine is every leaf cell outside the four slices. The pattern also
+# returns the slices' own cells, which are taken out by name. Port to register
 # takes the paths from the top's data inputs to any register or SRAM.
 set spine_cells {}
 foreach cell [get_cells *] {
-  if {[get_full_name $cell] ni $slices} {
+  if {[lindex [split [get_full_name $cell] /] 0] ni $slices} {
     lappend spine_cells $cell
   }
 }
