@@ -109,35 +109,155 @@ scan_in, scan_out [20]       hclk    1,000 ps     4,000 ps
 scan_en, test_mode           clk     355.5 ps     4,000 ps
 ============================ ======= ============ ============
 
-The slice's four chains take the same 40% of ``clk``.
+The slice's scan ports have budgets of their own, measured on the routed
+top (section 6).
 
 6 Slice port budgets
 ====================
 
-Every slice port but ``wake_vec`` is a wire of 30 to 100 um between a
-register in the spine and a register in the slice. At 0.032 kohm and
-0.17 fF per um, 100 um of wire adds about 30 ps, and with its driver the
-crossing takes 60 to 80 ps. The rest of the period is split by the logic
-on each side, as listed below.
+6.1 Reference
+-------------
 
-=============== ======================================== ============ ==========
-Ports           Spine side                               Outside      Inside
-=============== ======================================== ============ ==========
-inputs          launch register and wire                 355.5 ps     533.3 ps
-outputs         wire and the spine's logic               533.3 ps     355.5 ps
-``wake_vec``    wire of 95 um and the four-input OR      738.8 ps     150.0 ps
-=============== ======================================== ============ ==========
+Each port group of the slice has its own budget, measured on the routed
+top. An input's budget is the time from the clock to the latest arrival
+of its data at the slice pin. An output's budget is the time that the top
+needs after the slice pin, from the pin to the spine's capturing register
+with its setup and the clock skew between the two sides. The slice keeps
+the rest of the period for its own part of the path.
 
-An input's spine side is only its launch register, so it takes 40% of the
-period, and the slice keeps 60% for the fan-out of a request's valid bit
-to its input FIFO. An output is read by logic in the spine (credit counter,
-response order, event counters), so the spine side takes 60%. ``wake_vec``
-feeds the OR in front of the ready bitmap at mid-spine without a register,
-which leaves the slice 150 ps from its clock to the pin.
+Both times count from the clock's arrival at the slice's reference
+register. The slice SDC sets its port delays with ``at_mean_arrival
+clk`` of the sign-off helper. Once the clock tree is built, this gives
+``-clock clk -reference_pin PIN``, where PIN is the clock pin of the
+register whose arrival lies nearest the mean arrival of the slice's
+registers at every corner. A port delay then counts from the late (for
+``-max``) or early (for ``-min``) clock arrival at that pin, not from the
+clock edge at the slice's ``clk`` port, so it takes in the top's tree up
+to the slice and the slice's own tree. Before the tree, as in synthesis
+and placement, the delay counts from the ideal clock edge.
 
-The slice's ``rst_n`` comes from the top's reset synchronizer and is timed
-as a normal input. ``scan_en`` and ``test_mode`` take the input budget in
-``layout`` mode and are held by case analysis in the sign-off modes.
+The reference register is the one named by the slice's view SDC, which
+is written with the final layout. In flat timing the same register is
+found inside each instance, and every figure is taken against its arrival
+there, which lies 315 to 333 ps after the clock edge at the top's ``clk``
+port. With T the period, R the late arrival at the reference, A the
+latest arrival at the pin and Q the earliest required time at the pin,
+the parts of a path through a slice pin are as follows.
+
+========= ================================ ===============================
+Direction Outside part                     Inside part
+========= ================================ ===============================
+input     A - R                            T - (Q - A) - outside part
+output    T - 27 ps + R - Q                T - (Q - A) - outside part
+========= ================================ ===============================
+
+The two parts add up to the period minus the slack through the pin. The
+output's outside part leaves out the 27 ps setup uncertainty, which the
+slice's own check applies to its part.
+
+6.2 Measurement
+---------------
+
+``make slice-budgets`` times the routed top with the four routed slices
+at SS in ``func``, ``shift`` and ``layout`` mode, in the same sessions
+that flat timing runs (``scripts/flat_timing.tcl``, which sources
+``scripts/slice_pin_times.tcl``), and ``scripts/flat_budgets.tcl`` prints
+the worst outside part of each group over the four instances. It reads
+the routed netlists and SPEF rather than the top's database with the
+slice's view, because the reference register lies inside the slice,
+which the view does not show, and because the check of section 6.5 then
+reads exactly the figures that the budgets were derived from. A missing
+input, a report line that does not parse or a group without pins stops
+it.
+
+The scan groups are measured in ``shift`` as well as in ``func``. In
+``func`` and ``shift``, ``scan_en`` and ``test_mode`` are held by case
+analysis, so the ``layout`` mode, which leaves them free, times
+``scan_en``. ``test_mode`` reaches nothing inside the slice and has no
+timed path.
+
+6.3 Margin
+----------
+
+The top's repair works on the slack of a whole path and spends on its own
+side whatever the slice's side leaves, so the spine's part of a group
+moves between layouts. Between the top built on the slice closed at the
+old estimate (layout A) and the top built on the slice closed at a first
+derivation with 25 ps of margin (layout B), the outside part of a group
+moved by -106 to +81 ps. The largest rises were 48.2 ps on an input group
+(``req1``), 50.0 ps on ``scan_out`` and 80.8 ps on ``req1_credit``, whose
+budget stays at its floor. Each figure is therefore the worst over both
+layouts, and 50 ps is added to it. That covers one further swing of the
+size seen on the inputs and ``scan_out``. The third layout, built on the
+slice closed at these budgets, stayed inside every one of them, with
+``scan_out`` the closest at 52.2 ps below its budget (run 027). Wire differences between the
+slice's own extraction and the flat read are far smaller, because both use
+the one set of RC rules of the kit and the slice SPEF is read unchanged
+for each instance.
+
+The budget never falls below the floor that the sign-off configuration
+gives the port (40% of the period for inputs and scan ports, 60% for
+outputs, 83.1% for ``wake_vec``), and is rounded up to 0.1 ps. In
+``layout`` mode the ``func`` budgets apply.
+
+6.4 Budgets
+-----------
+
+The groups, the outside parts measured in run 027 and the budgets in the
+slice SDC are listed below, in ps. A is the first layout and B the second.
+
+=============== ======= ====== ====== ====== ====== ======= ======= =========
+Group           Dir.    A      B      Worst  Margin Budget  Inside  shift
+=============== ======= ====== ====== ====== ====== ======= ======= =========
+``req0_*``      in      499.1  498.2  499.1  50     549.1   339.7   4,000.0
+``req1_*``      in      369.0  417.2  417.2  50     467.2   421.6   4,000.0
+``cfg_*``       in      523.0  527.5  527.5  50     577.5   311.3   4,000.0
+``rst_n``       in      572.5  489.5  572.5  50     622.5   266.3   4,000.0
+``scan_in``     in      595.0  576.2  595.0  50     645.0   243.8   4,289.5
+``scan_en``     in      517.8  540.4  540.4  50     590.4   298.4   4,000.0
+``test_mode``   in      --     --     --     --     355.6   533.2   4,000.0
+``req0_credit`` out     237.7  268.8  268.8  50     533.3   355.5   6,000.0
+``req1_credit`` out     230.6  311.4  311.4  50     533.3   355.5   6,000.0
+``rsp0_*``      out     401.0  447.8  447.8  50     533.3   355.5   6,000.0
+``rsp1_*``      out     409.1  456.3  456.3  50     533.3   355.5   6,000.0
+``evt0_*``      out     356.6  300.7  356.6  50     533.3   355.5   6,000.0
+``evt1_*``      out     483.0  512.5  512.5  50     562.5   326.3   6,000.0
+``init_done``   out     505.7  399.4  505.7  50     555.7   333.1   6,000.0
+``wake_vec``    out     688.5  668.1  688.5  50     738.6   150.2   8,310.0
+``scan_out``    out     644.7  694.7  694.7  50     744.7   144.1   4,389.2
+=============== ======= ====== ====== ====== ====== ======= ======= =========
+
+The ``scan_en`` figures are from ``layout`` mode and the shift figures of
+the scan groups from ``shift``, where the top's scan ports take 4,000 ps
+outside (section 5): 4,239.5 ps at ``scan_in`` and 4,339.2 ps at
+``scan_out`` in the worse layout. Every ``-min`` delay stays at 0.
+
+The inputs take 467 to 623 ps, well above the old 355.5 ps, because the
+spine's request registers, the reset synchronizer and the configuration
+register reach the slices through long buffered wires. Most
+outputs need far less than their 533.3 ps floor, so the slice is held to
+355.5 ps inside where the top would allow it up to about 300 ps more.
+Lowering them needs the sign-off configuration's port entries changed
+first.
+
+6.5 Check in flat timing
+------------------------
+
+``make flat-timing`` runs ``scripts/flat_budgets.tcl`` on every mode and
+corner. For every group of every instance it reports the worst outside
+part against the budget and the worst inside part against the period
+minus the budget, and fails if either side exceeds its own. It also gives
+the earliest change at each input pin against the reference's early
+arrival, as the ``-min`` side of the budget, but does not judge it. In
+run 027 the earliest change came 33.9 ps after the reference at FF.
+``make flat-budgets-selftest`` runs the check with every budget 90 ps
+tighter (a margin of -40 ps), with a missing run and with a pin times
+file cut short, and passes only when each of them fails.
+
+The top's flow does not see these budgets, so a later layout of the top
+can again spend more than the margin on its side. The check in flat
+timing is the guard, and a failure there calls for the figures to be
+measured again.
 
 7 Exceptions
 ============
