@@ -190,7 +190,7 @@ budget stays at its floor. Each figure is therefore the worst over both
 layouts, and 50 ps is added to it. That covers one further swing of the
 size seen on the inputs and ``scan_out``. The third layout, built on the
 slice closed at these budgets, stayed inside every one of them, with
-``scan_out`` the closest at 52.2 ps below its budget (run 027). Wire differences between the
+``wake_vec`` the closest at 50.1 ps below its budget (run 027). Wire differences between the
 slice's own extraction and the flat read are far smaller, because both use
 the one set of RC rules of the kit and the slice SPEF is read unchanged
 for each instance.
