@@ -190,10 +190,10 @@ budget stays at its floor. Each figure is therefore the worst over both
 layouts, and 50 ps is added to it. That covers one further swing of the
 size seen on the inputs and ``scan_out``. The third layout, built on the
 slice closed at these budgets, stayed inside every one of them, with
-``wake_vec`` the closest at 50.1 ps below its budget (run 027). Wire differences between the
-slice's own extraction and the flat read are far smaller, because both use
-the one set of RC rules of the kit and the slice SPEF is read unchanged
-for each instance.
+``wake_vec`` the closest at 50.1 ps below its budget (run 027). Inside
+the slice, flat timing reads the slice's own SPEF for each instance, so
+the wires there are the same at both levels, and the kit has one set of
+RC rules for every corner.
 
 The budget never falls below the floor that the sign-off configuration
 gives the port (40% of the period for inputs and scan ports, 60% for
