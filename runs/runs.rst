@@ -148,3 +148,25 @@ figure that the stage does not give.
      - --
      - 0
      - 5,163
+   * - 027
+     - 2026-12-22
+     - ba26076
+     - slice
+     - sign-off timing on port budgets from the routed top
+     - +19.5
+     - 0
+     - +28.3
+     - --
+     - --
+     - 3,809
+   * - 027
+     - 2026-12-22
+     - ba26076
+     - top
+     - flat timing and budget check on the new slice views
+     - +29.5
+     - 0
+     - +19.0
+     - --
+     - --
+     - 5,172
