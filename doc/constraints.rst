@@ -204,7 +204,8 @@ outputs, 83.1% for ``wake_vec``), and is rounded up to 0.1 ps. In
 -----------
 
 The groups, the outside parts measured in run 027 and the budgets in the
-slice SDC are listed below, in ps. A is the first layout and B the second.
+slice SDC of ba26076 are listed below, in ps. A is the first layout, built
+from d2bd097, and B the second, whose build the run record describes.
 
 =============== ======= ====== ====== ====== ====== ======= ======= =========
 Group           Dir.    A      B      Worst  Margin Budget  Inside  shift
@@ -250,9 +251,9 @@ minus the budget, and fails if either side exceeds its own. It also gives
 the earliest change at each input pin against the reference's early
 arrival, as the ``-min`` side of the budget, but does not judge it. In
 run 027 the earliest change came 33.9 ps after the reference at FF.
-``make flat-budgets-selftest`` runs the check with every budget 90 ps
-tighter (a margin of -40 ps), with a missing run and with a pin times
-file cut short, and passes only when each of them fails.
+``make flat-budgets-selftest`` runs the check with a margin of -40 ps in
+place of 50 ps, with a missing run and with a pin times file cut short,
+and passes only when each of them fails.
 
 The top's flow does not see these budgets, so a later layout of the top
 can again spend more than the margin on its side. The check in flat

@@ -145,4 +145,9 @@ move its side by more than the margin; the flat check is then the guard.
 The outputs other than ``evt1``, ``init_done`` and ``scan_out`` stay at
 the 60% floor of the sign-off configuration, although the top would leave
 the slice more time. The ``-min`` side of the budgets is reported but not
-checked.
+checked. Timed alone in layout mode at FF with its extracted wires, the
+slice of ba26076 shows -1.2 ps of hold from ``scan_in[3]`` to the scan
+input of ``u_spill.entry_tag[625]``, whose clock arrives 12.4 ps after
+the reference register's while the input's ``-min`` delay of 0 counts
+from the reference. Sign-off's func and shift modes meet hold by 9.9 ps,
+and in the top that input changes 34.0 ps or more after the reference.
