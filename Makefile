@@ -13,6 +13,7 @@ include flow/flow.mk
 -include flow/top.mk
 include flow/handoff.mk
 -include model/model.mk
+-include flow/budget.mk
 
 .PHONY: all ci signoff clean-signoff
 all: slice-place top-place
