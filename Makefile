@@ -237,7 +237,7 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest utilization utilization-selftest \
              clock-tree clock-tree-selftest xcheck-final xcheck-final-selftest \
-             check-floorplan-final check-floorplan-selftest
+             check-floorplan-final check-floorplan-selftest flat-budgets-selftest
 
 .PHONY: own-checks
 own-checks:
