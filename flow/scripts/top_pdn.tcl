@@ -18,21 +18,63 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Strap offsets
+# Strap positions
 # ----------------------------------------------------------------------------
 
-# The grid puts VSS first, so VSS straps on M7 are centred on the die's
-# middle line and every 27 um from it, and VDD straps half way between. The
-# pattern is symmetric, so a slice and its mirrored copy see their M6
-# straps fed at the same places.
-set upper_pitch 27.0
-set centre      [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set core_lx     [expr {[$core xMin] / double($dbu)}]
-set m7_width    0.544
-set m7_offset   [expr {fmod($centre - $core_lx, $upper_pitch)}]
-set m7_spacing  [expr {$upper_pitch / 2.0 - $m7_width}]
-set m89_width   1.6
-set m89_spacing [expr {$upper_pitch / 2.0 - $m89_width}]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set middle  [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+
+set west_centre {}
+set south_ly    {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dbu_slice" || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {$south_ly eq "" || [$box yMin] / double($dbu) < $south_ly} {
+    set south_ly [expr {[$box yMin] / double($dbu)}]
+  }
+}
+if {$west_centre eq ""} {
+  error "top_pdn: no slice in orientation R0"
+}
+set east_centre [expr {2.0 * $middle - $west_centre}]
+
+# The drop analysis draws a slice's whole current at its centre column, on
+# every M6 pin strap. A VDD and a VSS strap therefore stand as a pair on
+# that column on M7, 0.35 um either side of it, and the pairs repeat every
+# 10.8 um across the slice. The east copies take the pair mirrored, so all
+# four slices meet M7 at the same places in their own frame. The spine
+# keeps three pairs, clear of its pins on M7.
+set m7_width      0.544
+set m7_half_pair  0.35
+set m7_spacing    [expr {2.0 * $m7_half_pair - $m7_width}]
+set m7_pitch      10.8
+set m7_pairs      9
+set m7_west_first [expr {$west_centre - ($m7_pairs - 1) / 2 * $m7_pitch - $m7_half_pair}]
+set m7_east_first [expr {$east_centre - ($m7_pairs - 1) / 2 * $m7_pitch - $m7_half_pair}]
+set spine_pitch   13.5
+set spine_first   [expr {$middle - $spine_pitch - $m7_half_pair}]
+
+# M8 rows every 10.8 um a rail. A VDD row lies over every other VDD pin
+# strap of the south slices (slice y = 2.233 um + 10.8k) and a VSS row
+# 4.76 um above it over a VSS pin strap, so the best paths from the pins
+# have almost no length on M7. The north slices lie 0.5 um off.
+set m8_width      1.92
+set m8_pitch      10.8
+set m8_vdd_first  [expr {$south_ly + 2.233}]
+set m8_spacing    [expr {4.76 - $m8_width}]
+
+# M9 stands in two pairs on each slice centre column and on the middle
+# line, 69.444 um apart. The deck allows no M9 wider than 2 um. The outer
+# pair keeps 2 um from the inner one, because the grid generator drops a
+# strap that comes nearer to another of its net.
+set m9_width      1.92
+set m9_pitch      [expr {$middle - $west_centre}]
+set m9_inner      1.46
+set m9_outer      5.4
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -44,9 +86,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width  -spacing $m7_spacing  -pitch $upper_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $m89_width -spacing $m89_spacing -pitch $upper_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m89_width -spacing $m89_spacing -pitch $upper_pitch -offset $m7_offset
+
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr {$m7_west_first - $core_lx}] -number_of_straps $m7_pairs -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr {$m7_east_first - $core_lx}] -number_of_straps $m7_pairs -starts_with GROUND
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $spine_pitch \
+  -offset [expr {$spine_first - $core_lx}] -number_of_straps 3 -starts_with POWER
+
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$m8_vdd_first - $core_ly}] -starts_with POWER
+
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {2.0 * $m9_inner - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {$west_centre - $m9_inner - $core_lx}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {2.0 * $m9_outer - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {$west_centre - $m9_outer - $core_lx}] -starts_with POWER
 
 # Vias from M6 to M7 and from M8 to M9 are spaced out, because the default
 # arrays break the cut spacing rules of those layers.
