@@ -31,24 +31,25 @@ utilization of 56%, counting the SRAMs. Every ``DFFHQN`` of the netlist is
 counted at the size of the ``SDFH`` that replaces it after the floorplan,
 so that the utilization already holds with scan.
 
-The derivation for the current netlist is given below.
+The derivation for the current netlist (SPILL_DEPTH 23) is given below.
+The floorplan script writes these figures, and the routed slice of run 006
+and the build of run 026 have exactly this outline.
 
 ======================================= ==============
 Quantity                                Value
 ======================================= ==============
-Cell area with scan flip-flops          2,756.0 um2
+Cell area with scan flip-flops          3,416.4 um2
 SRAM area (4 x 16.72 x 84 um)           5,617.9 um2
 Starting utilization                    56%
-Core area (sum / 0.56)                  14,958 um2
+Core area (sum / 0.56)                  16,139 um2
 Core height                             172.26 um
-Core width                              86.832 um
+Core width                              93.690 um
 Die margin                              1.08 um
-Die                                     88.992 x 174.420 um
+Die                                     95.850 x 174.420 um
 ======================================= ==============
 
-The cell area is about 63% of the 4,400 um2 that was estimated before
-synthesis, so the slice is about 16 um narrower than the 105 um first
-planned. The strip along the spine edge takes the difference.
+The slice is about 9 um narrower than the 105 um first planned. The strip
+along the spine edge takes the difference.
 
 2.2 SRAM placement
 ------------------
@@ -86,10 +87,10 @@ Column           Width (um)   Contents
 SRAM a           16.72        ways 0 and 1 of each bank
 Channel          26.00        bank pipeline: read, match, write-back, ECC
 SRAM b           16.72        ways 2 and 3 of each bank
-Strip            27.39        input FIFOs, spill buffer, wake vector
+Strip            34.25        input FIFOs, spill buffer, wake vector
 ================ ============ =================================================
 
-The 2 um halos leave 22 um of rows in the channel and 25.4 um in the strip.
+The 2 um halos leave 22 um of rows in the channel and 32.3 um in the strip.
 Rows are cut at every halo, and the taps stand at most 25 um apart, so
 every row has a tap within 30 um. Requests and results cross SRAM b on M5
 and M6, which its obstruction leaves free. The strip holds no placement
@@ -131,11 +132,15 @@ M2     0.018        0.54         0            rails along the rows
 M5     0.120        5.4          0.300        north-south straps, also over
                                               the SRAMs, meeting their M4
                                               rails
-M6     0.288        5.4          0.513        east-west straps, supply pins
+M6     0.544        5.4          0.513        east-west straps, supply pins
 ====== ============ ============ ============ ===============================
 
 Vias join M1 to M2, M2 to M5 and M5 to M6, and each SRAM's M4 rails to the
-M5 straps above it, outside a 2 um halo.
+M5 straps above it, outside a 2 um halo. The M6 straps are 0.544 um wide,
+the widest that the layer's width table allows, because a west SRAM draws
+its current along M6 from the nearest strap of the top's M7 (run 006). Each
+net has 32 straps, VDD at y = 2.233 + 5.4k um and VSS at y = 1.593 + 5.4k um
+in the slice frame, each running from x = 1.08 to 94.77 um.
 
 2.6 Routing layers
 ------------------
@@ -151,23 +156,24 @@ Signals in the slice route on M2 to M6. M7 and above stay free for the top.
 The die is two slices wide plus the spine, and two slices tall plus the
 channel between them. The spine is planned at 30 um, and it is widened
 until the die is 2:3, because the outline is fixed at about 2 wide by 3
-tall. With the narrower slice this gives a spine of 56.754 um.
+tall. With the routed slice this gives a spine of 43.038 um.
 
 The derivation is given below.
 
 ======================================= ========================
 Quantity                                Value
 ======================================= ========================
-Slice                                   88.992 x 174.420 um
+Slice                                   95.850 x 174.420 um
 Channel between north and south slices  4.32 um (16 rows)
 Die height (2 x 174.42 + 4.32 + 2 x 1.08) 355.320 um
 Die width at 2:3                        236.898 um
-Spine (236.898 - 2.16 - 2 x 88.992)     56.754 um
-Die area                                84,175 um2
+Spine (236.898 - 2.16 - 2 x 95.850)     43.038 um
+Die area                                84,174.6 um2
 ======================================= ========================
 
-At 30 um the spine would make the die 210.1 um wide (aspect 0.59). The
-spine's cells fill about 23% of its rows.
+At 30 um the spine would make the die 223.9 um wide (aspect 0.63). These
+figures come from the top's floorplan report of run 021, repeated in the
+build of run 026.
 
 3.2 Slice placement
 -------------------
@@ -181,8 +187,8 @@ Instance   Corner       Position (um)    Orientation
 ========== ============ ================ ===========
 u_slice0   north-west   1.080, 179.808   R0
 u_slice1   south-west   1.080, 1.104     R0
-u_slice2   north-east   146.826, 179.808 MY
-u_slice3   south-east   146.826, 1.104   MY
+u_slice2   north-east   139.968, 179.808 MY
+u_slice3   south-east   139.968, 1.104   MY
 ========== ============ ================ ===========
 
 3.3 Spine
@@ -210,39 +216,146 @@ the middle of the north edge.
 --------------
 
 The top grid is listed below. It is fed at the M9 straps, which are the
-top's supply pins.
+top's supply pins. All positions derive from the slices' placement and are
+computed by the grid script.
 
-====== ============ ============ =============================================
-Layer  Width (um)   Pitch (um)   Role
-====== ============ ============ =============================================
-M1     0.018        0.54         rails along the spine's rows
-M2     0.018        0.54         rails along the spine's rows
-M5     0.120        5.4          straps in the spine
-M6     0.288        5.4          straps in the spine
-M7     0.544        27.0         straps over the whole die, meeting the
-                                 slices' M6 pins
-M8     1.6          27.0         east-west straps
-M9     1.6          27.0         north-south straps, supply pins
-====== ============ ============ =============================================
+====== ============ ============== ===========================================
+Layer  Width (um)   Pitch (um)     Role
+====== ============ ============== ===========================================
+M1     0.018        0.54           rails along the spine's rows
+M2     0.018        0.54           rails along the spine's rows
+M5     0.120        5.4            straps in the spine
+M6     0.288        5.4            straps in the spine
+M7     0.544        10.8, pairs    nine VDD-VSS pairs over each slice column,
+                                   three pairs 13.5 um apart in the spine
+M8     1.92         10.8 a rail    east-west rows over the whole core
+M9     1.92         69.444, pairs  two pairs of each column, supply pins
+====== ============ ============== ===========================================
 
-The vias from M6 to M7 are laid at a cut pitch of 0.078 um and those from M8
-to M9 at 0.114 um, because the default arrays break the cut spacing rules.
-VSS straps on M7 and M9 are centred on the die's middle line and every
-27 um from it, and VDD straps lie half way between. The pattern is
-symmetric about the middle line, so each slice and its mirrored copy meet
-the top's M7 straps at the same places in their own frame.
+The two straps of an M7 pair stand 0.35 um either side of the pair's
+centre, 0.156 um apart. One pair lies on the centre column of each slice
+(x = 49.005 um in the west and 187.893 um in the east) and the others every
+10.8 um from it, so each slice carries nine pairs. The east pairs are
+mirrored, so that all four slices meet M7 at the same places in their own
+frame (section 3.6).
 
-The slice's drop analysis feeds its M6 straps only where the top's M7
-straps cross them. These positions are listed below, in the slice frame.
+The M8 rows of VDD lie at y = 3.337 + 10.8k um, over every other VDD pin
+strap of the south slices, and the VSS rows 4.76 um above them, over a VSS
+pin strap. The north slices are 0.504 um off this alignment. M8 stays
+below its maximum width of 2.0 um.
 
-====== ===================================
-Net    M7 strap centres, x in the slice (um)
-====== ===================================
-VSS    9.369, 36.369, 63.369
-VDD    22.869, 49.869, 76.869
-====== ===================================
+M9 is built as three columns 69.444 um apart, on the two slices' centre
+columns and on the die's middle line. Each column holds an inner pair
+(VDD 1.46 um west and VSS 1.46 um east of the column) and an outer pair at
+5.4 um. The kit's DRC deck allows no M9 wider than 2.0 um, although the
+technology LEF states no maximum. The grid generator drops a strap that
+comes within about 2 um of another strap of its net, so the outer pair
+keeps 2.02 um from the inner one. The vias from M6 to M7 are laid at a cut
+pitch of 0.078 um and those from M8 to M9 at 0.114 um, because the default
+arrays break the cut spacing rules.
 
-3.6 Routing layers
+3.6 Slice feed points
+---------------------
+
+The slice's drop analysis feeds its M6 pin straps only where the top's M7
+straps cross them. In the slice frame these are the positions below, on
+each of the 32 pin straps of the net, 288 points a net.
+
+====== ==================================================
+Net    M7 strap centres, x in the slice frame (um)
+====== ==================================================
+VDD    47.575 + 10.8k, k = -4 to 4 (4.375 to 90.775)
+VSS    48.275 + 10.8k, k = -4 to 4 (5.075 to 91.475)
+====== ==================================================
+
+3.7 Supply feed points
+----------------------
+
+The feed points of the top stand for the chip's supply above the unit. Both
+rails use one pattern: a pad on each of the three M9 columns every 54 um in
+y, placed on an M8 row of its own net. A pad is fed at four points, 1 um
+apart in y on the crossing of the row with both straps of its pair. The
+VDD rows lie at y = 24.937 + 54k um and the VSS rows 26.36 um higher, at
+y = 51.297 + 54k um, and the VSS straps lie east of the VDD ones. Each rail
+has six rows of three pads (18 pads, 72 points).
+
+This is one pad of each rail for every 69.444 x 54 um, or 3,750 um2, which
+is sparser than the 54 x 54 um pattern assumed before. A unit of 237 x
+355 um placed in a chip sits under a fine-pitch bump field or the chip's
+top grid, whose straps of each rail run about 50 um apart, so 18 pads a rail
+are what a chip supplies to a unit of this size. Nothing here asks the
+chip for a denser supply. The chip's straps must meet the unit's three M9
+columns, so their positions are part of the unit's integration notes.
+
+The lists in the sign-off configurations of both levels are generated by
+``scripts/feed_points.py`` from the same positions as the grid script, and
+must be generated again whenever the grid or the slice outline changes.
+
+3.8 Current path and static drop
+--------------------------------
+
+The drop analysis of the sign-off counts each slice with the power of its
+own run, 33.69 mW or 48.1 mA at 0.7 V, of which its four SRAMs take about
+3.2 mW each. The spine takes 12.35 mW (17.6 mA), so the top draws
+147.1 mW in all. The analysis draws the whole current of a slice at one
+node on its centre column, which joins every M6 pin strap there, because
+the slice's LEF view holds no grid inside it. The current therefore leaves
+each pin strap at the slice's centre column and runs along the strap to
+the nearest M7 strap of its net, then along M7 to an M8 row, along M8 to
+an M9 column and along M9 to a feed point.
+
+The resistances used are those of the sign-off, which takes the ASAP7
+platform's layer RC table of OpenROAD-flow-scripts (resistance per micron
+at the minimum width of the ASAP7 technology LEF) whatever the layout
+scripts set. They are listed below. The platform gives no value for M8 and
+M9, and the sign-off takes that of M7. The kit's design rule manual gives
+no resistance that could be read here, and it was not used.
+
+====== ======================== ======== =================================
+Layer  Sheet resistance (ohm)   Via      Resistance of one cut (ohm)
+====== ======================== ======== =================================
+M6     0.380                    V6       8.2
+M7     0.401                    V7       8.2
+M8     0.401                    V8       6.3
+M9     0.401
+====== ======================== ======== =================================
+
+On the grid of commit 90985cf (M7 at 27 um a rail, M8 and M9 1.6 um wide at
+27 um a rail, feed points off the M8 rows of VDD), the drop was taken as
+listed below, read from the sign-off's currents of each segment (run 026,
+before). The worst VDD path runs from u_slice3's centre column through the
+pin strap at y = 68.137 um, the M7 strap at x = 185.949 um, the M8 row at
+y = 70.58 um and the M9 strap down to the feed point at y = 60 um.
+
+=================================================== ======== ======= =======
+VDD segment                                         R (ohm)  I (mA)  mV
+=================================================== ======== ======= =======
+M6 pin strap, centre to M7 (1.944 um)               1.358    4.44    6.0
+V6 array (49 cuts)                                  0.167    4.20    0.7
+M7 to the M8 row (1.66 um)                          1.23     5.42    6.7
+V7 array (147 cuts)                                 0.056    9.82    0.6
+V8 array (196 cuts)                                 0.032    12.44   0.4
+M9 from the M8 row to the feed point (9.5 um)       2.38     14.92   35.5
+Sum, against 48.7 mV (6.95%) in the analysis                         49.9
+=================================================== ======== ======= =======
+
+The VDD feed points lay 4 to 11 um off the nearest M8 row of VDD, so the
+current of the slice's best paths ran along 1.6 um of M9, and that segment
+took three quarters of the drop. The VSS feed points happened to lie on M8
+rows of VSS. VSS lost its drop in the pin straps instead: the nearest VSS
+strap on M7 stood 11.6 and 15.4 um from the slice's centre column, and the
+strap at 15.4 um carried 1.55 mA over 10.8 ohm of M6, which is 16.7 mV of
+the 17.6 mV (2.52%) at u_slice2.
+
+The new grid removes both segments. A pair of M7 straps on each slice's
+centre column leaves 0.35 um of pin strap (0.24 ohm), every feed point lies
+on an M8 row of its own net, and the M9 column stands on the slice's centre
+column, so the best paths have no lateral run on M8 or M9. The worst drop
+at the slices fell to 0.73% on VDD (u_slice2) and 0.69% on VSS (u_slice3),
+and the worst of the top is now in the spine, at the clock buffer of
+u_slice1, with 1.27% on VDD and 1.30% on VSS (run 026).
+
+3.9 Routing layers
 ------------------
 
 Signals at the top route on M2 to M7. M8 and M9 carry only the power grid.
@@ -348,6 +461,13 @@ top-report`` on the top netlist with SHA-256 9f100cfd7459, with the slice
 abstract of that slice run. The func-mode figures come from the same
 databases timed with the func mode of the SDC. The pictures are made by
 ``make flow-images`` from the same runs.
+
+The outline figures of sections 2.1 and 3.1 are those of the routed
+layouts of runs 006 (slice) and 021 (top), and of their rebuild from
+commit d2bd097 in run 026. The power grid, the feed points and the drop
+figures of sections 3.5 to 3.8 come from run 026 (sign-off drop analysis
+on commit 0ecfc03, and on the grid of commit 90985cf for the figures
+before).
 
 The placed slice is shown below, with the four SRAMs, the channel, the
 strip and the pins on the east edge.
