@@ -160,16 +160,16 @@ tall. With the routed slice this gives a spine of 43.038 um.
 
 The derivation is given below.
 
-======================================= ========================
-Quantity                                Value
-======================================= ========================
-Slice                                   95.850 x 174.420 um
-Channel between north and south slices  4.32 um (16 rows)
-Die height (2 x 174.42 + 4.32 + 2 x 1.08) 355.320 um
-Die width at 2:3                        236.898 um
-Spine (236.898 - 2.16 - 2 x 95.850)     43.038 um
-Die area                                84,174.6 um2
-======================================= ========================
+========================================== ====================
+Quantity                                   Value
+========================================== ====================
+Slice                                      95.850 x 174.420 um
+Channel between north and south slices     4.32 um (16 rows)
+Die height (2 x 174.42 + 4.32 + 2 x 1.08)  355.320 um
+Die width at 2:3                           236.898 um
+Spine (236.898 - 2.16 - 2 x 95.850)        43.038 um
+Die area                                   84,174.6 um2
+========================================== ====================
 
 At 30 um the spine would make the die 223.9 um wide (aspect 0.63). These
 figures come from the top's floorplan report of run 021, repeated in the
