@@ -355,6 +355,14 @@ at the slices fell to 0.73% on VDD (u_slice2) and 0.69% on VSS (u_slice3),
 and the worst of the top is now in the spine, at the clock buffer of
 u_slice1, with 1.27% on VDD and 1.30% on VSS (run 026).
 
+Two limits of the analysis bear on these figures. The real slice draws its
+current over its area through its own M5 and M6 grid, which only its own
+run (0.58% on VDD) covers, so the top's figure at the slices depends on
+where its straps meet the centre column more than the silicon would. The
+feed points are ideal sources, so of the points of one pad only the one
+nearest the load delivers current, and a pad's extent counts only through
+where its points lie.
+
 3.9 Routing layers
 ------------------
 
