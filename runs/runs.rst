@@ -148,3 +148,25 @@ figure that the stage does not give.
      - --
      - 0
      - 5,163
+   * - 026
+     - 2026-12-22
+     - d2bd097
+     - top
+     - IR on the grid of 90985cf, VDD 6.95%, VSS 2.52% (fail)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 026
+     - 2026-12-22
+     - 0ecfc03
+     - top
+     - GDS with the new grid, IR VDD 1.27%, VSS 1.30% (pass)
+     - -23.8 (flow)
+     - -70.9 (flow)
+     - +10.8 (flow)
+     - --
+     - not finished
+     - 5,166
