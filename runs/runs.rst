@@ -168,5 +168,5 @@ figure that the stage does not give.
      - -70.9 (flow)
      - +10.8 (flow)
      - --
-     - not finished
+     - 0 (173 of 864 windows)
      - 5,166
