@@ -164,9 +164,9 @@ figure that the stage does not give.
      - 0ecfc03
      - top
      - GDS with the new grid, IR VDD 1.27%, VSS 1.30% (pass)
-     - -23.8 (flow)
-     - -70.9 (flow)
-     - +10.8 (flow)
+     - -4.8
+     - -5.6
+     - +10.8
      - --
      - 0 (173 of 864 windows)
      - 5,166
