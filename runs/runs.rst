@@ -271,3 +271,25 @@ figure that the stage does not give.
      - --
      - --
      - 5,163
+   * - 026
+     - 2026-12-22
+     - d2bd097
+     - top
+     - IR on the grid of 90985cf, VDD 6.95%, VSS 2.52% (fail)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 026
+     - 2026-12-22
+     - 0ecfc03
+     - top
+     - GDS with the new grid, IR VDD 1.27%, VSS 1.30% (pass)
+     - -4.8
+     - -5.6
+     - +10.8
+     - --
+     - 0 (173 of 864 windows)
+     - 5,166
