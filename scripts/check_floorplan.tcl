@@ -353,27 +353,39 @@ result tap_distance [expr {[llength $far_rows] == 0}] "[llength $far_rows] rows 
 # Utilization
 # ----------------------------------------------------------------------------
 
+# The specification sizes the slice from its netlist's cells, with scan
+# flip-flops, and its SRAMs at 56%. Taps, tie cells and the buffers that
+# placement inserts at the ports and in its timing repair are not part of
+# that figure, so they are left out of the judged utilization and shown in
+# the total, which is only reported.
 if {$level eq "dbu_slice"} {
-  set area 0.0
+  set area  0.0
+  set added 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    set name   [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
       continue
     }
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match TAPCELL* $name] || [string match TIE* $name]
+        || [regexp {^(input|output|rebuffer|split|wire|max_length|load_slew|place)[0-9]+$} [$inst getName]]} {
+      set added [expr {$added + $cell_area}]
+    } else {
+      set area [expr {$area + $cell_area}]
+    }
   }
-  set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+  set core_area   [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
   set utilization [expr {$area / $core_area}]
-  set figure [format "%.1f%% of %.0f um2 with SRAMs" [expr {100 * $utilization}] $core_area]
-
-  # The plan's 56% is a starting utilization, so it is judged on the placed
-  # layout. A routed layout also holds the clock tree and the repair
-  # buffers, and its figure is only reported.
+  set total       [expr {($area + $added) / $core_area}]
+  set figure [format "%.1f%% of %.0f um2, netlist cells and SRAMs" [expr {100 * $utilization}] $core_area]
   if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
     puts [format "INFO  %-26s %s, routed, not judged: the plan's 56 +-2 applies to the placed layout" utilization $figure]
   } else {
     result utilization [expr {abs($utilization - 0.56) <= 0.02}] "$figure, plan 56 +-2"
   }
+  puts [format "INFO  %-26s %.1f%% with taps, tie cells and placement's buffers (%.0f um2), not judged" \
+          utilization_total [expr {100 * $total}] $added]
 }
 
 # ----------------------------------------------------------------------------
