@@ -293,3 +293,25 @@ figure that the stage does not give.
      - --
      - 0 (173 of 864 windows)
      - 5,166
+   * - 032
+     - 2026-12-22
+     - c0034ef
+     - slice
+     - release run, whole sign-off, SIGNOFF PASS
+     - +19.5
+     - 0
+     - +9.9
+     - --
+     - 0
+     - 3,809
+   * - 033
+     - 2026-12-22
+     - c0034ef
+     - top
+     - release run, whole sign-off, SIGNOFF PASS, own checks pass
+     - +37.9
+     - 0
+     - +9.9
+     - --
+     - 0
+     - 5,141

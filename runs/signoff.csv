@@ -2,31 +2,32 @@ name,figure,value
 dbu_slice,bench_lookups_per_kcycle,4883
 dbu_slice,bench_wake_latency_max,9
 dbu_slice,bench_wake_latency_min,9
-dbu_slice,cell_area_um2,3811.71
+dbu_slice,cell_area_um2,3809.05
 dbu_slice,core_area_um2,12911.2
 dbu_slice,die_area_um2,16718.2
 dbu_slice,excepted_endpoints,0
 dbu_slice,exceptions,4
-dbu_slice,hold_slack_ns,0.01855
+dbu_slice,hold_slack_ns,0.009868
 dbu_slice,period_ns,0.8888
-dbu_slice,power_mw,33.6886
-dbu_slice,setup_slack_ns,0.039743
-dbu_slice,synth_cells,23854
+dbu_slice,power_mw,33.424
+dbu_slice,setup_slack_ns,0.019459
+dbu_slice,synth_cells,23767
 dbu_slice,timed_endpoints,13318
-dbu_slice,wire_length_um,253764
+dbu_slice,wire_length_um,258561
 dbu_top,bench_lookups_per_kcycle,4883
 dbu_top,bench_wake_latency_max,9
 dbu_top,bench_wake_latency_min,9
-dbu_top,cell_area_um2,5162.95
+dbu_top,cell_area_um2,5141.08
 dbu_top,core_area_um2,13749.9
 dbu_top,die_area_um2,84174.6
 dbu_top,excepted_endpoints,250
 dbu_top,exceptions,14
-dbu_top,hold_slack_ns,0.010245
+dbu_top,hold_slack_ns,0.009851
 dbu_top,max_delays_ns,0.8888
 dbu_top,period_ns,0.8888
-dbu_top,setup_slack_ns,0.015204
+dbu_top,power_mw,145.77
+dbu_top,setup_slack_ns,0.037861
 dbu_top,synth_cells,20875
 dbu_top,timed_endpoints,28153
 dbu_top,wake_latency_spread,0
-dbu_top,wire_length_um,421346
+dbu_top,wire_length_um,412106
