@@ -408,7 +408,9 @@ Chains 0 to 15 of the top are the slices' own chains at the slice ports.
 Global placement is timing driven at the slow corner, with a target
 density of 0.62. Both levels are timed with ideal clocks, and the top reads
 the slice as its placed abstract (LEF and a slow-corner Liberty view). The
-results of the current runs are listed below.
+results of the first placement of both levels, on an earlier netlist, are
+listed below (run 002). The release layout's utilization and timing are
+given in run record 032.
 
 ============================= ================ ================
 Figure                        Slice            Top
