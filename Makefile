@@ -4,8 +4,19 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-JOBS  ?= 4
-FUNCTION_JOBS ?= 10
+
+# ------------------------------------------------------------------------------
+# Thread and job counts
+# ------------------------------------------------------------------------------
+
+# These are the release run's counts. A layout repeats exactly only at the
+# thread count that built it, so every step takes them unless told otherwise.
+FLOW_CORES         ?= 8
+THREADS            ?= 8
+JOBS               ?= 4
+FUNCTION_JOBS      ?= 10
+SLICE_SIGNOFF_JOBS ?= 5
+TOP_SIGNOFF_JOBS   ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
@@ -286,17 +297,15 @@ layout-image:
 # Whole sign-off of both levels, from the committed files
 # ------------------------------------------------------------------------------
 
-SLICE_SIGNOFF_JOBS ?= 5
-
 # The own checks run between the two levels' runs. A failed own check
 # does not hold back the top's run or the hand-off, but fails the target at
 # its end.
 signoff: slice-final slice-views
-	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
+	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --release --record --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
 	$(MAKE) --no-print-directory own-checks || { mkdir -p $(OWN_DIR); echo own-checks >> $(OWN_DIR)/failed; }
-	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full
+	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --release --record --out $(BUILD)/signoff/top-full
 	$(MAKE) --no-print-directory handoff handoff-selftest
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }

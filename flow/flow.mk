@@ -5,7 +5,7 @@
 # The place-and-route executable comes from the tools include as
 # PLACE_ROUTE_EXE. OPENROAD_EXE of the stock flow is set to it.
 
-FLOW_CORES     ?= 4
+FLOW_CORES     ?= 8
 FLOW_SCRIPTS    = $(CURDIR)/flow/scripts
 
 # The platform's list with SDFH taken out, so that repair may size the scan

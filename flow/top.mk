@@ -272,8 +272,6 @@ top-image: $(TOP_FINAL)/dbu_top.def
 # Sign-off of the top
 # ----------------------------------------------------------------------------
 
-TOP_SIGNOFF_JOBS ?= 8
-
 .PHONY: signoff-top
 signoff-top: top-final
 	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/top-full
