@@ -18,7 +18,7 @@ foreach word [lrange $argv 2 end] {
 file mkdir $out
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 4
+set threads 8
 if {[info exists ::env(SYNTH_THREADS)]} {
     set threads $::env(SYNTH_THREADS)
 }

@@ -9,7 +9,7 @@ LAYPNR    ?= laypnr
 
 # The layout flow takes the place-and-route executable by its full path.
 PLACE_ROUTE_EXE ?= $(shell command -v $(LAYPNR))
-THREADS   ?= 4
+THREADS   ?= 8
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
