@@ -471,3 +471,243 @@ The bench has these known limits.
   behind the arm gave, which is 1 on the present RTL and 0 on that copy.
 * Scan shift and ``test_mode`` are not exercised. ``scan_en``,
   ``test_mode`` and ``scan_in`` are held at 0.
+
+6 Mutants without a port test
+=============================
+
+The top's mutant run of the release sign-off (run 033) drew 30 mutants,
+and the bench caught 27. The sign-off replaces a survivor only when its
+own proof shows it equivalent, and it left the three survivors undecided.
+Two of them are proved equivalent to the RTL by ``make mutant-proofs``, as
+listed below. No sequence at the ports can tell either of them apart from
+the design, so the bench gets no new case for them. Survivor 28, a
+constant bit of the decoder's field test, is not covered by these proofs.
+
+.. list-table:: Survivors proved equivalent
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Survivor
+     - Change
+     - Proofs
+   * - 2
+     - ``u_arm_order.entry_valid_q[7]`` stuck at 1 in the term
+       ``entry_valid_q[e] & entry_routed_q[e]`` of ``waiting``
+     - ``arm_order``
+   * - 20
+     - ``src <= 3'd5`` stuck at 1 in ``(src >= 3'd2) && (src <= 3'd5)``
+       of ``kind_fires``, in the logic of ``u_slice0.u_bank0.mt_fires``
+     - ``spine_sources``, ``bank_kind0`` to ``bank_kind3``
+
+6.1 Method
+----------
+
+Each equivalence proof is a miter. The block and a copy of it with the
+mutant get the same inputs and start from the same state, which is either
+a cycle with the block's reset asserted or a state that meets the proof's
+invariant. The all-zero start of the sign-off's own proof meets every
+invariant below. The mutant copy is made from the RTL at each run by
+``tests/proofs/mutant.py``, as a source change that acts as the stuck bit
+of the draw. The RTL is read as the sign-off reads it, without the
+design's assertions.
+
+The proofs are k-inductions of depth 2, run by SymbiYosys with Yices. Each
+asserts that the outputs of both copies are equal in every cycle. For the
+induction to close, it also asserts that every register of the two copies
+is equal except the ones that the mutant may change, and the invariant on
+which the argument rests. A proof passes only when its base case and its
+induction both pass. An error, a time-out after 300 s or an undecided
+induction fails it.
+
+6.2 Survivor 2
+--------------
+
+The mutant makes entry 7 wait for its bank when it is routed and
+unanswered but not valid. In every other state the term is unchanged. An
+entry is routed only after it has been accepted, and it leaves the table
+only once it has been answered, because an entry is presented when its
+answer is there or arrives at that edge. A routed and unanswered entry is
+therefore always valid, and both copies compute the same ``waiting``.
+
+That an entry is accepted before it is routed is ensured by the arm port
+register, which passes a request on one edge after its acceptance at the
+earliest. The proof ``arm_order`` therefore takes ``dbu_port_in`` and
+``dbu_arm_order`` wired as ``u_port_arm`` and ``u_arm_order`` are in the
+top. The other inputs are free in every cycle: the port's enable, the
+bank grants, the bank responses with their status, and the injection
+request and setting. Free inputs cover every sequence that the arbiters
+and banks can give, so leaving them out is sound. With the port
+register's outputs free as well, the invariant fails two edges after a
+reset, as a probe outside the target showed (a take without an acceptance
+routes an entry that is not valid).
+
+The invariant that the proof asserts on the original copy is listed below.
+
+.. list-table:: Invariant of the arm path
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Condition
+   * - ``table_shape``
+     - ``count_q`` is at most 8. The valid entries are the ``count_q``
+       entries from ``head_ptr_q``, and ``alloc_ptr_q`` follows them. The
+       requests held in the port register are the last valid entries and
+       are not routed, and ``route_ptr_q`` points at the first of them.
+       An answered entry is routed. The skid entry is held only behind a
+       held main entry and with ``ready_q`` low, and ``ready_q`` is high
+       only with fewer than 8 entries.
+   * - ``routed_valid``
+     - Every routed, unanswered entry is valid.
+
+The status of an unanswered entry is left out of the register equality.
+At a reset edge the copies may load it differently, and it is written
+again before it is read.
+
+6.3 Survivor 20
+---------------
+
+The mutant makes sources 6 and 7 count as device writes in the kind table
+of one bank. The table's result ``mt_fires`` is read only through the
+fire terms of lookups. A lookup carries source 0 or 1 from the snoop
+queue and 2 to 5 from the device-write queues, and source 6 is sent with
+arms and disarms only. The argument is split into two proofs, listed
+below.
+
+.. list-table:: Proofs of survivor 20
+   :header-rows: 1
+   :widths: 18 34 18 30
+
+   * - Proof
+     - Block and cuts
+     - Assumption
+     - Result
+   * - ``spine_sources``
+     - ``dbu_top``, with the four slices, the 40 queues, the ready
+       bitmap, the counters and the fabric registers cut, so that their
+       outputs are free in every cycle
+     - none
+     - From the first edge on, each bank's request pins carry a lookup
+       only with a source of 0 to 5.
+   * - ``bank_kind0`` to ``bank_kind3``
+     - ``dbu_bank`` with ``SPILL_DEPTH`` 23, as in the slice, and its two
+       SRAM macros cut
+     - While the bank's reset is low, a lookup on the request pins has a
+       source of 0 to 5.
+     - Both copies give the same outputs in every cycle.
+
+The spine's proof holds for any contents of the queues. It rests on the
+source classes that the top wires to each queue, on the single grant of
+each arbiter and on the arm port's operation, which is never a lookup.
+
+The bank's proof asserts that ``mt_fires`` is equal in both copies
+whenever ``mt_lookup`` is set, and that every entry held in the request
+FIFO that is a lookup carries a source of 0 to 5. Its spill inputs are
+free and shared, which is sound because every output of the bank is
+equal, so the spill buffer and the other bank see the same in both
+copies. Every output of the bank comes from a register, so that loop adds
+no path within a cycle. Both copies read the same free data from the cut
+SRAMs. That is sound because the proof also checks that both copies send
+each SRAM the same enable, write, address and write data in every cycle,
+so real macros that start alike would return the same data.
+
+The slice passes ``req0_*`` to ``u_bank0`` without a register, and the top
+drives them from the launch register of bank 0, so the spine's result
+holds at the bank's pins from the first edge on. A cycle with the bank's
+reset asserted needs no assumption, because the FIFO then takes no
+request. The function is read once for each of the four kinds, and the
+draw does not say which read the mutant changed, so each of the four
+changes is proved on its own (``bank_kind0`` to ``bank_kind3``). The
+change in the read of kind 2 (``KIND_HOST``) has no effect, since that
+kind does not use the device term.
+
+6.4 Running the proofs
+----------------------
+
+The make targets of ``flow/proofs.mk`` are listed below. Each runs its
+proofs one after another with two processes (``PROOF_JOBS``), and all of
+them run even after a failure. The logs and the generated mutants are
+kept in ``build/proofs``.
+
+.. list-table:: Proof targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Content
+   * - ``mutant-proofs``
+     - ``arm_order``, ``spine_sources`` and ``bank_kind0`` to
+       ``bank_kind3``, each of which must pass
+   * - ``mutant-proofs-selftest``
+     - Four runs that must each end in a counterexample, listed in the
+       second table below
+
+The results of ``make mutant-proofs`` on commit 65264d3 are listed below.
+The target took 2 min 13 s of wall time.
+
+.. list-table:: Proof results
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Wall time
+   * - ``arm_order``
+     - pass
+     - 11 s
+   * - ``spine_sources``
+     - pass
+     - 2 s
+   * - ``bank_kind0``
+     - pass
+     - 32 s
+   * - ``bank_kind1``
+     - pass
+     - 24 s
+   * - ``bank_kind2``
+     - pass
+     - 32 s
+   * - ``bank_kind3``
+     - pass
+     - 32 s
+
+The self-test runs of ``make mutant-proofs-selftest`` on the same commit
+are listed below. Each ended with a counterexample at step 1.
+
+.. list-table:: Self-test runs
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - Bad input
+     - Failed check
+   * - ``arm_order_bad``
+     - ``entry_routed_q[7]`` stuck at 1 in the waiting term, so that an
+       unrouted entry takes an answer
+     - ``same_order``, ``same_outputs``
+   * - ``spine_sources_bad``
+     - Every launch of an arbiter marked as a lookup
+     - ``lookup_sources``
+   * - ``bank_bad``
+     - ``src >= 3'd2`` stuck at 1, so that snoops count as device writes
+     - ``same_fires``
+   * - ``bank_free_sources``
+     - The mutant of kind 0 without the assumption on lookup sources
+     - ``fifo_sources``
+
+6.5 Limits
+----------
+
+The proofs have these limits.
+
+* The link between the two proofs of survivor 20, which is the wiring
+  from the launch register of bank 0 to the bank's request pins, and the
+  soundness of the SRAM cut are argued in section 6.3 and are not
+  checked by a tool.
+* Each proof starts from a reset or from a state that meets its
+  invariant. Cycles before the first reset are not covered, as in the
+  bench, which judges no output before ``rst_n`` has acted.
+* The mutants are source changes made to act as the stuck bits of the
+  draw, not the cells that the sign-off changed.
+* The register lists of the miters are written by hand. A register left
+  out can only weaken the induction, which then fails, and cannot make a
+  proof pass.
