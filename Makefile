@@ -17,6 +17,7 @@ JOBS               ?= 4
 FUNCTION_JOBS      ?= 10
 SLICE_SIGNOFF_JOBS ?= 5
 TOP_SIGNOFF_JOBS   ?= 8
+PROOF_JOBS         ?= 2
 
 include tools/tools.mk
 include flow/flow.mk
@@ -25,6 +26,7 @@ include flow/flow.mk
 include flow/handoff.mk
 -include model/model.mk
 -include flow/budget.mk
+-include flow/proofs.mk
 
 .PHONY: all ci signoff clean-signoff
 all: slice-place top-place
@@ -248,7 +250,8 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest utilization utilization-selftest \
              clock-tree clock-tree-selftest xcheck-final xcheck-final-selftest \
-             check-floorplan-final check-floorplan-selftest flat-budgets-selftest
+             check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
+             mutant-proofs mutant-proofs-selftest
 
 .PHONY: own-checks
 own-checks:
