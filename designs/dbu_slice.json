@@ -52,6 +52,7 @@
       "+test=spill",
       "+test=disarm",
       "+test=ecc",
+      "+test=ecc_slots",
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
