@@ -39,6 +39,7 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
   int unsigned  backdoor_done = 0;
+  string        instance_name;
 
   // A write replaces the row and returns its old value. With ce_in low the
   // output holds. A backdoor batch waits for an edge with ce_in low, so it
@@ -46,6 +47,7 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (fakeram_backdoor_pkg::posted != backdoor_done && ce_in !== 1'b1) begin
       backdoor_done = fakeram_backdoor_pkg::posted;
+      instance_name = $sformatf("%m");
       fakeram_backdoor_pkg::served++;
       for (int entry = 0; entry < fakeram_backdoor_pkg::count; entry++) begin
         for (int row = 0; row < 256; row++) begin
@@ -53,7 +55,7 @@ module fakeram_256x128 (
             if (memory[row][64*half +: 44] === fakeram_backdoor_pkg::key[entry]) begin
               memory[row][64*half +: 64] = memory[row][64*half +: 64] ^ fakeram_backdoor_pkg::mask[entry];
               fakeram_backdoor_pkg::hits[entry]++;
-              fakeram_backdoor_pkg::place[entry] = $sformatf("%m row %0d bits %0d:%0d", row, 64*half + 63, 64*half);
+              fakeram_backdoor_pkg::place[entry] = $sformatf("%s row %0d bits %0d:%0d", instance_name, row, 64*half + 63, 64*half);
             end
           end
         end
