@@ -14,6 +14,8 @@ named ``dut``, and checks what it sees against a reference model written
 from the Multihull-DBU Interface Specification. The model is the package
 ``dbu_ref_pkg``. The bench reaches the design only through its ports,
 overrides no parameter, uses no foreign-language call and writes no file.
+The ``ecc_slots`` run also corrupts stored slots through a package that
+the SRAM model reads (section 2.5).
 
 A run is selected with ``+test=NAME`` and may take ``+seed=N``. The core
 clock period is read from ``+period_ns`` (0.8888 ns at sign-off). The fabric
@@ -115,6 +117,56 @@ snapshot must equal the model's counts exactly. The error counters
 inject errors, which space the operations on the affected set so that no
 bypass hides a read. Elsewhere they must stay zero.
 
+2.5 Slot corruption
+-------------------
+
+The SRAM model in ``sim/`` declares the package ``fakeram_backdoor_pkg``,
+which every instance of the model reads, so the bench can reach the stored
+slots without naming an instance. This also holds in the gate-level runs,
+where the SRAMs sit in the netlists under flattened names. The bench fills
+a batch of requests and then raises ``posted``. At the next clock edge with
+``ce_in`` low, each instance that has not yet served the batch searches
+both halves of its 256 rows for every key, XORs the mask into each 64-bit
+half whose bits 43:0 equal the key, and reports the hit. The bench waits
+until all 16 SRAM models have served the batch, and fails unless every
+key was found exactly once. The package variables are listed below.
+
+============ ======== ======================================================
+Variable     Set by   Meaning
+============ ======== ======================================================
+``posted``   bench    batches posted, compared by each instance with the
+                      last batch it served
+``count``    bench    requests in the batch, at most ``BATCH`` (64)
+``key``      bench    bits 43:0 of the slot as stored (context, tag, valid)
+``mask``     bench    bits to invert in the 64-bit half
+``hits``     models   halves in which the key was found
+``place``    models   instance, row and bits of the half found
+``served``   models   instances that have served the batch
+============ ======== ======================================================
+
+Every variable starts at zero, so a random start of a gate-level run
+applies nothing, and without a request the model behaves as before. The
+bench posts only when no request is queued or in flight and at least 12
+cycles have passed since, because a read-modify-write in flight would write the
+old row back over the corruption.
+
+The bench keeps its own copy of the slot layout, given below, rather than
+the design's package, so a layout that differs makes the search miss its
+key. Ways 0 and 2 sit in bits 63:0 of SRAM a and SRAM b, and ways 1 and 3
+in bits 127:64.
+
+======== =====================================================
+Bits     Field
+======== =====================================================
+0        valid
+35:1     tag, line address bits 45:11
+43:36    context
+45:44    trigger kind
+56:46    reserved, zero
+62:57    Hamming check bits 0 to 5
+63       overall parity
+======== =====================================================
+
 3 Runs
 ======
 
@@ -199,6 +251,31 @@ or ordering case (section 4 of the specification) that it covers.
        one tag bit away from it must not fire the monitor, and its own
        line must fire it after correction. All 36 reads count the error.
      - Review findings 8 and 9, a double-bit error, section 6
+   * - ``ecc_slots``
+     - Single errors in 16 rounds. Each round arms ways 0 to 3 of 8 sets
+       in every bank and then gives one way of every set at a time a
+       single-bit error through the SRAM model (section 2.5). Over the run
+       each of the 64 bits of a slot holds an error in every way of every
+       bank twice (4,096 errors). In one case the set is read by a lookup
+       of the line, which must wake the context exactly once, and in the
+       other by a disarm, which must answer REMOVED. Where the slot as stored differs
+       from the monitor, that form is read first and must not find it.
+       The line one tag bit away must wake nothing, a lookup of a class
+       that fires only the stored kind must wake nothing, and a disarm of
+       the stored tag or context must answer NOT_ARMED. ``COUNT6`` must
+       count every read. Then 44 double errors, every bit once (bit p with
+       bit 63 - p) and 12 pairs inside and across the fields (context,
+       kind, check bits, reserved bits, parity, tag and valid), each in
+       one way of a full set. The set is read by a lookup of the line, an
+       arm of a new line that must take the freed way (ARMED), a disarm
+       (NOT_ARMED) or a lookup of another line. No wake, ``COUNT7`` one
+       higher, ``COUNT6`` unchanged, ``ECC_RECORD`` with the global bank
+       and set, and ``IRQ_STATUS`` set. ``ahb_irq`` must stay low with
+       ``IRQ_EN`` at 0 for the first 22 pairs and be high with it set for
+       the others. With ``ECC_DOUBLE`` pending, ``IRQ_EN`` set, cleared
+       and set again moves ``ahb_irq`` with it, a write of 0 leaves
+       ``IRQ_STATUS`` set and a write of 1 clears it.
+     - Section 3.6 at every bit of a slot and every decoder, section 6
    * - ``ahb``
      - Every register's reset value, read-only and unmapped addresses,
        ``CTRL`` fields, ERROR for every size other than a word, transfers
@@ -265,6 +342,21 @@ or ordering case (section 4 of the specification) that it covers.
        them, and ``wake_ready`` at random, in four phases of rising load.
        Every response and wake is checked by the model.
      - Two lookups of one line, all racing cases
+
+Two mutants of the decoder's compare (``names_bit_below``) had survived
+the earlier draws of the sign-off, one with syndrome bit 2 inverted in the
+key compare of way 0 in bank 1 of the slice, and one with bit 5 of the
+data position inverted in the line compare of way 1 in bank 0 of slice 0.
+Both were caught by ``ecc_slots`` in the sign-off's mutant runs on commit
+1e80a97, which caught 30 of 30 mutants (20 of 20 in control logic) at the
+slice and 28 of 30 (20 of 20) at the top. The top's two survivors lie
+outside the error correction. Each of the two changes, made by hand in
+the shared function of a copy of the RTL and so in every decoder, fails
+``ecc_slots``, and the unchanged copy passes. The ``ecc`` run fails on the
+first change only.
+The sign-off's gate-level runs on the same commit passed every run,
+``ecc_slots`` among them, on the synthesized and final netlists of both
+levels from all four starts.
 
 3.1 Cases from the protocol models
 ----------------------------------
@@ -449,11 +541,21 @@ The bench has these known limits.
   exactly.
 * The error counters are not predicted under random traffic, and no run
   injects errors into the spill buffer, which has no error correction.
-* Errors can be injected only into tag bits 0 and 1 of a new slot, so a
-  single error in any other bit of a slot (the other tag bits, the
-  context, the kind or the check bits) is never seen. The decoder's
-  handling of those syndromes, including the kind correction, is not
-  tested.
+* The ``ecc_slots`` run corrupts slots through the SRAM model, so it
+  tests the decoder and the error events at every bit of a slot but not
+  the ``INJECT`` path, which the ``ecc`` run covers for tag bits 0 and 1.
+  Corruption is applied only while the unit is idle, so an error that
+  appears between the read and the write-back of an operation is not
+  tested. Three or more bit errors in one slot are not injected.
+* The ``ecc_slots`` run never leaves errors in two slots of one set at
+  once, so whether a read of a set with errors in both SRAMs counts once
+  or twice in ``COUNT6`` is not checked.
+* Each double-error pair is placed in one way of one bank, so a pair is
+  not tested at every decoder as the single errors are.
+* A lookup and a disarm always carry a valid bit of 1, so a slot whose
+  valid bit is inverted is always met by a key that differs in that bit.
+  The decoder's compare for a syndrome that names the valid bit while
+  the rest of the key is equal cannot be reached from the ports.
 * Whether both banks of a slice insert in the same cycle cannot be seen at
   the ports. The ``spill`` run places its pairs so that they do, which was
   confirmed once on the present RTL by a probe outside the bench, and a
