@@ -583,7 +583,8 @@ own proof shows it equivalent, and it left the three survivors undecided.
 Two of them are proved equivalent to the RTL by ``make mutant-proofs``, as
 listed below. No sequence at the ports can tell either of them apart from
 the design, so the bench gets no new case for them. Survivor 28, a
-constant bit of the decoder's field test, is not covered by these proofs.
+constant bit of the decoder's field test, is caught by the ``ecc_slots``
+run (section 3).
 
 .. list-table:: Survivors proved equivalent
    :header-rows: 1

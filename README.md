@@ -102,13 +102,17 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 | `make model` | the two protocol models (outside CI) |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make slice-final slice-views top-final` | both levels to GDS, with the slice's timing views |
-| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, each with its self-test |
+| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, and the proofs of the top's two mutants that no port test can show, each with its self-test |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
-| `make signoff` | all of the above from a clean checkout: both levels to GDS, the slice's whole sign-off, the own checks, the top's whole sign-off, the hand-off |
+| `make signoff` | all of the above from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, the hand-off |
 | `make doc-tables layout-image` | the documents' generated pin and cell tables, and the picture above |
 
-Build products go to `build/`, which may be a link to a cache folder. A whole
-`make signoff` takes about 45 minutes on 8 cores.
+Build products go to `build/`, which may be a link to a cache folder. Every
+step takes the release run's thread and job counts by default (layout and
+synthesis 8 threads, sign-off 5 jobs for the slice and 8 for the top), set
+at the top of the [Makefile](Makefile), because a layout repeats exactly
+only at the thread count that built it. A release is therefore rebuilt by
+`make signoff` with no options. It takes about 45 minutes on 8 cores.
 
 ## Documents
 
