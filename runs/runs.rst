@@ -315,3 +315,25 @@ figure that the stage does not give.
      - --
      - 0
      - 5,141
+   * - 034
+     - 2026-12-22
+     - c0034ef
+     - slice
+     - release bars on release 1.0's databases, SIGNOFF PASS
+     - +19.5
+     - 0
+     - +9.9
+     - --
+     - 0
+     - 3,809
+   * - 035
+     - 2026-12-22
+     - c0034ef
+     - top
+     - release bars on release 1.0's databases, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +9.9
+     - --
+     - 0
+     - 5,141
