@@ -304,11 +304,21 @@ layout-image:
 # does not hold back the top's run or the hand-off, but fails the target at
 # its end.
 signoff: slice-final slice-views
-	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --release --record --out $(BUILD)/signoff/slice-full
+	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
 	$(MAKE) --no-print-directory own-checks || { mkdir -p $(OWN_DIR); echo own-checks >> $(OWN_DIR)/failed; }
-	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --release --record --out $(BUILD)/signoff/top-full
+	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/top-full
 	$(MAKE) --no-print-directory handoff handoff-selftest
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
+
+# The sign-off compares a release run's figures with runs/signoff.csv and
+# refuses to rewrite that record in the same run, so the record is written
+# by whole runs of their own, in the folders that the top's levels check
+# reads. Commit the file before the release run.
+.PHONY: signoff-record
+signoff-record: slice-final slice-views
+	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
+	$(MAKE) --no-print-directory top-final
+	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full

@@ -105,6 +105,7 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 | `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, and the proofs of the top's two mutants that no port test can show, each with its self-test |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
 | `make signoff` | all of the above from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, the hand-off |
+| `make signoff-record` | both levels' whole sign-off writing `runs/signoff.csv`, which a release run only compares with, as the sign-off requires |
 | `make doc-tables layout-image` | the documents' generated pin and cell tables, and the picture above |
 
 Build products go to `build/`, which may be a link to a cache folder. Every
