@@ -356,7 +356,8 @@ the shared function of a copy of the RTL and so in every decoder, fails
 first change only.
 The sign-off's gate-level runs on the same commit passed every run,
 ``ecc_slots`` among them, on the synthesized and final netlists of both
-levels from all four starts.
+levels from all four starts. The release run of release 1.0.1 (runs 036 and 037)
+gave the same mutant counts and gate-level results.
 
 3.1 Cases from the protocol models
 ----------------------------------
@@ -584,7 +585,9 @@ Two of them are proved equivalent to the RTL by ``make mutant-proofs``, as
 listed below. No sequence at the ports can tell either of them apart from
 the design, so the bench gets no new case for them. Survivor 28, a
 constant bit of the decoder's field test, is caught by the ``ecc_slots``
-run (section 3).
+run (section 3). In the release run of release 1.0.1 (run 037) the top's
+draw left survivors 2 and 20 alone, and ``make mutant-proofs`` passed in
+the own checks of the same run.
 
 .. list-table:: Survivors proved equivalent
    :header-rows: 1

@@ -337,3 +337,59 @@ figure that the stage does not give.
      - --
      - 0
      - 5,141
+   * - 036
+     - 2026-12-23
+     - 7f292ac
+     - slice
+     - release 1.0.1, whole sign-off with the release bars, SIGNOFF PASS
+     - +19.5
+     - 0
+     - +9.9
+     - --
+     - 0
+     - 3,809
+   * - 037
+     - 2026-12-23
+     - 7f292ac
+     - top
+     - release 1.0.1, whole sign-off with the release bars, SIGNOFF PASS, own checks pass
+     - +37.9
+     - 0
+     - +9.9
+     - --
+     - 0
+     - 5,141
+
+2 Releases
+==========
+
+Each release is named by the commit on which its release run was made,
+which holds its build inputs. The commits after it add only records and
+documents. A tag may mark a release as well, but nothing depends on one.
+The releases are listed below.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Build inputs
+     - Runs
+     - Slice
+     - Top
+     - Release bars
+   * - 1.0
+     - 7a0caf8
+     - c0034ef
+     - 032, 033 (record 032)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - not applied in the release run, passed later on its databases
+       (runs 034 and 035)
+   * - 1.0.1
+     - 7f292ac
+     - 7f292ac
+     - 036, 037 (record 036)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels

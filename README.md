@@ -13,44 +13,52 @@ buffer) around a north-south spine (`dbu_top`).
 
 ## Targets and results
 
-Every figure below comes from the release run: one `make signoff` in a fresh
-clone of commit c0034ef (runs 032 and 033, record
-[runs/032-release.rst](runs/032-release.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). Both levels end in **SIGNOFF PASS**.
+Every figure below comes from the release run of release 1.0.1: one
+`make signoff` with no options in a fresh clone of commit 7f292ac (runs 036
+and 037, record [runs/036-release-1.0.1.rst](runs/036-release-1.0.1.rst),
+recorded figures in [runs/signoff.csv](runs/signoff.csv)). Both levels end
+in **SIGNOFF PASS** under the sign-off's release bars.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, setup | 888.8 ps, WNS >= 0 | slice +19.5 ps, top +37.9 ps, flat +29.5 ps | 032, 033 |
-| Hold at FF | WNS >= 0 | slice +9.9 ps, top +9.9 ps, flat +9.3 ps | 032, 033 |
-| Shift mode, flat | WNS >= 0 | setup +105.9 ps at SS, hold +9.3 ps at FF | 033 |
-| Sustained lookups, workload run | >= 4,500 per 1,000 cycles | 4,883 | 033 |
-| Lookup accepted to wake offered | <= 9 cycles, spread 0 | 9 and 9, spread 0 | 033 |
-| Slice cells, synthesis | about 24,000 | 23,767 (SPILL_DEPTH 23) | 032 |
-| Spine cells, synthesis | about 20,900 (plan corrected from 16,000, see the plan, section 1.1) | 20,875 | 033 |
-| Outline | top <= 85,000 um2, slice <= 16,900 um2 | 236.9 x 355.3 um (84,175 um2), slice 95.85 x 174.42 um (16,718 um2) | 032, 033 |
-| Slice starting utilization | 56% | 56.1% placed (58.3% with taps and placement's buffers), 58.9% routed | 033 own checks |
-| Channel between slices | <= 10 um | 4.32 um | 033 floorplan check |
-| SLVT share of cells, routed | <= 35% | slice 9.6%, whole unit 10.9% | 033 own checks |
-| Static IR drop | slice 1%, top 2% of 0.7 V | slice 0.51% / 0.65%, top 1.12% / 1.33% (VDD / VSS) at 145.8 mW | 032, 033 |
-| DRC, LVS | clean | both levels pass (the deck on its sampled windows) | 032, 033 |
-| Gate-level runs | all pass | 22 of 22 at each level | 032, 033 |
-| Mutants caught | at least 85%, 70% in control | slice 29 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | 032, 033 |
-| Scan shift, four-state, floorplan checks | pass | 21 chains pass; 427 cycles without X; every item passes | 033 own checks |
+| Core clock at SS, 5% OCV, setup | 888.8 ps, WNS >= 0 | slice +19.5 ps, top +37.9 ps, flat +29.5 ps | 036, 037 |
+| Hold at FF | WNS >= 0 | slice +9.9 ps, top +9.9 ps, flat +9.3 ps | 036, 037 |
+| Shift mode, flat | WNS >= 0 | setup +105.9 ps at SS, hold +9.3 ps at FF | 037 |
+| Sustained lookups, workload run | >= 4,500 per 1,000 cycles | 4,883 | 037 |
+| Lookup accepted to wake offered | <= 9 cycles, spread 0 | 9 and 9, spread 0 | 037 |
+| Slice cells, synthesis | about 24,000 | 23,767 (SPILL_DEPTH 23) | 036 |
+| Spine cells, synthesis | about 20,900 (plan corrected from 16,000, see the plan, section 1.1) | 20,875 | 037 |
+| Outline | top <= 85,000 um2, slice <= 16,900 um2 | 236.9 x 355.3 um (84,175 um2), slice 95.85 x 174.42 um (16,718 um2) | 036, 037 |
+| Slice starting utilization | 56% | 56.1% placed (58.3% with taps and placement's buffers), 58.9% routed | 037 own checks |
+| Channel between slices | <= 10 um | 4.32 um | 037 floorplan check |
+| SLVT share of cells, routed | <= 35% | slice 9.6%, whole unit 10.9% | 037 own checks |
+| Static IR drop | slice 1%, top 2% of 0.7 V | slice 0.51% / 0.65%, top 1.12% / 1.33% (VDD / VSS) at 145.8 mW | 036, 037 |
+| DRC, LVS | clean | both levels pass (the deck on its sampled windows) | 036, 037 |
+| Gate-level runs | all pass | 24 of 24 at each level (12 runs on two netlists) | 036, 037 |
+| Mutants caught | at least 85%, 70% in control | slice 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the top's two survivors proved equivalent by `make mutant-proofs` | 036, 037 |
+| Scan shift, four-state, floorplan checks | pass | 21 chains pass; 427 cycles without X; every item passes | 037 own checks |
 
 ## Status
 
-Both levels are **signed off** on commit c0034ef: the slice's and the top's
-whole runs end in SIGNOFF PASS, flat timing across the hierarchy, the scan
-shift simulation, the four-state check, the SLVT share and the floorplan
-check pass, and [signoff/pending](signoff/pending) is empty. RTL freeze was
+Both levels are **signed off** on commit 7f292ac (release 1.0.1): the
+slice's and the top's whole runs end in SIGNOFF PASS with the release bars,
+flat timing across the hierarchy, the scan shift simulation, the four-state
+check, the SLVT share, the floorplan check and the mutant proofs pass, and
+[signoff/pending](signoff/pending) is empty. RTL freeze was
 declared after commit 63ce590; the one RTL change since (d2bd097) lets the
 testbench enable the design's assertions once reset has acted, as the failing
 gate-level runs required.
 
 Closed:
 - Specification, review record and the two protocol models.
-- Full RTL of both levels, the testbench with its reference model, eleven
+- Full RTL of both levels, the testbench with its reference model, twelve
   runs passing, the throughput and latency goals, coverage above 90%.
+- The slot decoder's tests: the `ecc_slots` run corrupts stored slots through
+  the SRAM model and checks a single error at each of the 64 bits of every
+  way in all eight banks and 44 double errors at the ports (the verification
+  plan, sections 2.5 and 3). It catches both decoder mutants that had
+  survived, and the top's two other survivors are proved equivalent to the
+  RTL (the verification plan, section 6).
 - Both levels routed to GDS with the slices merged, and both signed off.
 - The slice's port budgets, derived from the routed top with 50 ps of margin
   ([doc/constraints.rst](doc/constraints.rst), section 6), and a check in the
@@ -77,17 +85,43 @@ Open, and known weaknesses:
 - The floorplan check's utilization item was changed to the specification's
   definition (netlist cells and SRAMs) after the placed total of 58.3% had
   failed its band of 56 +-2 points; the total is reported without a bound.
+- The `ecc_slots` run corrupts slots only while the unit is idle, injects no
+  error of three or more bits, and never leaves errors in two slots of one
+  set. The interface specification does not say whether a read that corrects
+  slots in both SRAMs of a set counts once or twice in `COUNT6`, and the RTL
+  counts once.
+- Two steps of the proof of the top's survivor 20 are argued, not proved: the
+  wiring from the spine's launch register to the bank's request pins, and the
+  soundness of cutting the SRAMs. The proofs start from reset and cover no
+  cycle before it (the verification plan, section 6.5).
+- The sign-off refuses `--record` in a release run, so `make signoff` compares
+  its figures with the committed record and `make signoff-record` writes the
+  record in runs of its own.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tag `v1.0`. Its build inputs are those of commit c0034ef, on
-which one `make signoff` in a fresh clone with an empty build folder gave the
-figures above in 44 minutes on 8 cores (record
-[runs/032-release.rst](runs/032-release.rst)); the commits after it add only
-these records, the recorded figures, the picture and the documents. Both
-levels are signed off. The hand-off files (GDS, LEF, Liberty at SS, TT and FF,
-netlists, SPEF, mode and budget SDC, flat timing reports and a manifest) are
-built by `make handoff` and are not committed.
+A release is named by the commit on which its release run was made. The
+commits after it add only records and documents. The releases are listed
+below, and in [runs/runs.rst](runs/runs.rst), section 2.
+
+| Release | Commit | Build inputs | Runs | Slice | Top | Release bars |
+|---|---|---|---|---|---|---|
+| 1.0 | 7a0caf8 | c0034ef | 032, 033 | SIGNOFF PASS | SIGNOFF PASS | not applied in its run; passed later on its databases (runs 034, 035) |
+| 1.0.1 | 7f292ac | 7f292ac | 036, 037 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels |
+
+Release 1.0.1 is rebuilt exactly by this command in a fresh clone of
+7f292ac, with `build` an empty folder or a link to one:
+
+    make signoff
+
+It took 47 minutes on 8 cores and ended with exit 0. Its DEF files equal
+release 1.0's byte for byte, because its RTL, constraints and layout scripts
+are release 1.0's, and it adds the `ecc_slots` run, the mutant proofs, the
+release bars and the pinned thread counts. It needed no functional ECO. The
+hand-off files (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, mode and
+budget SDC, flat timing reports and a manifest) are built by `make handoff`
+and are not committed. Release 1.0 stays buildable from its commit with
+`make signoff FLOW_CORES=8 THREADS=8`.
 
 ## Building
 
