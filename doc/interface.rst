@@ -266,8 +266,9 @@ least 4,500 lookups per 1,000 cycles.
 Each table slot is protected by a (64,57) SEC-DED code. A single-bit error
 is corrected on read. Each SRAM row holds two ways, and the corrected pair
 is written back with the next write to that SRAM row. Until then each read
-of the row corrects the error again and counts it again. A double-bit error is handled like a hit without a
-wake. The write-back clears the slot, so it is counted once. The bank and
+of the row corrects the error again and counts it again. A read counts
+once in ``COUNT6``, however many slots of the set it corrects, in one SRAM
+or in both. A double-bit error is handled like a hit without a wake. The write-back clears the slot, so it is counted once. The bank and
 set of the last double-bit error are recorded and ``IRQ_STATUS.ECC_DOUBLE``
 is set. The spill buffer has no error correction.
 

@@ -549,8 +549,10 @@ The bench has these known limits.
   appears between the read and the write-back of an operation is not
   tested. Three or more bit errors in one slot are not injected.
 * The ``ecc_slots`` run never leaves errors in two slots of one set at
-  once, so whether a read of a set with errors in both SRAMs counts once
-  or twice in ``COUNT6`` is not checked.
+  once, so the rule of the interface specification (section 3.6) that a
+  read of a set with errors in both SRAMs counts once in ``COUNT6`` is
+  not tested. The testbench was held unchanged for the 1.2 GHz grade, so
+  this case stays open until the testbench next changes.
 * Each double-error pair is placed in one way of one bank, so a pair is
   not tested at every decoder as the single errors are.
 * A lookup and a disarm always carry a valid bit of 1, so a slot whose
