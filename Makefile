@@ -3,7 +3,26 @@
 # ==============================================================================
 
 SHELL := /bin/bash
-BUILD ?= build
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# 1125 is release 1.0.1's 1.125 GHz grade and 1200 the 1.2 GHz grade. Each
+# grade builds in a folder of its own and signs off under its own name, so
+# that the record holds both. The constraints read DBU_GRADE.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+BUILD         ?= build
+SIGNOFF_GRADE :=
+else ifeq ($(GRADE),1200)
+BUILD         ?= build/g1200
+SIGNOFF_GRADE := -D grade=1200 -D suffix=-1200 -D build=$(BUILD)
+else
+$(error GRADE must be 1125 or 1200)
+endif
+BUILD_DIR = $(CURDIR)/$(BUILD)
+export DBU_GRADE := $(GRADE)
 
 # ------------------------------------------------------------------------------
 # Thread and job counts
@@ -40,19 +59,19 @@ FUNCTION_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: function-top function-slice early-slice early-top
 function-top:
-	$(SIGNOFF) run signoff/dbu_top.toml -j $(FUNCTION_JOBS) --only $(FUNCTION_ONLY) --out $(BUILD)/signoff/function-top
+	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(FUNCTION_JOBS) --only $(FUNCTION_ONLY) --out $(BUILD)/signoff/function-top
 
 # The slice is tested where it stands, by the top's bench, whose mutants
 # already cover the slice's modules.
 function-slice:
-	$(SIGNOFF) run signoff/dbu_slice.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-slice
+	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-slice
 
 # Constraints and taps on the placed slice and on the synthesized top
 early-slice: slice-gp
-	$(SIGNOFF) run signoff/dbu_slice.toml -j $(JOBS) --early $(SLICE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early-slice
+	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(JOBS) --early $(SLICE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early-slice
 
 early-top: synth-top
-	$(SIGNOFF) run signoff/dbu_top.toml -j $(JOBS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/early-top
+	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(JOBS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/early-top
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -98,7 +117,7 @@ vt-share-selftest:
 # Own checks of the final layouts
 # ------------------------------------------------------------------------------
 
-OWN_DIR     = $(CURDIR)/build/own_checks
+OWN_DIR     = $(BUILD_DIR)/own_checks
 CHECK_EXE   = $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES)
 SLICE_FINAL_NETLIST = $(SLICE_VIEWS)/dbu_slice.v
 
@@ -304,11 +323,11 @@ layout-image:
 # does not hold back the top's run or the hand-off, but fails the target at
 # its end.
 signoff: slice-final slice-views
-	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
+	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
 	$(MAKE) --no-print-directory own-checks || { mkdir -p $(OWN_DIR); echo own-checks >> $(OWN_DIR)/failed; }
-	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/top-full
+	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/top-full
 	$(MAKE) --no-print-directory handoff handoff-selftest
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
@@ -319,6 +338,6 @@ signoff: slice-final slice-views
 # reads. Commit the file before the release run.
 .PHONY: signoff-record
 signoff-record: slice-final slice-views
-	$(SIGNOFF) run signoff/dbu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
+	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
-	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full
+	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full

@@ -15,12 +15,26 @@ if {$mode ni {layout func shift}} {
     error "dbu_slice.sdc: unknown mode $mode"
 }
 
+# The speed grade comes from DBU_GRADE, set by sign-off's mode variables
+# or by make: 1125 (888.8 ps) or 1200 (833.3 ps).
+set grade 1125
+if {[info exists ::DBU_GRADE]} {
+    set grade $::DBU_GRADE
+} elseif {[info exists ::env(DBU_GRADE)]} {
+    set grade $::env(DBU_GRADE)
+}
+if {$grade ni {1125 1200}} {
+    error "dbu_slice.sdc: unknown grade $grade"
+}
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
 if {$mode eq "shift"} {
     set core_period 10000.0
+} elseif {$grade == 1200} {
+    set core_period 833.3
 } else {
     set core_period 888.8
 }
@@ -84,7 +98,7 @@ set port_margin 50.0
 
 # test_mode reaches nothing inside the slice and takes its floor.
 #   group       direction ports             func     shift   floor
-set port_budgets {
+set port_budgets_1125 {
     req0        input     {req0_*}          499.1    -       40.0
     req1        input     {req1_*}          417.2    -       40.0
     cfg         input     {cfg_*}           527.5    -       40.0
@@ -102,6 +116,29 @@ set port_budgets {
     wake_vec    output    {wake_vec[*]}     688.5    -       83.1
     scan_out    output    {scan_out[*]}     694.7    4339.2  40.0
 }
+
+# The 1.2 GHz grade's figures come from its own first two routed tops at
+# 833.3 ps (Timing Constraints, section 6.6).
+set port_budgets_1200 {
+    req0        input     {req0_*}          504.4    -       40.0
+    req1        input     {req1_*}          452.6    -       40.0
+    cfg         input     {cfg_*}           498.8    -       40.0
+    rst_n       input     {rst_n}           487.6    -       40.0
+    scan_in     input     {scan_in[*]}      601.5    4268.1  40.0
+    scan_en     input     {scan_en}         513.5    -       40.0
+    test_mode   input     {test_mode}       0.0      -       40.0
+    req0_credit output    {req0_credit}     337.9    -       60.0
+    req1_credit output    {req1_credit}     332.5    -       60.0
+    rsp0        output    {rsp0_*}          308.3    -       60.0
+    rsp1        output    {rsp1_*}          410.5    -       60.0
+    evt0        output    {evt0_*}          343.4    -       60.0
+    evt1        output    {evt1_*}          448.0    -       60.0
+    init_done   output    {init_done}       287.4    -       60.0
+    wake_vec    output    {wake_vec[*]}     633.2    -       83.1
+    scan_out    output    {scan_out[*]}     641.6    4308.3  40.0
+}
+
+set port_budgets [set port_budgets_$grade]
 
 foreach {group direction patterns func shift floor} $port_budgets {
     set measured [expr {$mode eq "shift" && $shift ne "-" ? $shift : $func}]

@@ -15,6 +15,18 @@ if {$mode ni {layout func shift}} {
     error "dbu_top.sdc: unknown mode $mode"
 }
 
+# The speed grade comes from DBU_GRADE, set by sign-off's mode variables
+# or by make: 1125 (888.8 ps) or 1200 (833.3 ps).
+set grade 1125
+if {[info exists ::DBU_GRADE]} {
+    set grade $::DBU_GRADE
+} elseif {[info exists ::env(DBU_GRADE)]} {
+    set grade $::env(DBU_GRADE)
+}
+if {$grade ni {1125 1200}} {
+    error "dbu_top.sdc: unknown grade $grade"
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -22,10 +34,17 @@ if {$mode ni {layout func shift}} {
 if {$mode eq "shift"} {
     set core_period   10000.0
     set fabric_period 10000.0
+} elseif {$grade == 1200} {
+    set core_period   833.3
+    set fabric_period 2500.0
 } else {
     set core_period   888.8
     set fabric_period 2500.0
 }
+
+# Crossings and the asynchronous reset are bound to one functional core
+# period in every mode.
+set crossing_bound [expr {$grade == 1200 ? 833.3 : 888.8}]
 
 create_clock -name clk  -period $core_period   [get_ports clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]
@@ -146,7 +165,7 @@ if {$mode eq "layout"} {
 # fabric's core-ready pair and forces the ready and valid outputs low through
 # a gate. Bound all its paths to one core period.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 
 # rst_n has no clock edge to hold against.
 set_false_path -hold -from [get_ports rst_n]
@@ -171,8 +190,8 @@ set fabric_synchronizers [synchronizer_inputs hclk]
 # The first stage of a synchronizer samples a register of the other clock.
 # Bound that wire to one core period so that both stages settle, and leave
 # the stage's own reset path to its clock.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk]  -to $fabric_synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to $fabric_synchronizers
 
 # A synchronizer's first stage has no hold relation to the other clock.
 set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
@@ -182,7 +201,7 @@ set_false_path -hold -from [get_clocks clk]  -to $fabric_synchronizers
 # and are read by the fabric only while SNAP_BUSY is low. Bound them like a
 # synchronizer input so that the read sees settled data.
 set snapshot [get_cells {u_counters.snap_count_q* u_counters.snap_record_*}]
-set_max_delay 888.8 -ignore_clock_latency -from $snapshot -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $snapshot -to [get_clocks hclk]
 
 # The fabric reads the snapshot while it holds still, so hold does not apply.
 set_false_path -hold -from $snapshot -to [get_clocks hclk]
@@ -190,7 +209,7 @@ set_false_path -hold -from $snapshot -to [get_clocks hclk]
 # The injection setting is held by the fabric while its request is high and
 # is sampled by the core only after the request has passed its synchronizer.
 set injection [get_cells u_ahb_regs.inj_setting_q*]
-set_max_delay 888.8 -ignore_clock_latency -from $injection -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $injection -to [get_clocks clk]
 
 # The core samples the setting while it holds still, so hold does not apply.
 set_false_path -hold -from $injection -to [get_clocks clk]

@@ -4,7 +4,7 @@
 
 # Read after top.mk, whose flat timing session it uses.
 
-BUDGET_DIR  = $(CURDIR)/build/dbu_top/budgets
+BUDGET_DIR  = $(BUILD_DIR)/dbu_top/budgets
 BUDGET_FILE ?= constraints/dbu_slice.sdc
 
 # ----------------------------------------------------------------------------

@@ -16,19 +16,19 @@ FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 PLATFORM_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-SLICE_NETLIST  ?= build/dbu_slice/synth/dbu_slice.v
-TOP_NETLIST    ?= build/dbu_top/synth/dbu_top.v
+SLICE_NETLIST  ?= $(BUILD)/dbu_slice/synth/dbu_slice.v
+TOP_NETLIST    ?= $(BUILD)/dbu_top/synth/dbu_top.v
 
-SLICE_WORK      = $(CURDIR)/build/dbu_slice/flow
+SLICE_WORK      = $(BUILD_DIR)/dbu_slice/flow
 SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/dbu_slice/base
 SLICE_REPORTS   = $(SLICE_WORK)/reports/asap7/dbu_slice/base
-SLICE_ABSTRACT  = $(CURDIR)/build/dbu_slice/abstract
+SLICE_ABSTRACT  = $(BUILD_DIR)/dbu_slice/abstract
 
 # Slow-corner Liberty of every threshold voltage, and the SRAM's typical view
 FLOW_LIBS       = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*) \
                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-TOP_WORK        = $(CURDIR)/build/dbu_top/flow
+TOP_WORK        = $(BUILD_DIR)/dbu_top/flow
 TOP_RESULTS     = $(TOP_WORK)/results/asap7/dbu_top/base
 TOP_REPORTS     = $(TOP_WORK)/reports/asap7/dbu_top/base
 
@@ -44,7 +44,8 @@ define run_flow
 	@test -n "$(PLACE_ROUTE_EXE)" || { echo "flow.mk: PLACE_ROUTE_EXE is not set"; exit 1; }
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	    WORK_HOME=$(CURDIR)/build/$(1)/flow \
+	    WORK_HOME=$(BUILD_DIR)/$(1)/flow \
+	    DBU_BUILD=$(BUILD_DIR) \
 	    OPENROAD_EXE=$(PLACE_ROUTE_EXE) \
 	    NUM_CORES=$(FLOW_CORES) \
 	    DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -166,7 +167,7 @@ check-floorplan-slice:
 
 # The check must fail on a placement with a turned SRAM and on a missing
 # layout, so this target passes only when both runs fail.
-SELFTEST = $(CURDIR)/build/dbu_slice/check
+SELFTEST = $(BUILD_DIR)/dbu_slice/check
 
 check-floorplan-selftest:
 	mkdir -p $(SELFTEST)

@@ -4,7 +4,7 @@
 
 # Read after slice.mk and top.mk, whose folders and views it collects.
 
-HANDOFF_DIR   = $(CURDIR)/build/handoff
+HANDOFF_DIR   = $(BUILD_DIR)/handoff
 HANDOFF_FILES = $(SLICE_FINAL)/dbu_slice.gds \
                 $(foreach corner,SS TT FF,$(SLICE_VIEWS)/dbu_slice_$(corner).lib) \
                 $(SLICE_VIEWS)/dbu_slice_func.sdc $(SLICE_VIEWS)/dbu_slice_shift.sdc \
@@ -17,7 +17,7 @@ HANDOFF_FILES = $(SLICE_FINAL)/dbu_slice.gds \
 define build_stamp
 	{ echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -z "$$(git status --porcelain)" ]; then echo "tree clean"; else echo "tree modified"; fi; \
-	  echo "built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; } > $(1)
+	  echo "grade $(GRADE)"; echo "built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; } > $(1)
 endef
 
 # The flat timing reports are collected as the last flat-timing run left
@@ -29,7 +29,7 @@ handoff: $(HANDOFF_FILES)
 
 # The collection must fail on a flat timing folder without reports and on
 # an empty slice view.
-HANDOFF_SELFTEST = $(CURDIR)/build/handoff_selftest
+HANDOFF_SELFTEST = $(BUILD_DIR)/handoff_selftest
 
 handoff-selftest: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/flat $(HANDOFF_SELFTEST)/views

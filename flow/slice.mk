@@ -5,8 +5,8 @@
 # Read after flow.mk, whose run_flow, stage DEF rule and slice folders it
 # uses.
 
-SLICE_FINAL     = $(CURDIR)/build/dbu_slice/final
-SLICE_VIEWS     = $(CURDIR)/build/dbu_slice/views
+SLICE_FINAL     = $(BUILD_DIR)/dbu_slice/final
+SLICE_VIEWS     = $(BUILD_DIR)/dbu_slice/views
 SLICE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 SLICE_RCX       = $(SLICE_PLATFORM)/rcx_patterns.rules
 SLICE_SRAM_LIB  = $(SLICE_PLATFORM)/lib/NLDM/fakeram_256x128.lib

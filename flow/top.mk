@@ -8,13 +8,13 @@
 
 TOP_PLATFORM    = $(FLOW_HOME)/platforms/asap7
 TOP_RCX         = $(TOP_PLATFORM)/rcx_patterns.rules
-TOP_FINAL       = $(CURDIR)/build/dbu_top/final
-TOP_SLICE_VIEWS = $(CURDIR)/build/dbu_slice/views
+TOP_FINAL       = $(BUILD_DIR)/dbu_top/final
+TOP_SLICE_VIEWS = $(BUILD_DIR)/dbu_slice/views
 
 SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/dbu_slice.lef
 SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/dbu_slice_SS.lib
 SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/dbu_slice_FF.lib
-SLICE_GDS      ?= $(CURDIR)/build/dbu_slice/final/dbu_slice.gds
+SLICE_GDS      ?= $(BUILD_DIR)/dbu_slice/final/dbu_slice.gds
 export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST SLICE_GDS
 
 # Liberty of every threshold voltage at one corner, then with the SRAM's
@@ -138,7 +138,7 @@ $(TOP_FINAL)/dbu_top.gds: $(TOP_FINAL)/dbu_top.def $(TOP_RESULTS)/6_final.gds $(
 # the slice's view of the same corner, as the slice's views are written.
 # The final database keeps the names from before the export, so the
 # netlist is written again with the views.
-TOP_VIEWS = $(CURDIR)/build/dbu_top/views
+TOP_VIEWS = $(BUILD_DIR)/dbu_top/views
 
 .PHONY: top-views top-mode-sdc
 top-views: $(TOP_VIEWS)/dbu_top_SS.lib $(TOP_VIEWS)/dbu_top_TT.lib $(TOP_VIEWS)/dbu_top_FF.lib
@@ -173,7 +173,7 @@ $(TOP_VIEWS)/dbu_top_func.sdc $(TOP_VIEWS)/dbu_top_shift.sdc: $(TOP_VIEWS)/dbu_t
 # netlist and parasitics with the four slices' routed netlist and
 # parasitics, read by instance path. The target fails on a missing input,
 # on a net without parasitics and on negative slack.
-FLAT_DIR      = $(CURDIR)/build/dbu_top/flat
+FLAT_DIR      = $(BUILD_DIR)/dbu_top/flat
 FLAT_TOP_V    ?= $(TOP_FINAL)/dbu_top.v
 FLAT_TOP_SPEF ?= $(TOP_FINAL)/dbu_top.spef
 FLAT_SLICE_V  ?= $(TOP_SLICE_VIEWS)/dbu_slice.v
@@ -222,7 +222,7 @@ flat-timing-selftest: $(TOP_FINAL)/dbu_top.spef $(SLICE_LIB_SLOW) $(SLICE_LIB_FA
 # The routed netlists run in the simulator with cell models made from the
 # slow Liberty files. Every chain must pass a pattern to its scan_out after
 # as many cycles as the scan reports give it flip-flops.
-SCAN_DIR        = $(CURDIR)/build/dbu_top/scan_sim
+SCAN_DIR        = $(BUILD_DIR)/dbu_top/scan_sim
 SCAN_TOP_V     ?= $(TOP_FINAL)/dbu_top.v
 SCAN_SLICE_V   ?= $(TOP_SLICE_VIEWS)/dbu_slice.v
 SCAN_TOP_RPT   ?= $(TOP_REPORTS)/scan_chains.rpt
@@ -274,4 +274,4 @@ top-image: $(TOP_FINAL)/dbu_top.def
 
 .PHONY: signoff-top
 signoff-top: top-final
-	$(SIGNOFF) run signoff/dbu_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/top-full
+	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/top-full

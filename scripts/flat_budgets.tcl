@@ -34,8 +34,13 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 
 # The settings are read as text, without running the SDC, from the lines
-# 'set port_margin VALUE' and 'set port_budgets { ... }'. A table may be
-# printed without budgets, with '-' for the file.
+# 'set port_margin VALUE' and 'set port_budgets_GRADE { ... }', GRADE
+# taken from DBU_GRADE. A table may be printed without budgets, with '-'
+# for the file.
+set grade 1125
+if {[info exists ::env(DBU_GRADE)]} {
+  set grade $::env(DBU_GRADE)
+}
 set budgets [dict create]
 set margin  ""
 if {$action ne "table" || $budget_file ne "-"} {
@@ -48,9 +53,9 @@ if {$action ne "table" || $budget_file ne "-"} {
   if {![regexp -line {^\s*set\s+port_margin\s+(-?[0-9.]+)\s*$} $text -> margin]} {
     fail "no port_margin in $budget_file"
   }
-  set start [string first "set port_budgets \{" $text]
+  set start [string first "set port_budgets_$grade \{" $text]
   if {$start < 0} {
-    fail "no port_budgets table in $budget_file"
+    fail "no port_budgets_$grade table in $budget_file"
   }
   set end [string first "\n\}" $text $start]
   if {$end < 0} {

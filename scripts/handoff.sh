@@ -92,6 +92,7 @@ manifest=$out/MANIFEST.txt
     echo "# Multihull-DBU hand-off"
     echo "commit     $commit"
     echo "tree       $tree"
+    echo "grade      ${DBU_GRADE:-1125}"
     echo "collected  $(date -u +%Y-%m-%dT%H:%M:%SZ)"
     for level in dbu_slice dbu_top; do
         if [ "$level" = dbu_slice ]; then stamp=$slice_final/build.stamp; else stamp=$top_final/build.stamp; fi

@@ -4,6 +4,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 HOOKS       := $(PROJECT_DIR)/flow/scripts
+DBU_BUILD   ?= $(PROJECT_DIR)/build
 
 # ----------------------------------------------------------------------------
 # Design
@@ -13,7 +14,7 @@ export DESIGN_NAME         = dbu_slice
 export DESIGN_NICKNAME     = dbu_slice
 export PLATFORM            = asap7
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/dbu_slice/synth/dbu_slice.v
+export SYNTH_NETLIST_FILES = $(DBU_BUILD)/dbu_slice/synth/dbu_slice.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/dbu_slice.sdc
 
 # The check after placement reads the SDC again under this name, because
@@ -126,3 +127,12 @@ export SETUP_SLACK_MARGIN     = 15
 export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_REPORT_METRICS    = 1
 export PRE_FINAL_REPORT_TCL   = $(HOOKS)/slice_final_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 1.2 GHz grade changes only the settings in its own file.
+ifeq ($(DBU_GRADE),1200)
+include $(PROJECT_DIR)/flow/dbu_slice/grade_1200.mk
+endif

@@ -4,13 +4,14 @@
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 HOOKS       := $(PROJECT_DIR)/flow/scripts
+DBU_BUILD   ?= $(PROJECT_DIR)/build
 
 # The slice enters by its routed views. Before they exist, the placed
 # abstract can stand in for them (see flow/top.mk).
-SLICE_LEF       ?= $(PROJECT_DIR)/build/dbu_slice/views/dbu_slice.lef
-SLICE_LIB_SLOW  ?= $(PROJECT_DIR)/build/dbu_slice/views/dbu_slice_SS.lib
-SLICE_LIB_FAST  ?= $(PROJECT_DIR)/build/dbu_slice/views/dbu_slice_FF.lib
-SLICE_GDS       ?= $(PROJECT_DIR)/build/dbu_slice/final/dbu_slice.gds
+SLICE_LEF       ?= $(DBU_BUILD)/dbu_slice/views/dbu_slice.lef
+SLICE_LIB_SLOW  ?= $(DBU_BUILD)/dbu_slice/views/dbu_slice_SS.lib
+SLICE_LIB_FAST  ?= $(DBU_BUILD)/dbu_slice/views/dbu_slice_FF.lib
+SLICE_GDS       ?= $(DBU_BUILD)/dbu_slice/final/dbu_slice.gds
 
 # ----------------------------------------------------------------------------
 # Design
@@ -20,7 +21,7 @@ export DESIGN_NAME         = dbu_top
 export DESIGN_NICKNAME     = dbu_top
 export PLATFORM            = asap7
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/dbu_top/synth/dbu_top.v
+export SYNTH_NETLIST_FILES = $(DBU_BUILD)/dbu_top/synth/dbu_top.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/dbu_top.sdc
 
 # The check after placement reads the SDC again under this name, because
@@ -123,3 +124,12 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_FINAL_REPORT_TCL   = $(HOOKS)/top_layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 1.2 GHz grade changes only the settings in its own file.
+ifeq ($(DBU_GRADE),1200)
+include $(PROJECT_DIR)/flow/dbu_top/grade_1200.mk
+endif
