@@ -134,19 +134,38 @@ set port_budgets_1200 {
     evt0        output    {evt0_*}          343.4    -       60.0
     evt1        output    {evt1_*}          448.0    -       60.0
     init_done   output    {init_done}       287.4    -       60.0
-    wake_vec    output    {wake_vec[*]}     633.2    -       83.1
+    wake_vec    output    {wake_vec[*]}     633.2    -       82.0
     scan_out    output    {scan_out[*]}     641.6    4308.3  40.0
 }
 
 set port_budgets [set port_budgets_$grade]
 
+# Earliest change of an input after the reference register's clock, in ps,
+# where it is not 0. At 833.3 ps the hold buffers behind scan_in, padded
+# against a change at 0 ps, took more than the slice's share of the period
+# in flat timing, where scan_in changed 35 ps or more after the reference at
+# FF (Timing Constraints, section 6.6). The flat check judges this side.
+set port_min_1125 {}
+set port_min_1200 {scan_in 20.0}
+set port_min [set port_min_$grade]
+
+# Flat timing reads a slice input 15 to 25 ps later than the slice does
+# alone, because it gives no reconvergence credit over the top's tree and
+# the top's wire brings a slower edge. In the 1.2 GHz grade's layout mode
+# the inputs therefore keep 25 ps more in hand.
+set input_allowance [expr {$mode eq "layout" && $grade == 1200 ? 25.0 : 0.0}]
+
 foreach {group direction patterns func shift floor} $port_budgets {
     set measured [expr {$mode eq "shift" && $shift ne "-" ? $shift : $func}]
     set budget   [expr {ceil(10.0 * max($measured + $port_margin, $floor / 100.0 * $core_period)) / 10.0}]
+    set earliest [expr {[dict exists $port_min $group] ? [dict get $port_min $group] : 0}]
     set ports    [get_ports $patterns -filter "direction == $direction"]
-    if {$direction eq "input"} {
-        set_input_delay  {*}$core -max $budget $ports
-        set_input_delay  {*}$core -min 0       $ports
+    if {$direction eq "input" && $group ni {scan_en test_mode}} {
+        set_input_delay  {*}$core -max [expr {$budget + $input_allowance}] $ports
+        set_input_delay  {*}$core -min $earliest $ports
+    } elseif {$direction eq "input"} {
+        set_input_delay  {*}$core -max $budget   $ports
+        set_input_delay  {*}$core -min $earliest $ports
     } else {
         set_output_delay {*}$core -max $budget $ports
         set_output_delay {*}$core -min 0       $ports

@@ -124,6 +124,53 @@ set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0    [get_ports hresetn]
 
 # ----------------------------------------------------------------------------
+# Slice pin budgets, 1.2 GHz layout
+# ----------------------------------------------------------------------------
+
+# The top's repair stops once a path meets its margin, so across a slice
+# pin it takes whatever the slice leaves. In the 1.2 GHz grade's layout
+# mode each slice pin is therefore held to the outside part of its slice
+# budget: an output pin starts a path at the latest time that the slice
+# may deliver, and an input pin ends one at the latest time that the
+# slice may receive. Both count from the slice's clock pin plus its tree,
+# which stands for the slice's reference register. The budgets are read
+# from the slice SDC's table, as the slice computes them.
+if {$mode eq "layout" && $grade == 1200} {
+    set slice_sdc [file join [file dirname [info script]] dbu_slice.sdc]
+    if {![file isfile $slice_sdc] && [info exists ::env(FLOW_SDC_FILE)]} {
+        set slice_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] dbu_slice.sdc]
+    }
+    set file [open $slice_sdc]
+    set text [read $file]
+    close $file
+    set start [string first "set port_budgets_1200 \{" $text]
+    set end   [string first "\n\}" $text $start]
+    if {![regexp -line {^set port_margin\s+([0-9.]+)$} $text -> slice_margin] || $start < 0 || $end < 0} {
+        error "dbu_top.sdc: no 1.2 GHz budget table in $slice_sdc"
+    }
+    set slice_table [string range $text [expr {[string first "\{" $text $start] + 1}] $end]
+
+    # The slice's clock tree at SS, from its timing view
+    set slice_tree 145.0
+
+    foreach {group direction patterns func shift floor} $slice_table {
+        if {$group in {test_mode scan_en}} {
+            continue
+        }
+        set budget [expr {ceil(10.0 * max($func + $slice_margin, $floor / 100.0 * $core_period)) / 10.0}]
+        foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+            set pins [get_pins $slice/$patterns]
+            set reference [list -clock clk -reference_pin [get_pins $slice/clk]]
+            if {$direction eq "output"} {
+                set_input_delay {*}$reference -max [expr {$slice_tree + $core_period - 27.0 - $budget}] $pins
+            } else {
+                set_output_delay {*}$reference -max [expr {$core_period - 27.0 - $slice_tree - $budget}] $pins
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan and test ports
 # ----------------------------------------------------------------------------
 

@@ -28,8 +28,9 @@ slice-budget-measure: $(TOP_FINAL)/dbu_top.spef $(SLICE_LIB_SLOW) $(SLICE_LIB_FA
 # ----------------------------------------------------------------------------
 
 # flat-timing runs the check on its own folder. The check must fail with
-# every budget 40 ps below its measured figure, on a missing run and on a
-# pin times file cut short.
+# every budget 40 ps below its measured figure, with scan_in held to a
+# change 1 ns after the clock, on a missing run and on a pin times file cut
+# short.
 .PHONY: flat-budgets-selftest
 BUDGET_SELFTEST = $(FLAT_DIR)/budget_selftest
 
@@ -40,7 +41,10 @@ flat-budgets-selftest:
 	grep -q 'flat_budgets: FAIL .* outside .* over its budget' $(BUDGET_SELFTEST)/tight.log
 	! tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/missing.log
 	grep -q 'flat_budgets: FAIL missing pin times' $(BUDGET_SELFTEST)/missing.log
+	sed 's/^set port_min_$(GRADE) .*/set port_min_$(GRADE) {scan_in 1000.0}/' constraints/dbu_slice.sdc > $(BUDGET_SELFTEST)/late.sdc
+	! tclsh scripts/flat_budgets.tcl check $(BUDGET_SELFTEST)/late.sdc $(FLAT_DIR) $(FLAT_RUNS) > $(BUDGET_SELFTEST)/late.log
+	grep -q 'flat_budgets: FAIL .* scan_in changes at' $(BUDGET_SELFTEST)/late.log
 	head -n 20 $(FLAT_DIR)/func_slow.pins > $(BUDGET_SELFTEST)/func_slow.pins
 	! tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/short.log
 	grep -q 'flat_budgets: FAIL' $(BUDGET_SELFTEST)/short.log
-	@echo "flat-budgets-selftest: the check failed on tight budgets, a missing run and a short file"
+	@echo "flat-budgets-selftest: the check failed on tight budgets, a late earliest change, a missing run and a short file"

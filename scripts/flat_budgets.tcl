@@ -43,6 +43,7 @@ if {[info exists ::env(DBU_GRADE)]} {
 }
 set budgets [dict create]
 set margin  ""
+set earliest_changes {}
 if {$action ne "table" || $budget_file ne "-"} {
   if {![file isfile $budget_file]} {
     fail "missing budget file $budget_file"
@@ -80,6 +81,14 @@ if {$action ne "table" || $budget_file ne "-"} {
       fail "budget line without a func figure or floor: $line"
     }
     dict set budgets $group [dict create direction $direction func $func shift $shift floor $floor]
+  }
+  set pattern [format {set port_min_%s \{([^\}]*)\}} $grade]
+  if {[regexp $pattern $text -> earliest_changes]} {
+    foreach {group value} $earliest_changes {
+      if {![string is double -strict $value]} {
+        fail "unparsed earliest change $value of $group"
+      }
+    }
   }
   if {![dict size $budgets]} {
     fail "empty port_budgets table in $budget_file"
@@ -142,7 +151,8 @@ foreach run $runs {
             }
           }
           dict set entry groups $slice $group [dict create direction $direction pins $pins timed $timed \
-            outside $outside inside $inside hold $hold outside_pin $outside_pin inside_pin $inside_pin]
+            outside $outside inside $inside hold $hold outside_pin $outside_pin inside_pin $inside_pin \
+            hold_pin $hold_pin]
         } else {
           fail "$run: unparsed pin times line: $line"
         }
@@ -255,6 +265,14 @@ foreach run $runs {
       if {$outside > $budget} {
         set result "outside over by [format %.1f [expr {$outside - $budget}]]"
         lappend failures "$run $slice $group outside [format %.1f $outside] ps over its budget [format %.1f $budget] ps at [dict get $fields outside_pin]"
+      }
+      if {[dict exists $earliest_changes $group]} {
+        set hold [dict get $fields hold]
+        set least [dict get $earliest_changes $group]
+        if {![string is double -strict $hold] || $hold < $least} {
+          set result "changes [format %.1f [expr {$least - $hold}]] early"
+          lappend failures "$run $slice $group changes at $hold ps, before its $least ps at [dict get $fields hold_pin]"
+        }
       }
       if {$inside > $rest} {
         set result "inside over by [format %.1f [expr {$inside - $rest}]]"

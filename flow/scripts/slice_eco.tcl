@@ -43,6 +43,71 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold voltage by path
+# ----------------------------------------------------------------------------
+
+# With FLOW_SETUP_SWAP set, every RVT or LVT cell on a failing setup path
+# is swapped for its SLVT twin, whose layout differs only in the implant,
+# so no wire moves. Paths from scan_en and test_mode and ends at scan
+# enables are left alone, because only the layout mode times them at the
+# functional period. The pass repeats until no path fails or nothing is
+# left to swap.
+proc func_setup_paths {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_full_name [[[$path path] start_path] pin]]
+    set end   [get_full_name [$path pin]]
+    if {$start in {scan_en test_mode} || [string match */SE $end]} {
+      continue
+    }
+    lappend found $path
+  }
+  return $found
+}
+
+set swapped 0
+if {[info exists ::env(FLOW_SETUP_SWAP)] && $::env(FLOW_SETUP_SWAP)} {
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set paths [func_setup_paths]
+    set count 0
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        if {$slash < 0} {
+          continue
+        }
+        set db_inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$db_inst eq "NULL"} {
+          continue
+        }
+        set master [[$db_inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        $db_inst swapMaster $twin
+        incr count
+      }
+    }
+    puts "slice_eco: swap pass $pass, [llength $paths] failing ends, $count cells to SLVT"
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+}
+puts "slice_eco: $swapped cells swapped to SLVT on failing paths"
+
+# A swapped cell keeps its wires, so it counts as standing.
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -50,6 +115,19 @@ foreach inst [$block getInsts] {
 # which is a new optimization rather than a patch.
 remove_fillers
 global_route -start_incremental
+
+# What the swap leaves is repaired in func mode, with scan_en and test_mode
+# held off, by sizing and buffering alone, so that the repair neither
+# rebuilds logic nor gives slack away elsewhere.
+if {[info exists ::env(FLOW_SETUP_SWAP)] && $::env(FLOW_SETUP_SWAP)} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "slice_eco: func mode before setup repair"
+  report_worst_slack -max -digits 1
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
+  puts "slice_eco: func mode after setup repair"
+  report_worst_slack -max -digits 1
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
 
 # New and resized cells are legalized around the others, which are locked.
