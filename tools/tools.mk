@@ -128,6 +128,49 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Equivalence of the top's surviving mutants
+# ----------------------------------------------------------------------------
+
+# Each mutant file of flow/proofs.mk is synthesized, and its netlist is proved
+# equal to the mutant's RTL and to the original module's RTL from a reset,
+# with every input free (tools/eqcheck_mutant.sh). Survivor 2's mutant and
+# the kind 2 read of survivor 20 are proved so. The other reads of survivor
+# 20 are equal only behind the spine's lookup sources, and stay with the
+# proofs of flow/proofs.mk (tools/README.rst, section 5).
+MUTANT_EQ_DIR := $(BUILD)/eqcheck/mutants
+ARM_EQ_RTL    := rtl/dbu_pkg.sv rtl/dbu_sync.sv rtl/dbu_hash.sv rtl/dbu_arm_order.sv
+BANK_EQ_RTL   := rtl/dbu_pkg.sv rtl/dbu_slot_pkg.sv rtl/dbu_sram.sv rtl/dbu_ecc_enc.sv \
+                 rtl/dbu_ecc_dec.sv rtl/dbu_req_fifo.sv rtl/dbu_bank.sv
+EQ_MUTANT      = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
+                 LIBS="$(SS_LIBS) $(SRAM_LIB)" LIB_LIST="$(LIB_LIST)" \
+                 tools/eqcheck_mutant.sh $(MUTANT_EQ_DIR)
+
+.PHONY: mutant-equiv mutant-equiv-selftest
+
+# Every run goes, one after another, even after a failure.
+mutant-equiv: $(BUILD)/proofs/dbu_arm_order_mutant.sv $(BUILD)/proofs/dbu_bank_mutant_kind2.sv
+	@mkdir -p $(MUTANT_EQ_DIR); rm -f $(MUTANT_EQ_DIR)/results.new; status=0; \
+	$(EQ_MUTANT) arm_order pass dbu_arm_order '{rst_n: 0}' $(BUILD)/proofs/dbu_arm_order_mutant.sv \
+	    -- $(ARM_EQ_RTL) >> $(MUTANT_EQ_DIR)/results.new || status=1; \
+	$(EQ_MUTANT) bank_kind2 pass dbu_bank '{reset: 1}' $(BUILD)/proofs/dbu_bank_mutant_kind2.sv \
+	    -G SPILL_DEPTH=23 -- $(BANK_EQ_RTL) >> $(MUTANT_EQ_DIR)/results.new || status=1; \
+	mv $(MUTANT_EQ_DIR)/results.new $(MUTANT_EQ_DIR)/results.txt; cat $(MUTANT_EQ_DIR)/results.txt; \
+	if [ $$status -ne 0 ]; then echo "mutant-equiv: FAIL"; exit 1; fi; \
+	echo "mutant-equiv: PASS, survivor 2 and the kind 2 read of survivor 20 are equal to the RTL from reset"
+
+# Each run must end NOT-EQUIVALENT on the bad mutant of its block, which
+# flow/proofs.mk makes for its own self-test.
+mutant-equiv-selftest: $(BUILD)/proofs/dbu_arm_order_bad.sv $(BUILD)/proofs/dbu_bank_bad.sv
+	@mkdir -p $(MUTANT_EQ_DIR); rm -f $(MUTANT_EQ_DIR)/selftest.new; status=0; \
+	$(EQ_MUTANT) arm_order_bad fail dbu_arm_order '{rst_n: 0}' $(BUILD)/proofs/dbu_arm_order_bad.sv \
+	    -- $(ARM_EQ_RTL) >> $(MUTANT_EQ_DIR)/selftest.new || status=1; \
+	$(EQ_MUTANT) bank_bad fail dbu_bank '{reset: 1}' $(BUILD)/proofs/dbu_bank_bad.sv \
+	    -G SPILL_DEPTH=23 -- $(BANK_EQ_RTL) >> $(MUTANT_EQ_DIR)/selftest.new || status=1; \
+	mv $(MUTANT_EQ_DIR)/selftest.new $(MUTANT_EQ_DIR)/selftest.txt; cat $(MUTANT_EQ_DIR)/selftest.txt; \
+	if [ $$status -ne 0 ]; then echo "mutant-equiv-selftest: FAIL"; exit 1; fi; \
+	echo "mutant-equiv-selftest: every run failed on its bad mutant"
+
+# ----------------------------------------------------------------------------
 # Simulation and lint
 # ----------------------------------------------------------------------------
 
