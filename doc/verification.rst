@@ -625,6 +625,20 @@ which the argument rests. A proof passes only when its base case and its
 induction both pass. An error, a time-out after 300 s or an undecided
 induction fails it.
 
+The project's equivalence checker was tried on the same mutants first (the
+tools notes, section 5). ``make mutant-equiv`` proves the mutant of
+survivor 2 equal to ``dbu_arm_order`` from reset with every input of the
+block free, which needs no port register and no invariant, and the read of
+kind 2 of survivor 20 equal to ``dbu_bank``; ``make mutant-equiv-selftest``
+fails on the bad mutants of section 6.4 as it must. The reads of kinds 0,
+1 and 3 are equal only behind the spine's lookup sources. On the bank alone
+the checker finds them different. With the bank behind a wrapper that
+sends only such lookups it gave no answer within 15 minutes, and proved
+the read of kind 0 in 21 minutes; kinds 1 and 3 were not yet run that
+long. SymbiYosys therefore still runs the bank's proofs and
+``spine_sources``, a property rather than an equivalence, and runs
+``arm_order`` too.
+
 6.2 Survivor 2
 --------------
 
