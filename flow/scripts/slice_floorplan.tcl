@@ -63,6 +63,11 @@ set rows         [expr {int(ceil((2 * $macro_height + 2 * $halo) / $row_height))
 set core_height  [expr {$rows * $row_height}]
 set core_target  [expr {($cell_area + $macro_area) / $util}]
 set sites        [expr {int(ceil($core_target / $core_height / $site_width))}]
+
+# A grade that keeps another grade's outline gives the core width instead.
+if {[info exists ::env(SLICE_CORE_WIDTH)] && $::env(SLICE_CORE_WIDTH) ne ""} {
+  set sites [expr {int(round($::env(SLICE_CORE_WIDTH) / $site_width))}]
+}
 set core_width   [expr {$sites * $site_width}]
 
 set die_width    [expr {$core_width + 2 * $margin}]
