@@ -270,7 +270,7 @@ OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest utilization utilization-selftest \
              clock-tree clock-tree-selftest xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
-             mutant-proofs mutant-proofs-selftest
+             mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest
 
 .PHONY: own-checks
 own-checks:
