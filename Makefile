@@ -77,12 +77,20 @@ early-top: synth-top
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Two lanes side by side: the bench and its mutants, then the layout of the
-# slice through global placement with everything that reads it.
+# Three lanes side by side: the bench and its mutants, the layout of the
+# slice through global placement with everything that reads it, and the
+# same start of the 1.2 GHz grade.
 CI_STEPS ?= function-top function-slice :: \
             synth-slice synth-top slice-gp equiv-placed early-slice early-top \
             check-floorplan-slice check-floorplan-selftest vt-share vt-share-selftest \
-            xcheck xcheck-selftest
+            xcheck xcheck-selftest :: \
+            grade-early
+
+# The 1.2 GHz grade's slice through global placement, with its early
+# sign-off and floorplan check, in the grade's own build folder
+.PHONY: grade-early
+grade-early:
+	$(MAKE) --no-print-directory slice-gp early-slice check-floorplan-slice GRADE=1200
 
 .PHONY: equiv-placed
 equiv-placed: slice-gp
