@@ -197,8 +197,10 @@ RC rules for every corner.
 
 The budget never falls below the floor that the sign-off configuration
 gives the port (40% of the period for inputs and scan ports, 60% for
-outputs, 83.1% for ``wake_vec``), and is rounded up to 0.1 ps. In
-``layout`` mode the ``func`` budgets apply.
+outputs, 82.0% for ``wake_vec``), and is rounded up to 0.1 ps. In
+``layout`` mode the ``func`` budgets apply. The 1.125 GHz SDC keeps the
+83.1% floor with which its budgets were made, which lies above the
+configuration's 82.0%.
 
 6.4 Budgets
 -----------
@@ -255,10 +257,82 @@ run 027 the earliest change came 33.9 ps after the reference at FF.
 place of 50 ps, with a missing run and with a pin times file cut short,
 and passes only when each of them fails.
 
-The top's flow does not see these budgets, so a later layout of the top
-can again spend more than the margin on its side. The check in flat
-timing is the guard, and a failure there calls for the figures to be
-measured again.
+In the 1.125 GHz grade the top's flow does not see these budgets, so a
+later layout of the top can again spend more than the margin on its side.
+The check in flat timing is the guard, and a failure there calls for the
+figures to be measured again. The 1.2 GHz grade holds the top to them
+(section 6.6).
+
+6.6 The 1.2 GHz grade
+---------------------
+
+The 1.2 GHz grade (``GRADE=1200``, 833.3 ps) has a table of its own,
+``port_budgets_1200``, made by the method above on the grade's own routed
+tops. The first slice of the grade was closed at an estimate, the outside
+parts of release 1.0.1's top timed at 833.3 ps (run 038), with the wake
+vector and ``scan_out`` at their floors. Layout T1 is the top built on that
+slice, and layout T2 the top built on the slice closed at T1's figures. The
+outside parts of both, their worst, and the budgets with the 50 ps margin
+are listed below, in ps.
+
+=============== ======= ====== ====== ====== ======= =======
+Group           Dir.    T1     T2     Worst  Budget  Inside
+=============== ======= ====== ====== ====== ======= =======
+``req0_*``      in      504.4  452.9  504.4  554.4   278.9
+``req1_*``      in      452.6  434.1  452.6  502.6   330.7
+``cfg_*``       in      498.8  454.0  498.8  548.8   284.5
+``rst_n``       in      437.5  487.6  487.6  537.6   295.7
+``scan_in``     in      574.1  601.5  601.5  651.5   181.8
+``scan_en``     in      504.9  513.5  513.5  563.5   269.8
+``test_mode``   in      --     --     --     333.4   499.9
+``req0_credit`` out     173.1  337.9  337.9  500.0   333.3
+``req1_credit`` out     217.1  332.5  332.5  500.0   333.3
+``rsp0_*``      out     308.3  301.6  308.3  500.0   333.3
+``rsp1_*``      out     400.4  410.5  410.5  500.0   333.3
+``evt0_*``      out     343.4  295.4  343.4  500.0   333.3
+``evt1_*``      out     382.0  448.0  448.0  500.0   333.3
+``init_done``   out     287.4  175.9  287.4  500.0   333.3
+``wake_vec``    out     633.2  619.3  633.2  683.3   150.0
+``scan_out``    out     564.3  641.6  641.6  691.6   141.7
+=============== ======= ====== ====== ====== ======= =======
+
+The shift budgets are 4,318.1 ps at ``scan_in`` and 4,358.3 ps at
+``scan_out``. ``scan_en`` is measured in ``layout`` mode. The wake
+vector's budget is its floor, 82.0% of the period. At 83.1%, the floor of
+the 1.125 GHz grade, the third slice missed its wake vector outputs by
+5.4 ps after its ECO, because the wake registers are clocked about 18 ps
+after the reference register.
+
+The fourth layout, built on the slice closed at these budgets, showed
+why the top must see them. Its spine took 505.0 ps outside ``evt1`` and
+685.3 ps outside ``scan_out``, 57 and 44 ps more than T2, because the
+top's repair stops once a whole path meets its margin and so takes what
+the slice leaves. Measuring again would have raised ``scan_out`` to
+735.3 ps and left the slice 71 ps, less than its register and output
+buffer need. Three measures close the grade instead.
+
+* The top's SDC, in the grade's ``layout`` mode only, holds every slice
+  pin to its budget. An output pin is given an input delay at the latest
+  time the slice may deliver, and an input pin an output delay at the
+  latest time it may receive, both from the slice's clock pin plus the
+  slice's clock tree (145 ps at SS from its view), which stands for the
+  reference register. The budgets are read from the slice SDC's table.
+  The top's repair keeps its 50 ps margin on these ends too, so its side
+  of every pin stays at or below the measured figure.
+* Flat timing reads a slice input 15 to 25 ps later than the slice does
+  alone, because no reconvergence credit is given over the top's tree and
+  the top's wire brings a slower edge. The slice's ``layout`` mode
+  therefore keeps 25 ps more in hand on every input group but
+  ``scan_en`` and ``test_mode``. The sign-off modes use the budgets as
+  listed.
+* The hold buffers behind ``scan_in``, padded against a change at 0 ps,
+  took the rest. In flat timing ``scan_in`` changed 34.7 ps or more after
+  the reference at FF, so the grade's SDC sets ``-min 20`` on it, the
+  sign-off configuration allows up to 2.5% of the period there, and the
+  flat check fails where an input with such a figure changes earlier.
+
+The sixth layout, slice and top of commit 5777734, keeps every group of
+every slice inside its budget in both modes at SS and FF.
 
 7 Exceptions
 ============
