@@ -331,8 +331,9 @@ buffer need. Three measures close the grade instead.
   sign-off configuration allows up to 2.5% of the period there, and the
   flat check fails where an input with such a figure changes earlier.
 
-The sixth layout, slice and top of commit 5777734, keeps every group of
-every slice inside its budget in both modes at SS and FF.
+The sixth layout (commit 5777734) kept every group of every slice inside
+its budget in both modes at SS and FF, and so did the seventh (commit
+df432cd), which holds the slice to release 1.0.1's outline (run 039).
 
 7 Exceptions
 ============

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 039-grade-1200-layouts.rst : the six layouts that closed the 1.2 GHz grade
+.. 039-grade-1200-layouts.rst : the seven layouts that closed the 1.2 GHz grade
 .. ============================================================================
 
 =============================================
@@ -13,7 +13,7 @@ Each layout is a slice and a top built by ``make slice-final slice-views
 top-final GRADE=1200`` at 8 threads from the state of the tree at the
 time, followed by ``make flat-timing GRADE=1200`` and, for layouts 1, 2
 and 4, ``make slice-budget-measure GRADE=1200``. Layout 6 was built from
-commit 5777734. The slice figures are the slice alone with extracted
+commit 5777734 and layout 7 from df432cd. The slice figures are the slice alone with extracted
 wires in the layout mode (``make slice-timing``), the top's are the ECO's
 own report in func mode, and the flat figures are func mode at SS (setup)
 and FF (hold), in ps.
@@ -37,6 +37,8 @@ out                                    setup   setup   setup   hold
       mode, ``scan_in`` -min 20 ps
 6     slice inputs keep 25 ps in       +2.1    +32.1   +17.6   +9.8    every group passes
       hand in the slice's layout mode
+7     release 1.0.1's slice outline,   +2.5    +15.7   +18.1   +8.2    every group passes
+      core width fixed at 93.690 um
 ===== ================================ ======= ======= ======= ======= ==============================
 
 The slice's layout-mode figure of layout 4 includes the ``scan_en`` paths
@@ -85,10 +87,17 @@ so the grade's SDC sets ``-min 20`` there (layout 5), and the slice's
 layout mode keeps 25 ps in hand on its inputs (layout 6), which closed
 the last group, ``req0`` of slice 3.
 
+Layouts 1 to 6 sized the slice's core from the grade's own netlist, whose
+cell area with scan flip-flops was 3,455.2 um2 against release 1.0.1's
+3,414.9 um2, so the slice came out 96.228 um wide instead of 95.85 um and
+the top narrowed its spine to keep its die. Layout 7 gives the slice
+release 1.0.1's core width, which takes its utilization from 56.0% to
+56.2%.
+
 3 Result
 ========
 
-Layout 6 passes flat timing in both modes at SS and FF and keeps every
+Layout 7 passes flat timing in both modes at SS and FF and keeps every
 group of every slice inside its budget::
 
     flat_summary: PASS, 4 runs
@@ -97,10 +106,10 @@ group of every slice inside its budget::
 =============== ========== ==========
 Session         Setup WNS  Hold WNS
 =============== ========== ==========
-func, SS        +17.6      +27.4
-func, FF        +151.0     +9.8
-shift, SS       +47.8      +27.4
-shift, FF       +164.3     +9.8
+func, SS        +18.1      +13.7
+func, FF        +149.6     +8.2
+shift, SS       +83.3      +13.7
+shift, FF       +183.7     +8.2
 =============== ========== ==========
 
 4 Not run
