@@ -14,6 +14,21 @@ dbu_slice,setup_slack_ns,0.019459
 dbu_slice,synth_cells,23767
 dbu_slice,timed_endpoints,13318
 dbu_slice,wire_length_um,258561
+dbu_slice-1200,bench_lookups_per_kcycle,4883
+dbu_slice-1200,bench_wake_latency_max,9
+dbu_slice-1200,bench_wake_latency_min,9
+dbu_slice-1200,cell_area_um2,3932.21
+dbu_slice-1200,core_area_um2,12911.2
+dbu_slice-1200,die_area_um2,16718.2
+dbu_slice-1200,excepted_endpoints,0
+dbu_slice-1200,exceptions,4
+dbu_slice-1200,hold_slack_ns,0.009149
+dbu_slice-1200,period_ns,0.8333
+dbu_slice-1200,power_mw,34.9437
+dbu_slice-1200,setup_slack_ns,0.015162
+dbu_slice-1200,synth_cells,24364
+dbu_slice-1200,timed_endpoints,13318
+dbu_slice-1200,wire_length_um,269845
 dbu_top,bench_lookups_per_kcycle,4883
 dbu_top,bench_wake_latency_max,9
 dbu_top,bench_wake_latency_min,9
@@ -31,3 +46,20 @@ dbu_top,synth_cells,20875
 dbu_top,timed_endpoints,28153
 dbu_top,wake_latency_spread,0
 dbu_top,wire_length_um,412106
+dbu_top-1200,bench_lookups_per_kcycle,4883
+dbu_top-1200,bench_wake_latency_max,9
+dbu_top-1200,bench_wake_latency_min,9
+dbu_top-1200,cell_area_um2,5167.17
+dbu_top-1200,core_area_um2,13749.9
+dbu_top-1200,die_area_um2,84174.6
+dbu_top-1200,excepted_endpoints,250
+dbu_top-1200,exceptions,14
+dbu_top-1200,hold_slack_ns,0.009484
+dbu_top-1200,max_delays_ns,0.8333
+dbu_top-1200,period_ns,0.8333
+dbu_top-1200,power_mw,152.928
+dbu_top-1200,setup_slack_ns,0.017563
+dbu_top-1200,synth_cells,20483
+dbu_top-1200,timed_endpoints,28153
+dbu_top-1200,wake_latency_spread,0
+dbu_top-1200,wire_length_um,419014
