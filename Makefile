@@ -318,10 +318,12 @@ doc-tables-selftest:
 
 # The README's picture: the merged top GDS, with the SRAMs' outlines drawn
 PYTHON_EXE ?= python3
+LAYOUT_IMAGE = doc/images/dbu_top_layout$(if $(filter 1200,$(GRADE)),_1200).png
+
 layout-image:
 	mkdir -p doc/images
 	$(PYTHON_EXE) scripts/layout_image.py $(TOP_FINAL)/dbu_top.gds \
-	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef doc/images/dbu_top_layout.png 480
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LAYOUT_IMAGE) 480
 
 # ------------------------------------------------------------------------------
 # Whole sign-off of both levels, from the committed files

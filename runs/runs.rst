@@ -359,6 +359,50 @@ figure that the stage does not give.
      - --
      - 0
      - 5,141
+   * - 038
+     - 2026-12-23
+     - 7f292ac
+     - flat
+     - release 1.0.1's layouts timed flat at 833.3 ps (cost of the 1.2 GHz grade)
+     - -26.0
+     - -1,505
+     - +9.3
+     - --
+     - --
+     - --
+   * - 039
+     - 2026-12-23
+     - df432cd
+     - flat
+     - 1.2 GHz grade, layouts 1 to 7; layout 7 passes flat timing and the slice budget check
+     - +18.1
+     - 0
+     - +8.2
+     - --
+     - --
+     - --
+   * - 040
+     - 2026-12-23
+     - 1363505
+     - slice
+     - 1.2 GHz grade, whole sign-off writing the record, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +9.1
+     - --
+     - 0
+     - 3,932
+   * - 041
+     - 2026-12-23
+     - 1363505
+     - top
+     - 1.2 GHz grade, whole sign-off writing the record, SIGNOFF PASS
+     - +17.6
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,167
 
 2 Releases
 ==========
