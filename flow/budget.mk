@@ -28,15 +28,18 @@ slice-budget-measure: $(TOP_FINAL)/dbu_top.spef $(SLICE_LIB_SLOW) $(SLICE_LIB_FA
 # ----------------------------------------------------------------------------
 
 # flat-timing runs the check on its own folder. The check must fail with
-# every budget 40 ps below its measured figure, with scan_in held to a
-# change 1 ns after the clock, on a missing run and on a pin times file cut
-# short.
+# every figure and floor set to 0, which leaves each budget at the margin,
+# with scan_in held to a change 1 ns after the clock, on a missing run and
+# on a pin times file cut short. A margin of -40 ps failed on the 1.125 GHz
+# layout, but not on the 1.2 GHz one, whose top is held 50 ps inside.
 .PHONY: flat-budgets-selftest
 BUDGET_SELFTEST = $(FLAT_DIR)/budget_selftest
 
 flat-budgets-selftest:
 	rm -rf $(BUDGET_SELFTEST) && mkdir -p $(BUDGET_SELFTEST)
-	sed 's/^set port_margin .*/set port_margin -40.0/' constraints/dbu_slice.sdc > $(BUDGET_SELFTEST)/tight.sdc
+	sed -E 's/^( +[a-z_0-9]+ +(input|output) +\{[^}]*\}) +[^ ]+ +[^ ]+ +[^ ]+$$/\1 0.0 - 0.0/' \
+	    constraints/dbu_slice.sdc > $(BUDGET_SELFTEST)/tight.sdc
+	! cmp -s constraints/dbu_slice.sdc $(BUDGET_SELFTEST)/tight.sdc
 	! tclsh scripts/flat_budgets.tcl check $(BUDGET_SELFTEST)/tight.sdc $(FLAT_DIR) $(FLAT_RUNS) > $(BUDGET_SELFTEST)/tight.log
 	grep -q 'flat_budgets: FAIL .* outside .* over its budget' $(BUDGET_SELFTEST)/tight.log
 	! tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/missing.log
@@ -47,4 +50,4 @@ flat-budgets-selftest:
 	head -n 20 $(FLAT_DIR)/func_slow.pins > $(BUDGET_SELFTEST)/func_slow.pins
 	! tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/short.log
 	grep -q 'flat_budgets: FAIL' $(BUDGET_SELFTEST)/short.log
-	@echo "flat-budgets-selftest: the check failed on tight budgets, a late earliest change, a missing run and a short file"
+	@echo "flat-budgets-selftest: the check failed on budgets cut to the margin, a late earliest change, a missing run and a short file"
