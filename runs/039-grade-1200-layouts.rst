@@ -112,6 +112,13 @@ shift, SS       +83.3      +13.7
 shift, FF       +183.7     +8.2
 =============== ========== ==========
 
+The clock step of the top aimed every slice pin at the spine's mean
+arrival less the slice's tree, as in release 1.0.1. In layout 6 the
+slices' registers came 9.5 ps before the spine's at SS on average; in
+layout 7, 36.5 ps before them (run 043), with flat setup +18.1 ps against
++17.6 ps. The offset helps the slice output groups, which have the least
+room, and is kept (the integration notes, section 5.1).
+
 4 Not run
 =========
 

@@ -403,6 +403,28 @@ figure that the stage does not give.
      - --
      - 0
      - 5,167
+   * - 042
+     - 2026-12-23
+     - fd9b18f
+     - slice
+     - release 1.1 (1.2 GHz grade), whole sign-off with the release bars, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +9.1
+     - --
+     - 0
+     - 3,932
+   * - 043
+     - 2026-12-23
+     - fd9b18f
+     - top
+     - release 1.1 (1.2 GHz grade), whole sign-off with the release bars, SIGNOFF PASS, own checks pass
+     - +17.6
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,167
 
 2 Releases
 ==========
@@ -434,6 +456,13 @@ The releases are listed below.
      - 7f292ac
      - 7f292ac
      - 036, 037 (record 036)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels
+   * - 1.1 (1.2 GHz grade, ``make signoff GRADE=1200``)
+     - fd9b18f
+     - fd9b18f
+     - 042, 043 (record 042)
      - SIGNOFF PASS
      - SIGNOFF PASS
      - applied at both levels
