@@ -244,3 +244,26 @@ xcheck-selftest: $(XCHECK_DIR)/cells_L.v $(XCHECK_DIR)/cells_SL.v
 	! $(call xcheck_run,$(XCHECK_DIR)/broken_top.v,$(XCHECK_DIR)/broken.log)
 	grep -q '^XCHECK FAIL' $(XCHECK_DIR)/broken.log
 	@echo "xcheck-selftest: the check failed on the broken netlist"
+
+# ----------------------------------------------------------------------------
+# Synthesis of revision B
+# ----------------------------------------------------------------------------
+
+# The patched RTL of the ECO, synthesized by the top's script. Its netlist is
+# the reference that the ECO'd layout is proved against.
+ECO_SYNTH   := $(BUILD)/eco/synth
+ECO_NETLIST := $(ECO_SYNTH)/dbu_top.v
+ECO_TOP_RTL  = $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(TOP_RTL))
+
+.PHONY: eco-synth
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_NETLIST)
+
+$(ECO_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(ECO_TOP_RTL) tools/synth.tcl constraints/dbu_top.sdc,$(shell $(GATESYN) --version))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
+	@echo "gatesyn dbu_top, revision B -> $(ECO_SYNTH)"
+	@$(GATESYN) tools/synth.tcl dbu_top $(ECO_SYNTH) $(ECO_TOP_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO_SYNTH)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH)/summary.txt
