@@ -22,6 +22,12 @@ A transfer on a valid/ready port happens at a rising edge at which both
 valid and ready are high. That edge is the *acceptance edge* of the
 request, called edge 0 below.
 
+This specification covers two revisions. Revision A is the design of
+releases 1.0.1 and 1.1. Revision B adds the corrected-error record
+``ECC_CORRECTED`` (6), reads 0x4442_5502 in ``ID`` and ends a read that a
+core reset interrupts with an ERROR response (5.1). Everything not marked
+with a revision holds for both.
+
 2 Top-level ports
 =================
 
@@ -272,6 +278,13 @@ or in both. A double-bit error is handled like a hit without a wake. The write-b
 set of the last double-bit error are recorded and ``IRQ_STATUS.ECC_DOUBLE``
 is set. The spill buffer has no error correction.
 
+In revision B the bank and set of the last read that corrected a
+single-bit error are recorded in ``ECC_CORRECTED``. When several banks
+correct in one cycle, the lowest global bank is recorded, as in
+``ECC_RECORD``. Because a row is corrected again on every read until it is
+written, the record shows the row that was read last, not the first
+error.
+
 A write of 1 or 2 to ``INJECT`` marks the next arm that the arm ordering
 unit sends to its bank after the request has crossed into the core clock
 domain, a few core cycles after the write. If that arm writes a new slot
@@ -352,6 +365,15 @@ registers keep their values and stay accessible. A pending injection or
 snapshot request is cancelled, and ``INJ_BUSY`` and ``SNAP_BUSY`` clear
 without ``INJ_DONE``.
 
+A read of a core-side register that was accepted while
+``STATUS.CORE_READY`` was 1 can meet the core reset in its wait state. In
+revision B, if ``rst_n`` falls after the read was accepted and before the
+``hclk`` edge that ends its wait state, the read completes with an ERROR
+response. A fall just ahead of that edge may be seen one edge later, and
+the read then completes OKAY with the data from before the reset. In
+revision A the read completes OKAY, and its data can be partly cleared. A core
+reset clears ``ECC_CORRECTED`` and its snapshot copy (revision B).
+
 After release, each bank writes all 256 rows to zero, one per cycle. Every
 core-side ready output stays low until the sweeps of all eight banks end,
 which is at most 300 ``clk`` cycles after ``rst_n`` rises. A request
@@ -367,7 +389,8 @@ as its master and takes the first access after release. It resets the
 AHB-Lite slave and the fabric registers (``CTRL``, ``IRQ_STATUS``,
 ``STATUS.INJ_DONE``). A pending injection or snapshot request is cancelled.
 The core keeps running, and ``CTRL.SPILL_EN`` returns to 1 for it within
-three ``clk`` cycles.
+three ``clk`` cycles. The counters, ``ECC_RECORD`` and ``ECC_CORRECTED``
+keep their values and their snapshot copies.
 
 6 Registers
 ===========
@@ -379,36 +402,44 @@ response. Unmapped addresses and reserved bits read as zero and ignore
 writes. *Core-side*
 registers give an ERROR response while ``STATUS.CORE_READY`` is 0.
 
-====== ============ ====== ====== ===========================================
-Offset Name         Access Side   Fields
-====== ============ ====== ====== ===========================================
-0x000  ID           RO     fabric 0x4442_5501
-0x004  CTRL         RW     fabric bit 0 SPILL_EN (reset 1), bit 1 IRQ_EN
-                                  (reset 0)
-0x008  STATUS       RO     fabric bit 0 CORE_READY, bit 1 SNAP_BUSY,
-                                  bit 2 INJ_BUSY, bit 3 INJ_DONE
-0x00C  IRQ_STATUS   RW1C   fabric bit 0 ECC_DOUBLE
-0x010  INJECT       WO     core   bits 1:0, 1 single, 2 double; reads 0
-0x014  SNAPSHOT     WO     core   any write takes a snapshot; reads 0
-0x018  ECC_RECORD   RO     core   bit 31 VALID, bits 10:8 global bank,
-                                  bits 7:0 set of the last double error
-0x020  COUNT0       RO     core   lookups accepted on the observed ports
-0x024  COUNT1       RO     core   wakes handed off
-0x028  COUNT2       RO     core   arms answered ARMED or ARMED_SPILL
-0x02C  COUNT3       RO     core   arms answered ARMED_SPILL
-0x030  COUNT4       RO     core   arms answered REFUSED
-0x034  COUNT5       RO     core   disarms answered
-0x038  COUNT6       RO     core   reads that corrected a single-bit error
-0x03C  COUNT7       RO     core   double-bit errors cleared
-====== ============ ====== ====== ===========================================
+====== ============= ====== ====== ==== ========================================
+Offset Name          Access Side   Rev  Fields
+====== ============= ====== ====== ==== ========================================
+0x000  ID            RO     fabric A    0x4442_5501
+0x000  ID            RO     fabric B    0x4442_5502
+0x004  CTRL          RW     fabric A, B bit 0 SPILL_EN (reset 1), bit 1 IRQ_EN
+                                        (reset 0)
+0x008  STATUS        RO     fabric A, B bit 0 CORE_READY, bit 1 SNAP_BUSY,
+                                        bit 2 INJ_BUSY, bit 3 INJ_DONE
+0x00C  IRQ_STATUS    RW1C   fabric A, B bit 0 ECC_DOUBLE
+0x010  INJECT        WO     core   A, B bits 1:0, 1 single, 2 double; reads 0
+0x014  SNAPSHOT      WO     core   A, B any write takes a snapshot; reads 0
+0x018  ECC_RECORD    RO     core   A, B bit 31 VALID, bits 10:8 global bank,
+                                        bits 7:0 set of the last double error
+0x01C  --            --     --     A    unmapped
+0x01C  ECC_CORRECTED RO     core   B    bit 31 VALID, bits 10:8 global bank,
+                                        bits 7:0 set of the last read that
+                                        corrected a single-bit error
+0x020  COUNT0        RO     core   A, B lookups accepted on the observed ports
+0x024  COUNT1        RO     core   A, B wakes handed off
+0x028  COUNT2        RO     core   A, B arms answered ARMED or ARMED_SPILL
+0x02C  COUNT3        RO     core   A, B arms answered ARMED_SPILL
+0x030  COUNT4        RO     core   A, B arms answered REFUSED
+0x034  COUNT5        RO     core   A, B disarms answered
+0x038  COUNT6        RO     core   A, B reads that corrected a single-bit error
+0x03C  COUNT7        RO     core   A, B double-bit errors cleared
+====== ============= ====== ====== ==== ========================================
 
 ``ahb_irq`` is ``IRQ_STATUS.ECC_DOUBLE & CTRL.IRQ_EN``, from a register.
 
 The counters are 32 bits and wrap. They are read through a snapshot. A
 write to ``SNAPSHOT`` sets ``STATUS.SNAP_BUSY``, the core copies every
-counter and ``ECC_RECORD`` at one edge, and ``SNAP_BUSY`` clears. A read of
-``ECC_RECORD`` or a counter while ``SNAP_BUSY`` is 1 gives an ERROR
-response. A write to ``SNAPSHOT`` while ``SNAP_BUSY`` is 1 is ignored.
+counter, ``ECC_RECORD`` and, in revision B, ``ECC_CORRECTED`` at one edge,
+and ``SNAP_BUSY`` clears. A read of ``ECC_RECORD``, ``ECC_CORRECTED`` or a
+counter while ``SNAP_BUSY`` is 1 gives an ERROR response, and each of them
+reads the copy of the last snapshot, or 0 when none has been taken since
+the last core reset. A write to ``SNAPSHOT`` while ``SNAP_BUSY`` is 1 is
+ignored.
 
 A write of 1 or 2 to ``INJECT`` sets ``INJ_BUSY`` and clears ``INJ_DONE``.
 When the core has marked an arm, ``INJ_BUSY`` clears and ``INJ_DONE`` is
@@ -445,7 +476,8 @@ rsp{b}_valid        out   1     arm or disarm answered
 rsp{b}_status       out   3     status (table 2.7)
 evt{b}_ecc_single   out   1     a read corrected a single-bit error
 evt{b}_ecc_double   out   1     a double-bit error was cleared
-evt{b}_ecc_set      out   8     its set, valid with evt{b}_ecc_double
+evt{b}_ecc_set      out   8     its set, valid with evt{b}_ecc_single
+                                and with evt{b}_ecc_double
 cfg_spill_en        in    1     spill buffer enabled
 init_done           out   1     both banks have ended their sweep
 wake_vec            out   256   contexts woken in this cycle
