@@ -173,3 +173,74 @@ below.
      - The response status is 3 bits wide, and a disarm answers REMOVED
        or NOT_ARMED. After NOT_ARMED a wake may still be pending.
      - bench run ``disarm``, message model
+
+3 Review of revision B
+======================
+
+Revision B, the corrected-error record made as an ECO on the routed tops
+(Multihull-DBU Implementation Plan, section 6), was reviewed by one
+reviewer with the requirements and the plan, reading the implemented RTL,
+constraints and floorplan checks. The five findings below were all taken.
+
+.. list-table:: Revision B review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The spine's four core-clock chains hold 1,657 flip-flops each. With
+       the 24 new flip-flops at the end of one chain, the lengths differ
+       by 24 and the floorplan check's chain item fails at a spread above
+       one.
+     - serious
+     - Six new flip-flops at the end of each core-clock chain. Six is
+       even, so each chain keeps its parity and its tail inverter.
+     - floorplan check and scan shift simulation on each grade's ECO'd
+       top
+   * - B2
+     - The frozen SDC bounds the snapshot crossing and drops its hold
+       check only for ``u_counters.snap_count_q*`` and
+       ``u_counters.snap_record_*``. A copy named otherwise is timed as a
+       plain ``clk`` to ``hclk`` path. At 1.2 GHz the ``clk`` edge at
+       2,499.9 ps and the ``hclk`` edge at 2,500 ps are 0.1 ps apart, so
+       all 12 bits fail setup, and the crossing check reports an unlisted
+       crossing.
+     - serious
+     - The copy is named ``u_counters.snap_record_corrected_*``, and each
+       ECO configuration lists it in the snapshot's crossing entry.
+     - crossing and slack checks of both ECO'd tops, flat timing of both
+       grades
+   * - B3
+     - The top's design description names the locked RTL and bench, so
+       the RTL check finds ``rdata_q`` different on a read of ``ID`` or
+       0x01C, and the locked bench fails on the ECO'd netlist, since it
+       expects ID 0x4442_5501 and 0 at 0x01C.
+     - minor
+     - Each ECO has its own design description naming the patched RTL,
+       bench and model in the build folder, with the same 12 runs.
+     - bench, gatesim, equiv and rtl checks of both ECO configurations
+   * - B4
+     - Releases 1.0.1 and 1.1 are still rebuilt and signed off from this
+       tree, against a specification that would give ID 0x4442_5502 and
+       list 0x01C, which their locked bench contradicts.
+     - minor
+     - The register table has a revision column (A: ID 0x4442_5501,
+       0x01C unmapped; B: ID 0x4442_5502, ``ECC_CORRECTED``).
+     - the interface specification, section 6, read against both
+       benches; each bench passes on its own revision
+   * - B5
+     - A read of a snapshot register is accepted at ``hclk`` edge H0
+       with ``CORE_READY`` at 1, and ``rst_n`` falls 0.1 ns later. The
+       snapshot copies clear at most 1.88 ns after H0 and reach
+       ``rdata_q`` between H0 + 1.0 ns and H0 + 2.77 ns, across the
+       capture edge at H0 + 2.5 ns, so the read can complete OKAY with
+       some bits old and some cleared. Revision A has this fault.
+     - minor
+     - In revision B a read of a core-side register whose wait state
+       sees the core reset asserted completes with an ERROR response.
+     - revision B bench, a core reset in the wait state of a counter
+       read and of an ``ECC_CORRECTED`` read
