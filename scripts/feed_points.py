@@ -94,7 +94,7 @@ def rewrite(path, sources):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the supply feed points into the sign-off configurations.")
-    parser.add_argument("--top", default="signoff/dbu_top.toml")
+    parser.add_argument("--top", default="signoff/dbu_top.common.toml")
     parser.add_argument("--slice", default="signoff/dbu_slice.toml")
     arguments = parser.parse_args()
     rewrite(Path(arguments.top), top_sources())
