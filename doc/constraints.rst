@@ -196,11 +196,29 @@ the wires there are the same at both levels, and the kit has one set of
 RC rules for every corner.
 
 The budget never falls below the floor that the sign-off configuration
-gives the port (40% of the period for inputs and scan ports, 60% for
-outputs, 82.0% for ``wake_vec``), and is rounded up to 0.1 ps. In
-``layout`` mode the ``func`` budgets apply. The 1.125 GHz SDC keeps the
-83.1% floor with which its budgets were made, which lies above the
-configuration's 82.0%.
+gives the port, and is rounded up to 0.1 ps. In ``layout`` mode the
+``func`` budgets apply.
+
+The floors that differ between the grades stand in a sign-off file of
+each grade, which the slice's configuration includes by the grade's
+name, so that each grade is held to the figures of its own SDC. The
+floors of both grades are listed below, in percent of the period.
+
+=============== ============ ============== ==============
+Ports           Side         1.125 GHz      1.2 GHz
+=============== ============ ============== ==============
+``wake_vec``    output       83.1           82.0
+``scan_*``      input        0 to 40.0      2.5 to 40.0
+``scan_*``      output       40.0           40.0
+other inputs    input        40.0           40.0
+other outputs   output       60.0           60.0
+=============== ============ ============== ==============
+
+A pair gives the latest that the SDC's ``-min`` delay may be and the
+least that its ``-max`` delay may be. The 1.2 GHz grade lets ``scan_in``
+hold the slice to a change up to 2.5% of the period after the clock
+(section 6.6). The 1.125 GHz grade's budgets were made with the 83.1%
+floor and its inputs may change at the clock.
 
 6.4 Budgets
 -----------

@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------------------
+# dbu_slice.grade1200.toml : slice port budgets of the 1.2 GHz grade
+# ------------------------------------------------------------------------------
+
+# wake vector, read by the OR in front of the ready bitmap at mid-spine.
+# The floor is the grade's budget, 82.0% of the period.
+[[timing.port]]
+name       = "wake_vec*"
+output_pct = [0.0, 82.0]
+
+# scan chains, 40% of the period outside. An input may hold the slice to a
+# change no earlier than 2.5% of the period after the clock, which the
+# grade takes for scan_in.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [2.5, 40.0]
+output_pct = [0.0, 40.0]
+
+# requests, configuration, reset and test: the spine's launch register
+# and results read by spine logic
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 60.0]
