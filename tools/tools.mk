@@ -267,3 +267,52 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
 	@$(GATESYN) tools/synth.tcl dbu_top $(ECO_SYNTH) $(ECO_TOP_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
 	    || { tail -n 30 $(ECO_SYNTH)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO'd top
+# ----------------------------------------------------------------------------
+
+# The ECO'd layout netlist is proved against the patched RTL's synthesis
+# register by register, as the slice's layout job does: scan_en held at 0,
+# scan_out made a wire on both sides, and the four slices compared at their
+# pins as black boxes, whose ports gatesyn ref writes from the RTL.
+ECO_EQ_LAYOUT    ?= $(BUILD)/eco/final/dbu_top.v
+ECO_EQ_REFERENCE ?= $(ECO_NETLIST)
+ECO_EQ_RTL       ?= $(ECO_TOP_RTL)
+ECO_EQ_DIR       ?= $(BUILD)/eqcheck/eco
+ECO_EQ_WALL      ?= 1800
+
+# $(1) job folder, $(2) layout netlist, $(3) expected exit. The folder is
+# written afresh. The time of the run goes into its answer line.
+define eco_equiv_job
+	@rm -rf $(1) && mkdir -p $(1)/in $(1)/boxes
+	@test -s $(2) && test -s $(ECO_EQ_REFERENCE) || { echo "eco-equiv: missing netlist $(2) or $(ECO_EQ_REFERENCE)"; exit 1; }
+	@$(GATESYN) ref --top dbu_top --blackbox dbu_slice $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) \
+	    -o $(1)/boxes/rtl.v $(ECO_EQ_RTL) > $(1)/boxes/ref.log 2>&1 \
+	    || { tail -n 20 $(1)/boxes/ref.log; exit 1; }
+	@grep -q '^module dbu_slice' $(1)/boxes/rtl.v.boxes || { echo "eco-equiv: no dbu_slice box"; exit 1; }
+	@cp $(1)/boxes/rtl.v.boxes $(1)/in/slice.boxes
+	@tclsh tools/drop_outputs.tcl $(ECO_EQ_REFERENCE) $(1)/in/reference.v scan_out
+	@tclsh tools/drop_outputs.tcl $(2) $(1)/in/layout.v scan_out
+	@sed -e "s|@LIBS@|$(LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(ECO_EQ_WALL)|" \
+	    tools/eqcheck_top_eco.yaml > $(1)/eco.yaml
+	@cd $$(realpath $(1)) && start=$$(date +%s) && $(EQCHECK) --config eco.yaml > eco.out 2>&1; \
+	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$(grep 'Verdict' eco.out | tail -n 1) (exit $$status, $$seconds s)" | tee answer.txt; \
+	    if [ $$status -ne $(3) ]; then echo "eco-equiv: $(2) ended with exit $$status, not $(3)"; exit 1; fi
+endef
+
+.PHONY: eco-equiv eco-equiv-selftest
+eco-equiv:
+	@echo "eqcheck $(ECO_EQ_LAYOUT) against $(ECO_EQ_REFERENCE) in $(ECO_EQ_DIR)"
+	$(call eco_equiv_job,$(ECO_EQ_DIR),$(ECO_EQ_LAYOUT),0)
+	@echo "eco-equiv: PASS, the layout netlist is equal to the patched RTL's synthesis"
+
+# One NAND2 that drives a register's D pin, made an AND2 in a copy of the
+# layout netlist, must end NOT-EQUIVALENT with exit 1. No answer fails.
+eco-equiv-selftest:
+	@mkdir -p $(ECO_EQ_DIR)_selftest
+	python3 scripts/swap_gate.py $(ECO_EQ_LAYOUT) $(ECO_EQ_DIR)_selftest/swapped.v
+	$(call eco_equiv_job,$(ECO_EQ_DIR)_selftest/job,$(ECO_EQ_DIR)_selftest/swapped.v,1)
+	@grep -q 'NOT-EQUIVALENT' $(ECO_EQ_DIR)_selftest/job/eco.out
+	@echo "eco-equiv-selftest: the job failed on the swapped gate"
