@@ -211,6 +211,69 @@ clock-tree-selftest:
 	grep -q 'FAIL empty spine_flip_flops: 0 sinks' $(CLOCK_DIR)_selftest/empty.log
 	@echo "clock-tree-selftest: the check failed on both bad inputs"
 
+# The 1.2 GHz grade's layout SDC types the slice's clock tree at SS. It
+# must lie within 5 ps of the tree measured on the final layouts: the late
+# arrival at the slice's reference register, flat, less the late arrival
+# at the slice's clk pin with its timing view, both with the SDC's derates.
+TREE_DIR     = $(OWN_DIR)/slice_tree
+TREE_SDC    ?= constraints/dbu_top.sdc
+TREE_MARGIN  = 5.0
+
+define tree_session
+	TREE_LEVEL=$(1) TREE_REPORT=$(TREE_DIR)/$(1)_SS.rpt TREE_SDC=$(CURDIR)/constraints/dbu_top.sdc \
+	TREE_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v TREE_TOP_SPEF=$(TOP_FINAL)/dbu_top.spef \
+	    $(CHECK_EXE) $(CURDIR)/scripts/slice_tree.tcl > $(TREE_DIR)/$(1)_SS.log 2>&1 \
+	    || { tail -n 5 $(TREE_DIR)/$(1)_SS.log; echo "slice-tree-estimate: $(1) session did not run"; exit 1; }
+endef
+
+.PHONY: slice-tree-estimate slice-tree-estimate-selftest slice-tree-sessions
+slice-tree-sessions:
+	@test "$(GRADE)" = 1200 || { echo "slice-tree-estimate: only the 1.2 GHz grade's SDC uses the figure"; exit 1; }
+	rm -rf $(TREE_DIR) && mkdir -p $(TREE_DIR)
+	TREE_LIBS="$(call top_libs,SS) $(SLICE_VIEWS)/dbu_slice_SS.lib" TREE_LEFS="$(PLATFORM_LEFS) $(SLICE_VIEWS)/dbu_slice.lef" \
+	    $(call tree_session,top)
+	TREE_LIBS="$(call top_libs,SS)" TREE_LEFS="$(FLAT_LEFS)" TREE_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	TREE_SLICE_SPEF=$(SLICE_VIEWS)/dbu_slice_SS.spef TREE_VIEW_SDC=$(SLICE_VIEWS)/dbu_slice.sdc \
+	    $(call tree_session,flat)
+
+slice-tree-estimate: slice-tree-sessions
+	set -o pipefail; tclsh scripts/slice_tree_check.tcl $(TREE_SDC) $(TREE_DIR)/top_SS.rpt $(TREE_DIR)/flat_SS.rpt $(TREE_MARGIN) \
+	    | tee $(TREE_DIR)/check.rpt
+
+# The check must pass on an SDC copy that holds the measured tree, and
+# fail when that figure or the reference's arrival is 10 ps off, and on a
+# missing report. The real SDC can fail on its own, so the bad inputs are
+# made from the measurement.
+TREE_TEST = $(TREE_DIR)/selftest
+
+slice-tree-estimate-selftest:
+	test -s $(TREE_DIR)/top_SS.rpt && test -s $(TREE_DIR)/flat_SS.rpt \
+	    || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-tree-sessions
+	rm -rf $(TREE_TEST) && mkdir -p $(TREE_TEST)
+	tclsh scripts/slice_tree_check.tcl $(TREE_SDC) $(TREE_DIR)/top_SS.rpt $(TREE_DIR)/flat_SS.rpt $(TREE_MARGIN) \
+	    > $(TREE_TEST)/measure.rpt || true
+	measured=$$(awk '$$1 == "measured_tree" {print $$2}' $(TREE_TEST)/measure.rpt); \
+	test -n "$$measured" || { echo "slice-tree-estimate-selftest: no measured tree"; exit 1; }; \
+	for shift in 0 10 -10; do \
+	    figure=$$(awk -v m=$$measured -v s=$$shift 'BEGIN {printf "%.1f", m + s}'); \
+	    sed -E "s/^(\s*set slice_tree\s+)[0-9.]+/\1$$figure/" $(TREE_SDC) > $(TREE_TEST)/tree_$$shift.sdc; \
+	    grep -q "set slice_tree $$figure" $(TREE_TEST)/tree_$$shift.sdc || exit 1; \
+	done
+	tclsh scripts/slice_tree_check.tcl $(TREE_TEST)/tree_0.sdc $(TREE_DIR)/top_SS.rpt $(TREE_DIR)/flat_SS.rpt $(TREE_MARGIN) \
+	    > $(TREE_TEST)/good.rpt
+	! tclsh scripts/slice_tree_check.tcl $(TREE_TEST)/tree_10.sdc $(TREE_DIR)/top_SS.rpt $(TREE_DIR)/flat_SS.rpt $(TREE_MARGIN) \
+	    > $(TREE_TEST)/high.rpt
+	! tclsh scripts/slice_tree_check.tcl $(TREE_TEST)/tree_-10.sdc $(TREE_DIR)/top_SS.rpt $(TREE_DIR)/flat_SS.rpt $(TREE_MARGIN) \
+	    > $(TREE_TEST)/low.rpt
+	awk '$$1 == "reference" && $$2 == "u_slice2" {$$4 = sprintf("%.2f", $$4 + 10)} {print}' $(TREE_DIR)/flat_SS.rpt > $(TREE_TEST)/shifted.rpt
+	! cmp -s $(TREE_DIR)/flat_SS.rpt $(TREE_TEST)/shifted.rpt
+	! tclsh scripts/slice_tree_check.tcl $(TREE_TEST)/tree_0.sdc $(TREE_DIR)/top_SS.rpt $(TREE_TEST)/shifted.rpt $(TREE_MARGIN) \
+	    > $(TREE_TEST)/shifted_check.rpt
+	! tclsh scripts/slice_tree_check.tcl $(TREE_TEST)/tree_0.sdc $(TREE_DIR)/top_SS.rpt $(TREE_TEST)/missing.rpt $(TREE_MARGIN) \
+	    > $(TREE_TEST)/missing_check.rpt 2>&1
+	grep -q 'FAIL' $(TREE_TEST)/high.rpt && grep -q 'FAIL' $(TREE_TEST)/low.rpt && grep -q 'FAIL u_slice2' $(TREE_TEST)/shifted_check.rpt
+	@echo "slice-tree-estimate-selftest: the check passed on the measured figure and failed on all four bad inputs"
+
 # SLVT share of the final netlists
 .PHONY: vt-share-final
 vt-share-final:
@@ -274,12 +337,14 @@ check-floorplan-final: $(SLICE_RESULTS)/3_3_place_gp.def
 check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 
 # Every own check and self-test, each run even after a failure. The SLVT
-# share and its self-test read the final netlists.
+# share and its self-test read the final netlists. Only the 1.2 GHz grade's
+# SDC uses the typed slice tree.
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest utilization utilization-selftest \
              clock-tree clock-tree-selftest xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
-             mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest
+             mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest \
+             $(if $(filter 1200,$(GRADE)),slice-tree-estimate slice-tree-estimate-selftest)
 
 .PHONY: own-checks
 own-checks:

@@ -335,6 +335,9 @@ buffer need. Three measures close the grade instead.
   latest time it may receive, both from the slice's clock pin plus the
   slice's clock tree (145 ps at SS from its view), which stands for the
   reference register. The budgets are read from the slice SDC's table.
+  An own check measures that tree on the final layouts (Multihull-DBU
+  Verification Plan, section 7.1). On release 1.1's layouts it gave
+  130.0 ps, 15 ps below the typed figure, and so failed.
   The top's repair keeps its 50 ps margin on these ends too, so its side
   of every pin stays at or below the measured figure.
 * Flat timing reads a slice input 15 to 25 ps later than the slice does

@@ -833,3 +833,136 @@ The proofs have these limits.
 * The register lists of the miters are written by hand. A register left
   out can only weaken the induction, which then fails, and cannot make a
   proof pass.
+
+7 Own checks
+============
+
+Some targets of the specification and some figures typed into the
+constraints are not judged by the sign-off command. ``make own-checks``
+runs a check of each on the final layouts, each with a self-test that
+must see the check fail on a bad input, and ``make signoff`` runs them
+between the two levels' sign-off runs. Every target runs even after a
+failure, and the results go to ``own_checks/results.txt`` in the
+grade's build folder. The checks are listed below.
+
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Target
+     - Check
+     - Grades
+   * - ``flat-timing``
+     - Flat timing of the top with its four slices at SS and FF in
+       ``func`` and ``shift``, and every slice pin group against its
+       budget (Timing Constraints, section 6.5)
+     - both
+   * - ``scan-sim``
+     - Scan shift of every chain of the final netlists in simulation
+     - both
+   * - ``vt-share-final``
+     - SLVT share of the routed netlists, at most 35%
+     - both
+   * - ``utilization``
+     - Routed utilization of the slice and the spine, figures only
+     - both
+   * - ``clock-tree``
+     - Clock insertion delay and skew at SS and FF without derates,
+       figures only
+     - both
+   * - ``xcheck-final``
+     - No unknown value at the control outputs after reset in a
+       four-state run of the final netlists
+     - both
+   * - ``check-floorplan-final``
+     - Floorplan check of the placed slice and of both final layouts
+     - both
+   * - ``flat-budgets-selftest``
+     - Self-test of the slice budget check of ``flat-timing``
+     - both
+   * - ``mutant-equiv``, ``mutant-proofs``
+     - Proofs that survivors 2 and 20 change no output (section 6)
+     - both
+   * - ``slice-tree-estimate``
+     - The slice clock tree typed into the top's SDC against the one
+       measured on the layouts, within 5 ps (section 7.1)
+     - 1.2 GHz only
+
+The 1.125 GHz grade's SDC does not use the typed slice tree, so
+``slice-tree-estimate`` and its self-test are in the list only with
+``GRADE=1200`` and stop with a message at the other grade.
+
+Revision B adds one check that belongs to its own layout and is not in
+the list of revision A's releases. ``make eco-equiv`` proves the ECO'd
+top's netlist equal to the synthesis of the patched RTL, register by
+register with ``scan_en`` held at 0 and the slices compared at their
+pins, and ``make eco-equiv-selftest`` must see the proof fail on a copy
+of that netlist with one NAND2 in front of a register made an AND2. Both
+were run on revision A's routed top of each grade, which passed the
+proof and failed the self-test as required. They have not yet run on an
+ECO'd netlist.
+
+7.1 Slice clock tree of the 1.2 GHz grade
+-----------------------------------------
+
+The top's SDC holds every slice pin to its budget in the 1.2 GHz
+grade's ``layout`` mode, and counts each budget from the slice's
+``clk`` pin plus a typed slice clock tree at SS (Timing Constraints,
+section 6.6). The budgets themselves count from the late clock arrival
+at the slice's reference register, so the figure stands for that
+arrival less the late arrival at the slice's ``clk`` pin, at SS with the
+sign-off's 5% late derate.
+
+``make slice-tree-estimate GRADE=1200`` reads the figure from the top's
+SDC and measures it on the final layouts in two sessions at SS in
+``func`` mode with the SDC's derates. The top session reads the routed
+top with the slice's timing view and gives the late arrival and slew at
+each slice's ``clk`` pin. The flat session reads the routed top with the
+four routed slices and gives the late arrival at the reference register
+that the slice's view SDC names, and the mean over the slice's
+flip-flops for comparison. The check fails when any slice lies more than
+5 ps from the figure. Either session stops on a missing input, on a
+driver with loads that carries no parasitics or on a pin without a
+clock arrival.
+
+Two other measures were considered and not taken. The slice timed alone
+counts from its ``clk`` port behind the driving cell of its SDC, whose
+delay into the slice's clock net the top's tree does not have. The
+timing view's ``max_clock_tree_path`` is the latest sink's insertion
+delay, not the reference register's.
+
+``make slice-tree-estimate-selftest`` makes SDC copies with the
+figure set to the measured tree and 10 ps above and below it, and a copy
+of the flat report with one reference arrival 10 ps later. It passes
+only when the check passes on the first copy and fails on the other
+three and on a missing report.
+
+The check on release 1.1's final layouts of the grade, whose build
+stamp names the layout scripts of commit 5777734, gave the figures
+below, in ps, against the SDC's 145.0 ps.
+
+========== ======= ========= ========= ========= ========== ===========
+Slice      Slew    Pin late  Reference Tree      Flip-flop  Difference
+                             late                mean tree
+========== ======= ========= ========= ========= ========== ===========
+u_slice0   18.6    180.3     310.3     130.0     128.9      -15.0
+u_slice1   19.1    183.5     313.6     130.1     129.0      -14.9
+u_slice2   18.5    180.0     309.9     129.9     128.9      -15.1
+u_slice3   18.9    182.9     312.9     130.0     129.0      -15.0
+========== ======= ========= ========= ========= ========== ===========
+
+The slice's routed database timed alone in a session by hand, with the
+same derates, no driving cell and the top's 18.7 ps slew at its ``clk``
+port, gave 130.2 ps at the reference register, within 0.2 ps of the flat
+figure. Behind the SDC's driving cell it gave 149.2 ps at the reference
+and a mean of 148.1 ps, and 141.1 ps mean without derates, so the driving
+cell adds about 18 ps that the top's tree does not have.
+
+The check fails. The typed figure lies 15.0 ps above the measured tree
+of 130.0 ps, so the grade's layout mode started every path out of a
+slice 15 ps after the latest time that the slice may deliver, and let
+every path into a slice end up to 15 ps after the latest time that its
+budget allows. Flat timing met on these layouts, and the
+slice's layout mode keeps 25 ps in hand on its inputs, but the figure
+must be measured again before the next layout of the grade. The
+self-test passed.
