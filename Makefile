@@ -67,6 +67,15 @@ function-top:
 function-slice:
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-slice
 
+# Revision B's bench and mutants on the patched sources of the grade.
+# Coverage is left to revision A's run, whose RTL is the larger part.
+.PHONY: function-revb function-revb-1200
+function-revb: eco-sources
+	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(FUNCTION_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function-revb
+
+function-revb-1200:
+	$(MAKE) --no-print-directory function-revb GRADE=1200
+
 # Constraints and taps on the placed slice and on the synthesized top
 early-slice: slice-gp
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(JOBS) --early $(SLICE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early-slice
@@ -78,14 +87,16 @@ early-top: synth-top
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Three lanes side by side: the bench and its mutants, the layout of the
-# slice through global placement with everything that reads it, and the
-# same start of the 1.2 GHz grade.
+# Four lanes side by side: the bench and its mutants, the layout of the
+# slice through global placement with everything that reads it, the same
+# start of the 1.2 GHz grade followed by that grade's revision B bench and
+# mutants, and the 1.125 GHz grade's revision B bench and mutants.
 CI_STEPS ?= function-top function-slice :: \
             synth-slice synth-top slice-gp equiv-placed early-slice early-top \
             check-floorplan-slice check-floorplan-selftest vt-share vt-share-selftest \
             xcheck xcheck-selftest :: \
-            grade-early
+            grade-early function-revb-1200 :: \
+            function-revb
 
 # The 1.2 GHz grade's slice through global placement, with its early
 # sign-off and floorplan check, in the grade's own build folder

@@ -81,6 +81,12 @@ enable the design's assertions once reset has acted.
 
 A CI dry run in a fresh clone of commit c50ae11 with an empty `HOME` printed
 `ci: 15 passed, 0 failed` in 6 min 24 s, the 1.2 GHz grade's lane included.
+CI has since gained revision B's bench and mutants in both grades
+(`function-revb`, `function-revb-1200`), which took 6 min 1 s and
+4 min 47 s when each was run alone at 10 jobs with a bench patch for
+revision B that is not yet committed; the whole CI has not been run with
+them. Until the bench's patch is in `eco/revb`, both fail on the `ahb`
+run, which reads revision B's ID, and their mutants do not run.
 
 Closed:
 - Specification, review record and the two protocol models.
@@ -198,12 +204,14 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench and mutants, synthesis, slice placement, equivalence, early sign-off, floorplan checks, and the 1.2 GHz grade's slice placement with its early sign-off |
+| `make ci` | what CI runs: bench and mutants, synthesis, slice placement, equivalence, early sign-off, floorplan checks, the 1.2 GHz grade's slice placement with its early sign-off, and revision B's bench and mutants in both grades |
 | `make sim` | every testbench run in the simulator |
 | `make model` | the two protocol models (outside CI) |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make slice-final slice-views top-final` | both levels to GDS, with the slice's timing views |
 | `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, and the equivalence checker's and SymbiYosys's proofs of the top's two mutants that no port test can show, each with its self-test |
+| `make function-revb` | revision B's bench and mutants on the patched sources (`make eco-sources`), under `signoff/dbu_top-revb.toml` |
+| `make eco-equiv eco-equiv-selftest` | the equivalence checker's proof of the ECO'd top's netlist against the patched RTL's synthesis, and its self-test |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
 | `make signoff` | all of the above from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, the hand-off |
 | `make signoff-record` | both levels' whole sign-off writing `runs/signoff.csv`, which a release run only compares with, as the sign-off requires |
