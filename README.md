@@ -128,14 +128,20 @@ Open, and known weaknesses:
 - In the 1.125 GHz grade the top's flow does not see the slice budgets; only
   the flat check guards them. The 1.2 GHz grade holds the top to them, from
   a fixed estimate of the slice's clock tree (145 ps at SS) written in the
-  top's SDC.
+  top's SDC. The own check `slice-tree-estimate` measures that tree on
+  release 1.1's layouts as 130.0 ps and fails, so `make own-checks
+  GRADE=1200`, and with it `make signoff GRADE=1200`, now ends in a failure
+  (the verification plan, section 7.1).
 - The 1.2 GHz grade's slice budgets rest on two routed tops, and the
   `scan_in` group on an earliest change of 20 ps that the flat check, not
   the top's flow, holds; the top's flow has no hold constraint at the slice
   pins.
-- The slice configuration's floor for the wake vector budget was lowered
-  from 83.1% to 82.0% of the period, the 1.2 GHz grade's measured budget;
-  the 1.125 GHz SDC still sets 83.1%, above it.
+- Each grade's slice is held to the floors of its own SDC by a sign-off file
+  of the grade: 83.1% for the wake vector and a change at the clock for
+  `scan_in` at 1.125 GHz, 82.0% and 2.5% at 1.2 GHz
+  ([doc/constraints.rst](doc/constraints.rst), section 6.3). Both grades'
+  routed slices pass the configuration's `sdc` and `slack` checks with
+  them; the other checks were not run again.
 - The timing views are written in the layout mode, with `scan_en` free, and
   the SPEF files of the three corners come from one set of extraction rules.
 - The SRAM's timing (typical view, derated 10%) and power (3 mW) are
@@ -209,7 +215,7 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 | `make model` | the two protocol models (outside CI) |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make slice-final slice-views top-final` | both levels to GDS, with the slice's timing views |
-| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, and the equivalence checker's and SymbiYosys's proofs of the top's two mutants that no port test can show, each with its self-test |
+| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, and the equivalence checker's and SymbiYosys's proofs of the top's two mutants that no port test can show, each with its self-test; with `GRADE=1200` also the typed slice clock tree of the top's SDC |
 | `make function-revb` | revision B's bench and mutants on the patched sources (`make eco-sources`), under `signoff/dbu_top-revb.toml` |
 | `make eco-equiv eco-equiv-selftest` | the equivalence checker's proof of the ECO'd top's netlist against the patched RTL's synthesis, and its self-test |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
