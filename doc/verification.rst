@@ -937,9 +937,9 @@ of the flat report with one reference arrival 10 ps later. It passes
 only when the check passes on the first copy and fails on the other
 three and on a missing report.
 
-The check on release 1.1's final layouts of the grade, whose build
-stamp names the layout scripts of commit 5777734, gave the figures
-below, in ps, against the SDC's 145.0 ps.
+The check on release 1.1's final layouts of the grade, whose top DEF
+equals that of a clean build of commit fd9b18f, gave the figures below,
+in ps, against the SDC's 145.0 ps.
 
 ========== ======= ========= ========= ========= ========== ===========
 Slice      Slew    Pin late  Reference Tree      Flip-flop  Difference
