@@ -267,3 +267,27 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
 	@$(GATESYN) tools/synth.tcl dbu_top $(ECO_SYNTH) $(ECO_TOP_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
 	    || { tail -n 30 $(ECO_SYNTH)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Delta of revision B
+# ----------------------------------------------------------------------------
+
+# The module that holds revision B's new registers and gates, synthesized
+# under the top's libraries, bars and register policy. The ECO stage reads
+# its netlist and puts its cells into the routed top.
+ECO_DELTA_RTL     ?= eco/revb/delta.sv
+ECO_DELTA_DIR     := $(BUILD)/eco/delta
+ECO_DELTA_NETLIST := $(ECO_DELTA_DIR)/dbu_revb_delta.v
+
+.PHONY: eco-delta
+eco-delta: $(ECO_DELTA_NETLIST)
+
+$(ECO_DELTA_DIR)/inputs.sha256: FORCE
+	@test -f $(ECO_DELTA_RTL) || { echo "eco-delta: no delta module $(ECO_DELTA_RTL)"; exit 1; }
+	$(call stamp,$(ECO_DELTA_RTL) tools/eco_delta.tcl,$(shell $(GATESYN) --version))
+
+$(ECO_DELTA_NETLIST): $(ECO_DELTA_DIR)/inputs.sha256
+	@echo "gatesyn dbu_revb_delta -> $(ECO_DELTA_DIR)"
+	@$(GATESYN) tools/eco_delta.tcl $(ECO_DELTA_DIR) $(ECO_DELTA_RTL) > $(ECO_DELTA_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO_DELTA_DIR)/synth.log; exit 1; }
+	@grep -E '^ +[0-9]+ +[0-9.]+ cells$$' $(ECO_DELTA_DIR)/cells.txt

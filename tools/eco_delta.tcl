@@ -1,0 +1,63 @@
+# ============================================================================
+# eco_delta.tcl : gatesyn synthesis of the revision B delta module
+# ============================================================================
+
+# Words: output folder, then the delta's source files.
+set out     [lindex $argv 0]
+set sources [lrange $argv 1 end]
+file mkdir $out
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The same SS libraries and bars as the top's synthesis
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+    lappend libraries \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty {*}$libraries
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+         $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+         $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+flow_source $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtl -top dbu_revb_delta $sources
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# The delta's ports are nets of the routed top, so a feed-through stays a
+# plain connection and no port gets a buffer.
+set_port_buffer -none
+
+link_design
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synthesize
+write_netlist -noattr $out/dbu_revb_delta.v
+
+report_cell_usage > $out/cells.txt
