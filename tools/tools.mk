@@ -275,7 +275,7 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
 # The module that holds revision B's new registers and gates, synthesized
 # under the top's libraries, bars and register policy. The ECO stage reads
 # its netlist and puts its cells into the routed top.
-ECO_DELTA_RTL     ?= eco/revb/delta.sv
+ECO_DELTA_RTL     ?= eco/revb/dbu_revb_delta.sv
 ECO_DELTA_DIR     := $(BUILD)/eco/delta
 ECO_DELTA_NETLIST := $(ECO_DELTA_DIR)/dbu_revb_delta.v
 
