@@ -42,11 +42,16 @@ ECO_START_DB    ?= $(TOP_FINAL)/dbu_top.odb
 ECO_CONNECT     ?= eco/revb/connect.tcl
 ECO_REFERENCE   ?= $(CURDIR)/$(ECO_NETLIST)
 ECO_SCAN_REPORT ?= $(TOP_REPORTS)/scan_chains.rpt
+# Hold on the new endpoints is repaired up to the release's own worst hold
+# at FF, about 10 ps, so that the change leaves no path closer to failing.
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+ECO_HOLD_MARGIN ?= 10
 
-# An existing net whose new loads lie further than this from its driver
-# reaches them through a buffer of its own.
+# An existing net with more new loads than this, or whose new loads lie
+# further than this from its driver, reaches them through a buffer of its
+# own.
 ECO_ISOLATION_BUFFER ?= BUFx4_ASAP7_75t_R
+ECO_ISOLATION_LOADS  ?= 3
 ECO_ISOLATION_UM     ?= 15
 ECO_STAGE        = $(ECO_DIR)/stage
 ECO_REPORTS      = $(ECO_DIR)/reports
@@ -70,14 +75,15 @@ endef
 
 ECO_PLACE_SETTINGS = ECO_DELTA=$(abspath $(ECO_DELTA_NETLIST)) ECO_CONNECT=$(abspath $(ECO_CONNECT)) \
                      ECO_REFERENCE=$(ECO_REFERENCE) ECO_SCAN_REPORT=$(ECO_SCAN_REPORT) \
-                     ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_ISOLATION_UM=$(ECO_ISOLATION_UM)
+                     ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_ISOLATION_LOADS=$(ECO_ISOLATION_LOADS) \
+                     ECO_ISOLATION_UM=$(ECO_ISOLATION_UM)
 
-$(ECO_PLACE_DB): $(ECO_START_DB) $(ECO_DELTA_NETLIST) $(ECO_CONNECT) \
+$(ECO_PLACE_DB): $(ECO_START_DB) $(ECO_DELTA_NETLIST) $(ECO_CONNECT) flow/eco.mk \
                  $(FLOW_SCRIPTS)/revb_eco_place.tcl $(FLOW_SCRIPTS)/revb_eco_sites.tcl
 	$(call eco_stage,place,$(ECO_PLACE_SETTINGS))
 
 $(ECO_ROUTE_DB): $(ECO_PLACE_DB) $(FLOW_SCRIPTS)/revb_eco_route.tcl $(FLOW_SCRIPTS)/revb_eco_sites.tcl
-	$(call eco_stage,route,ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER))
+	$(call eco_stage,route,ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 $(ECO_FILL_DB): $(ECO_ROUTE_DB) $(FLOW_SCRIPTS)/revb_eco_fill.tcl
 	$(call eco_stage,fill)

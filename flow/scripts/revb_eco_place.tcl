@@ -123,6 +123,9 @@ source $::env(ECO_CONNECT)
 if {![info exists revb_connections]} {
   error "revb_eco: $::env(ECO_CONNECT) sets no revb_connections"
 }
+if {![info exists revb_prefix]} {
+  set revb_prefix u_counters.
+}
 
 # Registers of the routed top by name without the synthesis suffix
 set registers [dict create]
@@ -290,9 +293,9 @@ proc tie_net {value} {
 # ----------------------------------------------------------------------------
 
 # Registers take the full names that synthesis of revision B gives them
-# under u_counters, so that equivalence pairs them by name.
+# under the map's prefix, so that equivalence pairs them by name.
 set reference [dict create]
-foreach {-> name} [regexp -all -inline -line {^\s*\S+\s+\\?(u_counters\.\S+)\s*\(} [read_text $::env(ECO_REFERENCE)]] {
+foreach {-> name} [regexp -all -inline -line {^\s*DFF\S+\s+\\?(\S+)\s*\(} [read_text $::env(ECO_REFERENCE)]] {
   dict lappend reference [lindex [split $name "\$"] 0] $name
 }
 
@@ -306,7 +309,7 @@ foreach cell $delta_cells {
     error "revb_eco: the library has no cell $master_name"
   }
   if {[string match DFF* $master_name]} {
-    set base u_counters.[lindex [split $name "\$"] 0]
+    set base $revb_prefix[lindex [split $name "\$"] 0]
     set full [expr {[dict exists $reference $base] ? [dict get $reference $base] : {}}]
     if {[llength $full] != 1} {
       error "revb_eco: [llength $full] registers of revision B's netlist match $base"
@@ -529,8 +532,9 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
   lappend fillers_added {*}$added
 }
 
-# An existing driver whose new loads sit far from it gets a buffer beside
-# it for them, so that its own paths see one pin more and no long wire.
+# An existing driver whose new loads are many or sit far from it gets a
+# buffer beside it for them, so that its own paths see one pin more and no
+# long wire.
 set isolation_buffer [$db findMaster $::env(ECO_ISOLATION_BUFFER)]
 if {$isolation_buffer eq "NULL"} {
   error "revb_eco: no master $::env(ECO_ISOLATION_BUFFER)"
@@ -555,7 +559,7 @@ foreach net [lsort -unique [dict values $port_nets]] {
   }
   lassign [pin_point $driver] dx dy
   lassign [mean_point [lmap iterm $loads {pin_point $iterm}]] lx ly
-  if {abs($lx - $dx) + abs($ly - $dy) <= $isolation_reach} {
+  if {abs($lx - $dx) + abs($ly - $dy) <= $isolation_reach && [llength $loads] <= $::env(ECO_ISOLATION_LOADS)} {
     continue
   }
   set name ${prefix}isolation_[incr isolated]
@@ -587,8 +591,9 @@ set fillers_removed [lmap name $fillers_removed {expr {[string match ${prefix}fi
 # inverters to its scan output. The new flip-flops go in on one net of
 # that tail, where it passes closest to them, so that neither the last
 # flip-flop's QN nor the tail gains a long wire. Only the tail's next pin
-# moves, so other loads of a shared net stay as they are. The port's own
-# net is left to its buffer.
+# moves, and only where every stage after it serves the chain alone, so
+# functional loads of the tail stay as they are. The port's own net is
+# left to its buffer.
 proc repeater {inst} {
   set inputs 0
   foreach mterm [[$inst getMaster] getMTerms] {
@@ -615,6 +620,7 @@ foreach chain $scan_chains {
   set net [$bterm getNet]
   set cuts {}
   set last "NULL"
+  set dedicated 1
   for {set depth 0} {$depth < 64 && $last eq "NULL"} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -624,19 +630,30 @@ foreach chain $scan_chains {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       set last $inst
     } elseif {[repeater $inst]} {
+      # A repeater whose output also feeds functional logic must keep its
+      # input, so no cut lies at or before it.
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$loads != 1} {
+        set dedicated 0
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           set input $iterm
         }
       }
       set net [$input getNet]
-      lappend cuts [list $net $input]
+      if {$dedicated} {
+        lappend cuts [list $net $input]
+      }
     } else {
       error "revb_eco: scan_out\[$chain\] traces back to [$inst getName], neither flip-flop nor repeater"
     }
   }
   if {$last eq "NULL"} {
     error "revb_eco: no flip-flop behind scan_out\[$chain\]"
+  }
+  if {![llength $cuts]} {
+    error "revb_eco: chain $chain has no tail net that serves the chain alone"
   }
   dict set tails $chain [list $last $cuts]
 }

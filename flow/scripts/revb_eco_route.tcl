@@ -109,7 +109,7 @@ proc wire_signature {net} {
 
 # Each round routes the pending nets again, with every other wire kept,
 # and then puts a delay buffer before each new endpoint that misses hold.
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
+set hold_margin  $::env(ECO_HOLD_MARGIN)
 set hold_buffer  [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
 if {$hold_buffer eq "NULL"} {
   error "revb_eco: no master $::env(ECO_HOLD_BUFFER)"

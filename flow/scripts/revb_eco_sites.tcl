@@ -70,7 +70,7 @@ proc sites_claim {block inst tx ty} {
   set width  [$master getWidth]
   set height [$master getHeight]
   set dbu    [$block getDbUnitsPerMicron]
-  set inexact_cost [expr {2 * $dbu}]
+  set inexact_cost [expr {6 * $dbu}]
 
   set best {}
   set best_cost 1e18
