@@ -54,6 +54,27 @@ set_port_buffer -none
 link_design
 
 # ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# The delta's registers and its paths from the top's flip-flops must meet
+# the grade's core period. Built for area they missed 1.2 GHz by 67 ps
+# after layout, so every data input counts as arriving at a third of the
+# period, which covers clock-to-output, the wire and the clock skew in the
+# routed top. The outputs feed fabric registers on hclk and stay free.
+set period $::env(ECO_DELTA_PERIOD)
+set inputs {}
+foreach port [get_ports *] {
+    set name [get_property $port name]
+    if {[get_property $port direction] eq "input" && $name ni {clk snap_clk}} {
+        lappend inputs $port
+    }
+}
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name snap_clk -period $period [get_ports snap_clk]
+set_input_delay -clock clk [expr {$period / 3.0}] $inputs
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
@@ -61,3 +82,4 @@ synthesize
 write_netlist -noattr $out/dbu_revb_delta.v
 
 report_cell_usage > $out/cells.txt
+report_checks -path_count 10 > $out/paths.txt

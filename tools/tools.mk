@@ -279,15 +279,19 @@ ECO_DELTA_RTL     ?= eco/revb/dbu_revb_delta.sv
 ECO_DELTA_DIR     := $(BUILD)/eco/delta
 ECO_DELTA_NETLIST := $(ECO_DELTA_DIR)/dbu_revb_delta.v
 
+# The grade's core period in ps, as constraints/dbu_top.sdc gives it
+ECO_DELTA_PERIOD  := $(if $(filter 1200,$(GRADE)),833.3,888.8)
+
 .PHONY: eco-delta
 eco-delta: $(ECO_DELTA_NETLIST)
 
 $(ECO_DELTA_DIR)/inputs.sha256: FORCE
 	@test -f $(ECO_DELTA_RTL) || { echo "eco-delta: no delta module $(ECO_DELTA_RTL)"; exit 1; }
-	$(call stamp,$(ECO_DELTA_RTL) tools/eco_delta.tcl,$(shell $(GATESYN) --version))
+	$(call stamp,$(ECO_DELTA_RTL) tools/eco_delta.tcl,$(shell $(GATESYN) --version) period $(ECO_DELTA_PERIOD))
 
 $(ECO_DELTA_NETLIST): $(ECO_DELTA_DIR)/inputs.sha256
 	@echo "gatesyn dbu_revb_delta -> $(ECO_DELTA_DIR)"
-	@$(GATESYN) tools/eco_delta.tcl $(ECO_DELTA_DIR) $(ECO_DELTA_RTL) > $(ECO_DELTA_DIR)/synth.log 2>&1 \
+	@ECO_DELTA_PERIOD=$(ECO_DELTA_PERIOD) $(GATESYN) tools/eco_delta.tcl $(ECO_DELTA_DIR) $(ECO_DELTA_RTL) \
+	    > $(ECO_DELTA_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(ECO_DELTA_DIR)/synth.log; exit 1; }
 	@grep -E '^ +[0-9]+ +[0-9.]+ cells$$' $(ECO_DELTA_DIR)/cells.txt
