@@ -101,21 +101,29 @@ foreach mode {func shift} {
   }
 }
 
-# The first full path of each kind in the result's log is its worst new path.
+# The log holds one full path of each path group. The one with the least
+# slack is the worst new path.
 foreach mode {func shift} {
   set lines [read_lines $timing_dir/eco_$mode.log]
   foreach {check title} {max "setup, SS" min "hold, FF"} {
-    set start [lsearch -regexp $lines "^Path Type: $check"]
-    if {$start < 0} {
+    set best {}
+    set best_slack 1e9
+    foreach start [lsearch -all -regexp $lines "^Path Type: $check"] {
+      set first [expr {$start - [lsearch -regexp [lreverse [lrange $lines 0 $start]] {^Startpoint:}]}]
+      set stop [lsearch -start $start -regexp $lines {^\s+-?[0-9.]+\s+slack}]
+      regexp {^\s+(-?[0-9.]+)\s+slack} [lindex $lines $stop] -> slack
+      if {$slack < $best_slack} {
+        set best_slack $slack
+        set best [lrange $lines $first $stop]
+      }
+    }
+    if {![llength $best]} {
       puts stderr "revb_eco_report: FAIL no $check path in $timing_dir/eco_$mode.log"
       exit 1
     }
-    set first [lsearch -regexp [lreverse [lrange $lines 0 $start]] {^Startpoint:}]
-    set first [expr {$start - $first}]
-    set stop [lsearch -start $start -regexp $lines {^\s+-?[0-9.]+\s+slack}]
     puts ""
     puts "Worst new path, $mode, $title"
-    foreach line [lrange $lines $first $stop] {
+    foreach line $best {
       puts "  $line"
     }
   }
