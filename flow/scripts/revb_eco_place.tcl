@@ -579,10 +579,6 @@ foreach net [lsort -unique [dict values $port_nets]] {
   dict set touched [$net getName] 1
 }
 
-# A filler put back by one claim can be taken by a later one.
-set fillers_added [lmap name $fillers_added {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
-set fillers_removed [lmap name $fillers_removed {expr {[string match ${prefix}fill_* $name] ? [continue] : $name}}]
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -708,7 +704,36 @@ foreach pair [lsort -real -index 0 $pairs] {
   dict lappend members $chain $inst
 }
 
+# A scan hop longer than the isolation reach gets a buffer at its driver,
+# so that neither a tail repeater nor a new flip-flop's QN drives the long
+# wire. Returns the net that the far pin is to take.
+proc scan_hop {net driver far chain} {
+  lassign [$driver getLocation] dx dy
+  lassign [$far getLocation] fx fy
+  if {abs($fx - $dx) + abs($fy - $dy) <= $::isolation_reach} {
+    return $net
+  }
+  set name $::prefix[format "scan_%d_%d" $chain [incr ::scan_buffers]]
+  set buffer [odb::dbInst_create $::block $::isolation_buffer $name]
+  set output [odb::dbNet_create $::block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set output_pin [$driver findITerm Y]
+  if {$output_pin eq "NULL"} {
+    set output_pin [$driver findITerm QN]
+  }
+  lassign [pin_point $output_pin] x y
+  lassign [sites_claim $::block $buffer $x $y] removed added
+  lappend ::fillers_removed {*}$removed
+  lappend ::fillers_added {*}$added
+  lappend ::new_cells $buffer
+  dict set ::new_names $name 1
+  dict set ::touched $name 1
+  return $output
+}
+
 # Each share is stitched from the cut's driver, nearest flip-flop next.
+set scan_buffers 0
 set chain_added [dict create]
 foreach chain $scan_chains {
   lassign [dict get $chain_cut $chain] previous load
@@ -728,12 +753,14 @@ foreach chain $scan_chains {
         set best_distance $distance
       }
     }
-    set here [lindex $left $best]
+    set next [lindex $left $best]
     set left [lreplace $left $best $best]
-    lappend path $here
-    [$here findITerm SI] connect $previous
+    lappend path $next
+    [$next findITerm SI] connect [scan_hop $previous $here $next $chain]
+    set here $next
     set previous [[$here findITerm QN] getNet]
   }
+  set previous [scan_hop $previous $here [$load getInst] $chain]
   $load disconnect
   $load connect $previous
   dict set chain_added $chain [llength $path]
@@ -780,6 +807,10 @@ close $file
 # ----------------------------------------------------------------------------
 # Supplies, checks and records
 # ----------------------------------------------------------------------------
+
+# A filler put back by one claim can be taken by a later one.
+set fillers_added [lmap name $fillers_added {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+set fillers_removed [lmap name $fillers_removed {expr {[string match ${prefix}fill_* $name] ? [continue] : $name}}]
 
 global_connect
 check_placement -verbose

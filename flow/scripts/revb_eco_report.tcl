@@ -41,6 +41,8 @@ foreach line [read_lines $stem.cells] {
     set kind "hold buffer"
   } elseif {[string match revb_eco_isolation* $name]} {
     set kind "isolation buffer"
+  } elseif {[string match revb_eco_scan* $name]} {
+    set kind "scan buffer"
   } elseif {[string match SDFH* $master]} {
     set kind "scan flip-flop"
   } elseif {[string match TIE* $master]} {
@@ -88,6 +90,16 @@ foreach mode {func shift} {
     set line [stage_line $timing_dir/${side}_$mode.log {^revb_eco_timing: \S+ \S+ all }]
     regexp {setup_ss (\S+) tns_ss (\S+) hold_ff (\S+) tns_ff (\S+) hold_ss (\S+)} $line -> setup tns hold hold_tns hold_slow
     puts [format "%-6s %-6s %9s %9s %9s %9s %9s" $mode $side $setup $tns $hold $hold_tns $hold_slow]
+  }
+}
+puts ""
+puts "Pins over the Liberty limits of slew, capacitance and fanout"
+puts [format "%-6s %-6s %9s %9s %9s" mode side slew cap fanout]
+foreach mode {func shift} {
+  foreach side {start eco} {
+    set line [stage_line $timing_dir/${side}_$mode.log {^revb_eco_timing: \S+ \S+ limits }]
+    regexp {slew (\S+) capacitance (\S+) fanout (\S+)} $line -> slew cap fanout
+    puts [format "%-6s %-6s %9s %9s %9s" $mode $side $slew $cap $fanout]
   }
 }
 puts ""

@@ -43,6 +43,7 @@ proc negative_total {side corner} {
 
 set label [file rootname [file tail $::env(FLOW_DB)]]
 puts "revb_eco_timing: $label $mode all setup_ss [slack max slow] tns_ss [negative_total max slow] hold_ff [slack min fast] tns_ff [negative_total min fast] hold_ss [slack min slow]"
+puts "revb_eco_timing: $label $mode limits slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
 
 # ----------------------------------------------------------------------------
 # New paths
