@@ -208,6 +208,9 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 | `make signoff` | all of the above from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, the hand-off |
 | `make signoff-record` | both levels' whole sign-off writing `runs/signoff.csv`, which a release run only compares with, as the sign-off requires |
 | `make doc-tables layout-image` | the documents' generated pin and cell tables, and the picture above |
+| `make eco-synth eco-delta` | revision B: synthesis of the patched RTL, the equivalence reference, and of the delta module `eco/revb/dbu_revb_delta.sv` |
+| `make eco-stage eco-final` | revision B's ECO on the routed top in `build/eco`: the delta's cells in filler sites, scan, routing of the touched nets, hold repair, then DEF, netlist, SPEF, merged GDS and `build/eco/reports/revb_eco.rpt` |
+| `make eco-check eco-scan-sim eco-selftest` | the ECO result's floorplan check and scan shift simulation, and the self-test of the stage and its report |
 
 Every command takes `GRADE=1200` to build, check and sign off the 1.2 GHz
 grade instead, in `build/g1200` and under the sign-off names `dbu_slice-1200`
