@@ -347,7 +347,9 @@ check-floorplan-final: $(SLICE_RESULTS)/3_3_place_gp.def
 # build leaves as a database only.
 check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 
-# Every own check and self-test, each run even after a failure. The SLVT
+# Every own check and self-test, each run even after a failure. A failed
+# check with a row of its name in signoff/pending is open, as the sign-off
+# treats its own pending rows, and fails nothing. The SLVT
 # share and its self-test read the final netlists. Only the 1.2 GHz grade's
 # SDC uses the typed slice tree.
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
@@ -361,17 +363,21 @@ OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
 own-checks:
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.new
 	@mkdir -p $(OWN_DIR)
+	rm -f $(OWN_DIR)/open
 	@for target in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
 	        VT_SLICE_NETLIST=$(SLICE_FINAL)/dbu_slice.v VT_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v; then \
 	        echo "$$target PASS" >> $(OWN_DIR)/results.new; \
+	    elif awk -v key=$$target '$$1 == key { found = 1 } END { exit !found }' signoff/pending; then \
+	        echo "$$target OPEN" >> $(OWN_DIR)/results.new; echo $$target >> $(OWN_DIR)/open; \
 	    else \
 	        echo "$$target FAIL" >> $(OWN_DIR)/results.new; echo $$target >> $(OWN_DIR)/failed; \
 	    fi; \
 	done; \
 	mv $(OWN_DIR)/results.new $(OWN_DIR)/results.txt; cat $(OWN_DIR)/results.txt; \
-	test ! -e $(OWN_DIR)/failed || { echo "own-checks: FAIL $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
-	@echo "own-checks: PASS, $(words $(OWN_CHECKS)) targets"
+	test ! -e $(OWN_DIR)/failed || { echo "own-checks: FAIL $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }; \
+	test ! -e $(OWN_DIR)/open || { echo "own-checks: OPEN $$(tr '\n' ' ' < $(OWN_DIR)/open)(listed in signoff/pending)"; exit 0; }; \
+	echo "own-checks: PASS, $(words $(OWN_CHECKS)) targets"
 
 # ------------------------------------------------------------------------------
 # Tables of the documents
@@ -406,10 +412,46 @@ layout-image:
 # Whole sign-off of both levels, from the committed files
 # ------------------------------------------------------------------------------
 
+# Release 1.2 is revision B of the grade: the release's slice and top are
+# rebuilt from the frozen scripts, and the ECO stage changes the routed top.
+# The own checks and the hand-off then read the ECO's folders in place of
+# the top's. -o keeps the frozen flow's rules from remaking the ECO's
+# final files from the release's database.
+ECO_OVERRIDES = ECO_START_DB=$(TOP_FINAL)/dbu_top.odb TOP_FINAL=$(ECO_FINAL) TOP_VIEWS=$(BUILD_DIR)/eco/views \
+                FLAT_DIR=$(BUILD_DIR)/eco/flat OWN_DIR=$(BUILD_DIR)/eco/own_checks \
+                SCAN_DIR=$(BUILD_DIR)/eco/scan_sim SCAN_TOP_RPT=$(BUILD_DIR)/eco/reports/scan_chains.rpt \
+                HANDOFF_DIR=$(BUILD_DIR)/eco/handoff HANDOFF_SELFTEST=$(BUILD_DIR)/eco/handoff_selftest \
+                $(foreach file,def v spef gds,-o $(ECO_FINAL)/dbu_top.$(file))
+ECO_OWN_DIR   = $(BUILD_DIR)/eco/own_checks
+ECO_OWN_CHECKS = $(OWN_CHECKS) eco-equiv eco-equiv-selftest eco-selftest
+
+# Own checks and hand-off of the ECO'd top
+.PHONY: eco-own-checks eco-handoff
+eco-own-checks:
+	rm -f $(ECO_OWN_DIR)/failed $(ECO_OWN_DIR)/results.txt
+	$(MAKE) --no-print-directory own-checks $(ECO_OVERRIDES) OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff handoff-selftest $(ECO_OVERRIDES)
+
 # The own checks run between the two levels' runs. A failed own check
 # does not hold back the top's run or the hand-off, but fails the target at
 # its end.
 signoff: slice-final slice-views
+	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-own-checks || { mkdir -p $(ECO_OWN_DIR); echo own-checks >> $(ECO_OWN_DIR)/failed; }
+	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/revb-full
+	$(MAKE) --no-print-directory eco-handoff
+	@test -s $(ECO_OWN_DIR)/results.txt && test ! -e $(ECO_OWN_DIR)/failed \
+	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(ECO_OWN_DIR)/failed)"; exit 1; }
+	@test ! -e $(ECO_OWN_DIR)/open || echo "signoff: own checks open: $$(tr '\n' ' ' < $(ECO_OWN_DIR)/open)"
+
+# Releases 1.0.1 (GRADE=1125) and 1.1 (GRADE=1200), revision A, as they
+# were signed off
+.PHONY: signoff-reva
+signoff-reva: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
@@ -423,8 +465,14 @@ signoff: slice-final slice-views
 # refuses to rewrite that record in the same run, so the record is written
 # by whole runs of their own, in the folders that the top's levels check
 # reads. Commit the file before the release run.
-.PHONY: signoff-record
+.PHONY: signoff-record signoff-record-reva
 signoff-record: slice-final slice-views
+	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-final
+	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/revb-full
+
+signoff-record-reva: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full

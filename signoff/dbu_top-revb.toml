@@ -19,13 +19,11 @@ gds   = "$build/eco/final/dbu_top.gds"
 # ------------------------------------------------------------------------------
 
 # The ECO starts from the grade's routed top of revision A. Its new cells
-# take the places of filler and decap cells, which the layout names
-# FILLER_ROW_SITE whatever their kind.
+# take the places of filler and decap cells, which the check does not
+# count as cells, so they need no exception.
 [frozen]
 start  = "$build/dbu_top/final/dbu_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler and decap cells carry no logic and are removed where the ECO places its cells"
 
 # ------------------------------------------------------------------------------
 # Goals
