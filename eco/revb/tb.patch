@@ -88,7 +88,7 @@ index 5ad3dff..386cdb4 100644
      // Monitor lookup and presence
      // ------------------------------------------------------------------------
 diff --git a/tb/dbu_tb.sv b/tb/dbu_tb.sv
-index 9b2c87a..15abac6 100644
+index 9b2c87a..806c312 100644
 --- a/tb/dbu_tb.sv
 +++ b/tb/dbu_tb.sv
 @@ -891,7 +891,7 @@ module dbu_tb;
@@ -248,7 +248,90 @@ index 9b2c87a..15abac6 100644
    // ==========================================================================
    // Run: latency
    // ==========================================================================
-@@ -1936,6 +2049,7 @@ module dbu_tb;
+@@ -1447,6 +1560,58 @@ module dbu_tb;
+     end
+   endtask
+ 
++  // Every entry of a slice holds a spilled monitor, the even entries from
++  // one bank and the odd ones from the other, the banks swapping in the
++  // second round. Each is looked up twice, the second lookup meeting the
++  // bank one cycle behind the first, so that the entry is cleared in the
++  // cycle in which the second one matches it. Each monitor wakes once.
++  task automatic spill_lookup_pairs(int slice, int round);
++    int          banks [2];
++    int          sets [2];
++    logic [45:0] lines [SPILL_DEPTH];
++    int          wakes [SPILL_DEPTH];
++    int          ids [$];
++    int          expected [$];
++    int          misplaced;
++    banks[0] = 2 * slice + round;
++    banks[1] = 2 * slice + 1 - round;
++    sets[0] = 150 + 8 * slice + 2 * round;
++    sets[1] = sets[0] + 1;
++    for (int i = 0; i < 2 * WAYS; i++) begin
++      ids.push_back(push_arm(OP_ARM, random_tag_line(banks[i / WAYS], sets[i / WAYS]), 192 + i, KIND_ACCESS));
++      expected.push_back(ST_ARMED);
++    end
++    for (int e = 0; e < SPILL_DEPTH; e++) begin
++      lines[e] = random_tag_line(banks[e % 2], sets[e % 2]);
++      wakes[e] = handoff_count[200 + e];
++      ids.push_back(push_arm(OP_ARM, lines[e], 200 + e, KIND_ACCESS));
++      expected.push_back(ST_ARMED_SPILL);
++    end
++    expect_all(ids, expected, $sformatf("spill entries of slice %0d for lookups one cycle apart", slice));
++    step(4);
++
++    misplaced = 0;
++    for (int e = 0; e < SPILL_DEPTH; e++) begin
++      int first;
++      int second;
++      first = push_lookup(0, lines[e], 1);
++      step(1);
++      second = push_lookup(1 + e % 4, lines[e], 0);
++      wait_quiet();
++      step(4);
++      if (!lookup_edge.exists(first) || !lookup_edge.exists(second) || lookup_edge[second] - lookup_edge[first] != 1) begin
++        misplaced++;
++      end
++    end
++    settle();
++    for (int e = 0; e < SPILL_DEPTH; e++) begin
++      expect_wakes(200 + e, wakes[e] + 1, $sformatf("spill entry %0d of slice %0d round %0d looked up twice one cycle apart", e, slice, round));
++    end
++    if (misplaced > 0) begin
++      $display("NOTE spill: %0d lookup pairs of slice %0d were not accepted one edge apart", misplaced, slice);
++    end
++  endtask
++
+   // A spilled monitor armed again, the second arm meeting the bank one or
+   // two cycles after the first, must keep one entry. With the slice's spill
+   // buffer empty, SPILL_DEPTH - 1 more arms then spill and the next is
+@@ -1618,13 +1783,20 @@ module dbu_tb;
+       spill_pairs(slice);
+       resolve();
+     end
++    for (int slice = 0; slice < SLICES; slice++) begin
++      for (int round = 0; round < 2; round++) begin
++        spill_lookup_pairs(slice, round);
++        resolve();
++      end
++    end
+ 
+-    // a spilled monitor looked up twice a few cycles apart fires once
+-    for (int bank = 2; bank <= 3; bank++) begin
++    // a spilled monitor looked up twice a few cycles apart fires once, in
++    // each bank of every slice
++    for (int bank = 0; bank < BANKS; bank++) begin
+       int set;
+       set = 40 + bank;
+       for (int way = 0; way < WAYS; way++) begin
+-        arm_now(OP_ARM, fresh_line(bank, set), 100 + 4 * bank + way, KIND_ACCESS, ST_ARMED, "spill fill");
++        arm_now(OP_ARM, fresh_line(bank, set), 60 + 4 * bank + way, KIND_ACCESS, ST_ARMED, "spill fill");
+       end
+       for (int gap = 0; gap <= 4; gap++) begin
+         int first;
+@@ -1936,6 +2108,7 @@ module dbu_tb;
      settle();
      expect_wakes(marked_ctx, marked_wakes + 1, "monitor with a single error beside a free way");
      model.count[6] += 6;
@@ -256,7 +339,7 @@ index 9b2c87a..15abac6 100644
      snapshot_check($sformatf("single error counted beside a spilled monitor, bank %0d half %0d", bank, half));
    endtask
  
-@@ -2229,6 +2343,7 @@ module dbu_tb;
+@@ -2229,6 +2402,7 @@ module dbu_tb;
      expect_injection_done();
      lookups_of_set(1, 200, 5);
      model.count[6] = 5;
@@ -264,7 +347,12 @@ index 9b2c87a..15abac6 100644
      snapshot_check("five reads of a corrected row");
      lines[1] = fresh_line(1, 200);
      arm_now(OP_ARM, lines[1], 65, KIND_WRITE, ST_ARMED, "arm that writes the corrected row");
-@@ -2292,6 +2407,10 @@ module dbu_tb;
+@@ -2288,10 +2462,15 @@ module dbu_tb;
+ 
+     ecc_record_fields();
+     corrected_near_misses();
++    double_left_idle();
+     resolve();
      double_behind_arm();
      single_error_keys();
      resolve();
@@ -275,7 +363,7 @@ index 9b2c87a..15abac6 100644
      snapshot_check("ecc");
    endtask
  
-@@ -2420,6 +2539,7 @@ module dbu_tb;
+@@ -2420,6 +2599,7 @@ module dbu_tb;
              settle();
              expect_wakes(ctx, wakes_so_far, "lookup after the disarm of a monitor with a single error");
              model.count[6] += 2;
@@ -283,7 +371,7 @@ index 9b2c87a..15abac6 100644
            end else begin
              // An arm one context bit away is a new monitor. Placed in the
              // same SRAM as the error it writes the corrected row back.
-@@ -2438,6 +2558,7 @@ module dbu_tb;
+@@ -2438,6 +2618,7 @@ module dbu_tb;
              expect_wakes(ctx, wakes_so_far + 1, "device write after the update of a monitor with a single error");
              expect_wakes(near_ctx, near_wakes + 1, "device write to a monitor one context bit away");
              model.count[6] += (way % 2 == 1) ? 2 : 1;
@@ -291,7 +379,7 @@ index 9b2c87a..15abac6 100644
            end
          end
        end
-@@ -2481,7 +2602,189 @@ module dbu_tb;
+@@ -2481,6 +2662,264 @@ module dbu_tb;
          settle();
          expect_wakes(ctx, wakes_so_far + 1, $sformatf("line of a corrected slot, bank %0d way %0d", bank, way));
          model.count[6] += 36;
@@ -453,7 +541,7 @@ index 9b2c87a..15abac6 100644
 +        wakes[m] = handoff_count[14 + 6 * k + m];
 +        arm_now(OP_ARM, marked[m], 14 + 6 * k + m, KIND_ACCESS, ST_ARMED, $sformatf("%s, marked arm %0d", what, m));
 +        expect_injection_done();
-       end
++      end
 +      model.count[6]++;
 +      model.corrected(bank, set);
 +      snapshot_check({what, ", the second marked arm read the first error"});
@@ -478,10 +566,85 @@ index 9b2c87a..15abac6 100644
 +      snapshot_check({what, ", both written back"});
 +      expect_wakes(14 + 6 * k, wakes[0] + 1, {what, ", first marked monitor"});
 +      expect_wakes(15 + 6 * k, wakes[1] + 1, {what, ", second marked monitor"});
++    end
++  endtask
++
++  // A double error marked into ways 1 to 3 of a set in every bank (the
++  // double errors of each bank below take way 0), with no operation on the
++  // set until a miss reads it well after the arm. The miss must clear the
++  // slot, count it once and record it, and a miss of another set of the
++  // bank, one or two cycles behind it, must leave that set's four monitors
++  // armed.
++  task automatic double_left_idle();
++    for (int bank = 0; bank < BANKS; bank++) begin
++      logic [45:0] others [WAYS];
++      int          ids [$];
++      int          expected [$];
++      int          other_wakes [WAYS];
++      int          misplaced;
++      for (int w = 0; w < WAYS; w++) begin
++        others[w] = fresh_line(bank, 112 + bank);
++        other_wakes[w] = handoff_count[180 + w];
++        ids.push_back(push_arm(OP_ARM, others[w], 180 + w, KIND_ACCESS));
++        expected.push_back(ST_ARMED);
++      end
++      expect_all(ids, expected, "full set beside double errors left idle");
++      misplaced = 0;
++
++      for (int way = 1; way < WAYS; way++) begin
++        logic [45:0] line;
++        int          set;
++        int          ctx;
++        int          first;
++        int          second;
++        int          distance;
++        set = 48 + WAYS * bank + way;
++        ctx = 20 + 3 * bank + way - 1;
++        distance = 1 + way % 2;
++        ids.delete();
++        expected.delete();
++        for (int i = 0; i < way; i++) begin
++          ids.push_back(push_arm(OP_ARM, fresh_line(bank, set), 200 + 6 * bank + way * (way - 1) / 2 + i, KIND_ACCESS));
++          expected.push_back(ST_ARMED);
++        end
++        expect_all(ids, expected, "way ahead of a double error left idle");
++        inject(2);
++        line = fresh_line(bank, set);
++        arm_now(OP_ARM, line, ctx, KIND_ACCESS, ST_ARMED, $sformatf("arm with a double error into way %0d", way));
++        expect_injection_done();
++        step(20);
++
++        first = push_lookup(0, fresh_line(bank, set), 1);
++        step(distance);
++        second = push_lookup(1 + way, fresh_line(bank, 112 + bank), 0);
++        wait_quiet();
++        settle();
++        if (!lookup_edge.exists(first) || !lookup_edge.exists(second) || lookup_edge[second] - lookup_edge[first] != distance) begin
++          misplaced++;
++        end
++        void'(push_lookup(1 + way, line, 0));
++        wait_quiet();
++        settle();
++        expect_wakes(ctx, 0, $sformatf("double error left idle in bank %0d way %0d", bank, way));
++        model.count[7]++;
++        ecc_record_expected = {1'b1, 20'b0, 3'(bank), 8'(set)};
++        record_check($sformatf("double error left idle in bank %0d way %0d", bank, way));
++      end
++
++      for (int w = 0; w < WAYS; w++) begin
++        void'(push_lookup(1 + w, others[w], 0));
++      end
++      wait_quiet();
++      settle();
++      for (int w = 0; w < WAYS; w++) begin
++        expect_wakes(180 + w, other_wakes[w] + 1, $sformatf("way %0d of a set read behind double errors in bank %0d", w, bank));
++      end
++      if (misplaced > 0) begin
++        $display("NOTE ecc: %0d misses of bank %0d were not accepted at the distance meant behind a double error", misplaced, bank);
+       end
      end
    endtask
- 
-@@ -2685,11 +2988,15 @@ module dbu_tb;
+@@ -2685,11 +3124,15 @@ module dbu_tb;
      logic [63:0] masks [$];
      int          ids [$];
      int          targets [$];
@@ -497,7 +660,7 @@ index 9b2c87a..15abac6 100644
          keys.push_back(slot_key(slot_cases[i].line, slot_cases[i].ctx));
          masks.push_back(64'(1) << slot_cases[i].position);
        end
-@@ -2770,6 +3077,7 @@ module dbu_tb;
+@@ -2770,6 +3213,7 @@ module dbu_tb;
                     {c.by_disarm ? "lookup after the disarm" : "lookup", " of a monitor with a single error in ", slot_place(c)});
      end
      model.count[6] += reads;
@@ -505,7 +668,7 @@ index 9b2c87a..15abac6 100644
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2975,6 +3283,57 @@ module dbu_tb;
+@@ -2975,6 +3419,57 @@ module dbu_tb;
      end
    end
  
@@ -563,7 +726,7 @@ index 9b2c87a..15abac6 100644
    task automatic run_ecc_slots();
      wake_policy = WAKE_TAKE;
      irq_allowed = 1'b0;
-@@ -2982,6 +3341,8 @@ module dbu_tb;
+@@ -2982,6 +3477,8 @@ module dbu_tb;
      expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the single errors");
      double_errors();
      resolve();
@@ -572,7 +735,7 @@ index 9b2c87a..15abac6 100644
      snapshot_check("ecc_slots");
      $display("NOTE ecc_slots: %0d single errors (every bit of every way of every bank, under a lookup and under a disarm), %0d double errors",
               SINGLE_ROUNDS * SETS_PER_ROUND * BANKS * WAYS, double_count);
-@@ -2992,8 +3353,8 @@ module dbu_tb;
+@@ -2992,8 +3489,8 @@ module dbu_tb;
    // ==========================================================================
  
    task automatic run_ahb();
@@ -583,7 +746,7 @@ index 9b2c87a..15abac6 100644
      bit error_seen;
      logic [31:0] data;
      wake_policy = WAKE_RANDOM;
-@@ -3006,6 +3367,7 @@ module dbu_tb;
+@@ -3006,6 +3503,7 @@ module dbu_tb;
      expect_read(REG_INJECT, 32'h0, "INJECT");
      expect_read(REG_SNAPSHOT, 32'h0, "SNAPSHOT");
      expect_read(REG_ECC_RECORD, 32'h0, "ECC_RECORD after reset");
@@ -591,7 +754,7 @@ index 9b2c87a..15abac6 100644
      for (int i = 0; i < COUNTERS; i++) begin
        expect_read(REG_COUNT0 + 12'(4 * i), 32'h0, "counter before any snapshot");
      end
-@@ -3019,6 +3381,8 @@ module dbu_tb;
+@@ -3019,6 +3517,8 @@ module dbu_tb;
      expect_read(REG_ID, ID_VALUE, "ID after a write");
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      expect_read(REG_STATUS, 32'h1, "STATUS after a write");
@@ -600,7 +763,7 @@ index 9b2c87a..15abac6 100644
  
      // CTRL
      set_ctrl(32'h3);
-@@ -3090,6 +3454,12 @@ module dbu_tb;
+@@ -3090,6 +3590,12 @@ module dbu_tb;
        model.error("read of COUNT0 right after a write to SNAPSHOT gave OKAY, expected ERROR while SNAP_BUSY");
      end
      snapshot_check("after a busy read");
@@ -613,7 +776,7 @@ index 9b2c87a..15abac6 100644
      snapshot_exact();
  
      // core-side registers while the core is in reset and sweeping
-@@ -3110,6 +3480,7 @@ module dbu_tb;
+@@ -3110,6 +3616,7 @@ module dbu_tb;
      step(8);
      ahb_align();
      expect_error(1'b0, REG_COUNT0, 3'd2, "core sweeping");
@@ -621,7 +784,7 @@ index 9b2c87a..15abac6 100644
      read_status(data);
      if (data[STAT_CORE_READY]) begin
        model.error("CORE_READY set during the sweep");
-@@ -3165,6 +3536,11 @@ module dbu_tb;
+@@ -3165,6 +3672,11 @@ module dbu_tb;
        model.error($sformatf("SNAPSHOT write and COUNT0 read back to back answered %s and %s, expected OKAY and ERROR",
                              error0 ? "ERROR" : "OKAY", error1 ? "ERROR" : "OKAY"));
      end
@@ -633,7 +796,7 @@ index 9b2c87a..15abac6 100644
      ahb_pair(1'b1, REG_CTRL, 32'h3, 1'b0, REG_CTRL, '0, ignored, error0, data, error1);
      if (error0 || error1 || data !== 32'h3) begin
        model.error($sformatf("CTRL write and read back to back read %h, expected 3", data));
-@@ -3209,6 +3585,12 @@ module dbu_tb;
+@@ -3209,6 +3721,12 @@ module dbu_tb;
      make_hot_lines();
      set_ctrl(32'h3);
  
@@ -646,7 +809,7 @@ index 9b2c87a..15abac6 100644
      // traffic on every port, then a reset in the middle of a cycle
      traffic_mode = TRAFFIC_MIX;
      mix_valid_percent = 100;
-@@ -3236,6 +3618,7 @@ module dbu_tb;
+@@ -3236,6 +3754,7 @@ module dbu_tb;
      expect_error(1'b0, REG_COUNT0, 3'd2, "counter read during a core reset");
      expect_read(REG_CTRL, 32'h3, "CTRL kept through a core reset");
      core_reset_release(0.61);
@@ -654,7 +817,7 @@ index 9b2c87a..15abac6 100644
      wait_core_ready();
      expect_answer(held_arm, ST_ARMED, "arm held through the sweep");
      for (int p = 0; p < PORTS; p++) begin
-@@ -3270,6 +3653,8 @@ module dbu_tb;
+@@ -3270,6 +3789,8 @@ module dbu_tb;
      arms_without_injection(206, 6, 52, "arms after a core reset that cancelled an injection");
      resolve();
      snapshot_check("pending injection cancelled");
@@ -663,7 +826,7 @@ index 9b2c87a..15abac6 100644
    endtask
  
    // ==========================================================================
-@@ -3294,6 +3679,12 @@ module dbu_tb;
+@@ -3294,6 +3815,12 @@ module dbu_tb;
      ecc_record_expected = {1'b1, 20'b0, 3'd1, 8'd90};
      expect_read(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS before the fabric reset");
  
@@ -676,7 +839,7 @@ index 9b2c87a..15abac6 100644
      // fabric reset under core traffic
      traffic_mode = TRAFFIC_MIX;
      step(100);
-@@ -3307,6 +3698,7 @@ module dbu_tb;
+@@ -3307,6 +3834,7 @@ module dbu_tb;
      if (ahb_irq !== 1'b0) begin
        model.error("ahb_irq high after a fabric reset");
      end
@@ -684,7 +847,7 @@ index 9b2c87a..15abac6 100644
      step(100);
  
      // a write in the first cycle after release
-@@ -3324,6 +3716,20 @@ module dbu_tb;
+@@ -3324,6 +3852,20 @@ module dbu_tb;
      expect_read(REG_CTRL, 32'h3, "write in the first cycle after a fabric reset");
      settle_spill_enable();
      step(100);
@@ -705,16 +868,17 @@ index 9b2c87a..15abac6 100644
      drain();
  
      // no injection after a fabric reset alone, served or pending
-@@ -3834,10 +4240,10 @@ module dbu_tb;
+@@ -3834,10 +4376,10 @@ module dbu_tb;
      rng = new(longint'(seed) * 1000003 + longint'(test_name.len()));
      case (test_name)
        "workload":     watchdog_cycles = 9000;
 -      "core_reset":   watchdog_cycles = 9000;
+-      "spill":        watchdog_cycles = 36000;
 +      "core_reset":   watchdog_cycles = 16000;
-       "spill":        watchdog_cycles = 36000;
++      "spill":        watchdog_cycles = 44000;
        "order":        watchdog_cycles = 14000;
 -      "ecc":          watchdog_cycles = 48000;
-+      "ecc":          watchdog_cycles = 60000;
++      "ecc":          watchdog_cycles = 64000;
        "ecc_slots":    watchdog_cycles = 48000;
        default:        watchdog_cycles = 8000;
      endcase
