@@ -440,7 +440,7 @@ eco-handoff:
 signoff: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-synth eco-final
 	$(MAKE) --no-print-directory eco-own-checks || { mkdir -p $(ECO_OWN_DIR); echo own-checks >> $(ECO_OWN_DIR)/failed; }
 	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/revb-full
 	$(MAKE) --no-print-directory eco-handoff
@@ -469,7 +469,7 @@ signoff-reva: slice-final slice-views
 signoff-record: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-synth eco-final
 	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/revb-full
 
 signoff-record-reva: slice-final slice-views
