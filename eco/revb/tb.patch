@@ -88,7 +88,7 @@ index 5ad3dff..386cdb4 100644
      // Monitor lookup and presence
      // ------------------------------------------------------------------------
 diff --git a/tb/dbu_tb.sv b/tb/dbu_tb.sv
-index 9b2c87a..806c312 100644
+index 9b2c87a..fde70d3 100644
 --- a/tb/dbu_tb.sv
 +++ b/tb/dbu_tb.sv
 @@ -891,7 +891,7 @@ module dbu_tb;
@@ -379,7 +379,7 @@ index 9b2c87a..806c312 100644
            end
          end
        end
-@@ -2481,6 +2662,264 @@ module dbu_tb;
+@@ -2481,6 +2662,270 @@ module dbu_tb;
          settle();
          expect_wakes(ctx, wakes_so_far + 1, $sformatf("line of a corrected slot, bank %0d way %0d", bank, way));
          model.count[6] += 36;
@@ -454,6 +454,12 @@ index 9b2c87a..806c312 100644
 +    wait_quiet();
 +
 +    for (int round = 0; round < 2; round++) begin
++      string reads;
++      if (round == 0) begin
++        reads = {what, ", misses"};
++      end else begin
++        reads = {what, ", lookups that fire"};
++      end
 +      ids.delete();
 +      foreach (banks[i]) begin
 +        ids.push_back(push_lookup((first_port + i + round) % PORTS, (round == 0) ? fresh_line(banks[i], sets[i]) : lines[i], 0));
@@ -461,8 +467,8 @@ index 9b2c87a..806c312 100644
 +      wait_quiet();
 +      settle();
 +      model.count[6] += banks.size();
-+      corrected_last(banks, sets, ids, $sformatf("%s, %s", what, (round == 0) ? "misses" : "lookups that fire"));
-+      snapshot_check($sformatf("%s, %s", what, (round == 0) ? "misses" : "lookups that fire"));
++      corrected_last(banks, sets, ids, reads);
++      snapshot_check(reads);
 +    end
 +    foreach (banks[i]) begin
 +      expect_wakes(ctxs[i], wakes[i] + 1, $sformatf("%s, monitor in bank %0d", what, banks[i]));
@@ -644,7 +650,7 @@ index 9b2c87a..806c312 100644
        end
      end
    endtask
-@@ -2685,11 +3124,15 @@ module dbu_tb;
+@@ -2685,11 +3130,15 @@ module dbu_tb;
      logic [63:0] masks [$];
      int          ids [$];
      int          targets [$];
@@ -660,7 +666,7 @@ index 9b2c87a..806c312 100644
          keys.push_back(slot_key(slot_cases[i].line, slot_cases[i].ctx));
          masks.push_back(64'(1) << slot_cases[i].position);
        end
-@@ -2770,6 +3213,7 @@ module dbu_tb;
+@@ -2770,6 +3219,7 @@ module dbu_tb;
                     {c.by_disarm ? "lookup after the disarm" : "lookup", " of a monitor with a single error in ", slot_place(c)});
      end
      model.count[6] += reads;
@@ -668,7 +674,7 @@ index 9b2c87a..806c312 100644
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2975,6 +3419,57 @@ module dbu_tb;
+@@ -2975,6 +3425,57 @@ module dbu_tb;
      end
    end
  
@@ -726,7 +732,7 @@ index 9b2c87a..806c312 100644
    task automatic run_ecc_slots();
      wake_policy = WAKE_TAKE;
      irq_allowed = 1'b0;
-@@ -2982,6 +3477,8 @@ module dbu_tb;
+@@ -2982,6 +3483,8 @@ module dbu_tb;
      expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the single errors");
      double_errors();
      resolve();
@@ -735,7 +741,7 @@ index 9b2c87a..806c312 100644
      snapshot_check("ecc_slots");
      $display("NOTE ecc_slots: %0d single errors (every bit of every way of every bank, under a lookup and under a disarm), %0d double errors",
               SINGLE_ROUNDS * SETS_PER_ROUND * BANKS * WAYS, double_count);
-@@ -2992,8 +3489,8 @@ module dbu_tb;
+@@ -2992,8 +3495,8 @@ module dbu_tb;
    // ==========================================================================
  
    task automatic run_ahb();
@@ -746,7 +752,7 @@ index 9b2c87a..806c312 100644
      bit error_seen;
      logic [31:0] data;
      wake_policy = WAKE_RANDOM;
-@@ -3006,6 +3503,7 @@ module dbu_tb;
+@@ -3006,6 +3509,7 @@ module dbu_tb;
      expect_read(REG_INJECT, 32'h0, "INJECT");
      expect_read(REG_SNAPSHOT, 32'h0, "SNAPSHOT");
      expect_read(REG_ECC_RECORD, 32'h0, "ECC_RECORD after reset");
@@ -754,7 +760,7 @@ index 9b2c87a..806c312 100644
      for (int i = 0; i < COUNTERS; i++) begin
        expect_read(REG_COUNT0 + 12'(4 * i), 32'h0, "counter before any snapshot");
      end
-@@ -3019,6 +3517,8 @@ module dbu_tb;
+@@ -3019,6 +3523,8 @@ module dbu_tb;
      expect_read(REG_ID, ID_VALUE, "ID after a write");
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      expect_read(REG_STATUS, 32'h1, "STATUS after a write");
@@ -763,7 +769,7 @@ index 9b2c87a..806c312 100644
  
      // CTRL
      set_ctrl(32'h3);
-@@ -3090,6 +3590,12 @@ module dbu_tb;
+@@ -3090,6 +3596,12 @@ module dbu_tb;
        model.error("read of COUNT0 right after a write to SNAPSHOT gave OKAY, expected ERROR while SNAP_BUSY");
      end
      snapshot_check("after a busy read");
@@ -776,7 +782,7 @@ index 9b2c87a..806c312 100644
      snapshot_exact();
  
      // core-side registers while the core is in reset and sweeping
-@@ -3110,6 +3616,7 @@ module dbu_tb;
+@@ -3110,6 +3622,7 @@ module dbu_tb;
      step(8);
      ahb_align();
      expect_error(1'b0, REG_COUNT0, 3'd2, "core sweeping");
@@ -784,7 +790,7 @@ index 9b2c87a..806c312 100644
      read_status(data);
      if (data[STAT_CORE_READY]) begin
        model.error("CORE_READY set during the sweep");
-@@ -3165,6 +3672,11 @@ module dbu_tb;
+@@ -3165,6 +3678,11 @@ module dbu_tb;
        model.error($sformatf("SNAPSHOT write and COUNT0 read back to back answered %s and %s, expected OKAY and ERROR",
                              error0 ? "ERROR" : "OKAY", error1 ? "ERROR" : "OKAY"));
      end
@@ -796,7 +802,7 @@ index 9b2c87a..806c312 100644
      ahb_pair(1'b1, REG_CTRL, 32'h3, 1'b0, REG_CTRL, '0, ignored, error0, data, error1);
      if (error0 || error1 || data !== 32'h3) begin
        model.error($sformatf("CTRL write and read back to back read %h, expected 3", data));
-@@ -3209,6 +3721,12 @@ module dbu_tb;
+@@ -3209,6 +3727,12 @@ module dbu_tb;
      make_hot_lines();
      set_ctrl(32'h3);
  
@@ -809,7 +815,7 @@ index 9b2c87a..806c312 100644
      // traffic on every port, then a reset in the middle of a cycle
      traffic_mode = TRAFFIC_MIX;
      mix_valid_percent = 100;
-@@ -3236,6 +3754,7 @@ module dbu_tb;
+@@ -3236,6 +3760,7 @@ module dbu_tb;
      expect_error(1'b0, REG_COUNT0, 3'd2, "counter read during a core reset");
      expect_read(REG_CTRL, 32'h3, "CTRL kept through a core reset");
      core_reset_release(0.61);
@@ -817,7 +823,7 @@ index 9b2c87a..806c312 100644
      wait_core_ready();
      expect_answer(held_arm, ST_ARMED, "arm held through the sweep");
      for (int p = 0; p < PORTS; p++) begin
-@@ -3270,6 +3789,8 @@ module dbu_tb;
+@@ -3270,6 +3795,8 @@ module dbu_tb;
      arms_without_injection(206, 6, 52, "arms after a core reset that cancelled an injection");
      resolve();
      snapshot_check("pending injection cancelled");
@@ -826,7 +832,7 @@ index 9b2c87a..806c312 100644
    endtask
  
    // ==========================================================================
-@@ -3294,6 +3815,12 @@ module dbu_tb;
+@@ -3294,6 +3821,12 @@ module dbu_tb;
      ecc_record_expected = {1'b1, 20'b0, 3'd1, 8'd90};
      expect_read(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS before the fabric reset");
  
@@ -839,7 +845,7 @@ index 9b2c87a..806c312 100644
      // fabric reset under core traffic
      traffic_mode = TRAFFIC_MIX;
      step(100);
-@@ -3307,6 +3834,7 @@ module dbu_tb;
+@@ -3307,6 +3840,7 @@ module dbu_tb;
      if (ahb_irq !== 1'b0) begin
        model.error("ahb_irq high after a fabric reset");
      end
@@ -847,7 +853,7 @@ index 9b2c87a..806c312 100644
      step(100);
  
      // a write in the first cycle after release
-@@ -3324,6 +3852,20 @@ module dbu_tb;
+@@ -3324,6 +3858,20 @@ module dbu_tb;
      expect_read(REG_CTRL, 32'h3, "write in the first cycle after a fabric reset");
      settle_spill_enable();
      step(100);
@@ -868,7 +874,7 @@ index 9b2c87a..806c312 100644
      drain();
  
      // no injection after a fabric reset alone, served or pending
-@@ -3834,10 +4376,10 @@ module dbu_tb;
+@@ -3834,10 +4382,10 @@ module dbu_tb;
      rng = new(longint'(seed) * 1000003 + longint'(test_name.len()));
      case (test_name)
        "workload":     watchdog_cycles = 9000;
