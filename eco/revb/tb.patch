@@ -88,7 +88,7 @@ index 5ad3dff..386cdb4 100644
      // Monitor lookup and presence
      // ------------------------------------------------------------------------
 diff --git a/tb/dbu_tb.sv b/tb/dbu_tb.sv
-index 9b2c87a..fde70d3 100644
+index 9b2c87a..2477c20 100644
 --- a/tb/dbu_tb.sv
 +++ b/tb/dbu_tb.sv
 @@ -891,7 +891,7 @@ module dbu_tb;
@@ -347,7 +347,7 @@ index 9b2c87a..fde70d3 100644
      snapshot_check("five reads of a corrected row");
      lines[1] = fresh_line(1, 200);
      arm_now(OP_ARM, lines[1], 65, KIND_WRITE, ST_ARMED, "arm that writes the corrected row");
-@@ -2288,10 +2462,15 @@ module dbu_tb;
+@@ -2288,10 +2462,16 @@ module dbu_tb;
  
      ecc_record_fields();
      corrected_near_misses();
@@ -359,11 +359,12 @@ index 9b2c87a..fde70d3 100644
 +    corrected_record();
 +    corrected_banks_together();
 +    corrected_in_both_srams();
++    corrected_beside_double();
 +    resolve();
      snapshot_check("ecc");
    endtask
  
-@@ -2420,6 +2599,7 @@ module dbu_tb;
+@@ -2420,6 +2600,7 @@ module dbu_tb;
              settle();
              expect_wakes(ctx, wakes_so_far, "lookup after the disarm of a monitor with a single error");
              model.count[6] += 2;
@@ -371,7 +372,7 @@ index 9b2c87a..fde70d3 100644
            end else begin
              // An arm one context bit away is a new monitor. Placed in the
              // same SRAM as the error it writes the corrected row back.
-@@ -2438,6 +2618,7 @@ module dbu_tb;
+@@ -2438,6 +2619,7 @@ module dbu_tb;
              expect_wakes(ctx, wakes_so_far + 1, "device write after the update of a monitor with a single error");
              expect_wakes(near_ctx, near_wakes + 1, "device write to a monitor one context bit away");
              model.count[6] += (way % 2 == 1) ? 2 : 1;
@@ -379,7 +380,7 @@ index 9b2c87a..fde70d3 100644
            end
          end
        end
-@@ -2481,6 +2662,270 @@ module dbu_tb;
+@@ -2481,6 +2663,335 @@ module dbu_tb;
          settle();
          expect_wakes(ctx, wakes_so_far + 1, $sformatf("line of a corrected slot, bank %0d way %0d", bank, way));
          model.count[6] += 36;
@@ -575,6 +576,71 @@ index 9b2c87a..fde70d3 100644
 +    end
 +  endtask
 +
++  // A single error in SRAM a and a double error in SRAM b of one set. One
++  // miss then corrects the first and clears the second, so both records and
++  // both error counters move. The lookup that fires the first marked
++  // monitor writes its row back, and the double error wakes nothing.
++  task automatic corrected_beside_double();
++    int first_ways [2]  = '{1, 0};
++    int second_ways [2] = '{2, 3};
++    int case_banks [2]  = '{3, 4};
++    for (int k = 0; k < 2; k++) begin
++      logic [45:0] ways [WAYS];
++      logic [45:0] marked [2];
++      int          ids [$];
++      int          expected [$];
++      int          bank;
++      int          set;
++      int          wakes [2];
++      string       what;
++      bank = case_banks[k];
++      set = 190 + k;
++      what = $sformatf("single error in way %0d and double error in way %0d of bank %0d set %0d", first_ways[k], second_ways[k], bank, set);
++      for (int w = 0; w < WAYS; w++) begin
++        ways[w] = fresh_line(bank, set);
++        ids.push_back(push_arm(OP_ARM, ways[w], 236 + 6 * k + w, KIND_ACCESS));
++        expected.push_back(ST_ARMED);
++      end
++      ids.push_back(push_arm(OP_DISARM, ways[first_ways[k]], 236 + 6 * k + first_ways[k], 0));
++      expected.push_back(ST_REMOVED);
++      ids.push_back(push_arm(OP_DISARM, ways[second_ways[k]], 236 + 6 * k + second_ways[k], 0));
++      expected.push_back(ST_REMOVED);
++      expect_all(ids, expected, {what, ", full set with two ways freed"});
++      step(12);
++
++      for (int m = 0; m < 2; m++) begin
++        inject(1 + m);
++        marked[m] = fresh_line(bank, set);
++        wakes[m] = handoff_count[240 + 6 * k + m];
++        arm_now(OP_ARM, marked[m], 240 + 6 * k + m, KIND_ACCESS, ST_ARMED, $sformatf("%s, marked arm %0d", what, m));
++        expect_injection_done();
++      end
++      model.count[6]++;
++      model.corrected(bank, set);
++      snapshot_check({what, ", the double-error arm read the single error"});
++
++      lookups_of_set(bank, set, 1);
++      model.count[6]++;
++      model.count[7]++;
++      ecc_record_expected = {1'b1, 20'b0, 3'(bank), 8'(set)};
++      snapshot_check({what, ", one read correcting one and clearing the other"});
++      expect_read(REG_IRQ_STATUS, 32'h1, {"IRQ_STATUS after a ", what});
++      reg_write(REG_IRQ_STATUS, 32'h1);
++
++      void'(push_lookup(1 + k, marked[0], 0));
++      wait_quiet();
++      settle();
++      void'(push_lookup(3 - k, marked[1], 0));
++      lookups_of_set(bank, set, 1);
++      wait_quiet();
++      settle();
++      model.count[6]++;
++      snapshot_check({what, ", the single error written back"});
++      expect_wakes(240 + 6 * k, wakes[0] + 1, {what, ", monitor with the single error"});
++      expect_wakes(241 + 6 * k, wakes[1], {what, ", monitor with the double error"});
++    end
++  endtask
++
 +  // A double error marked into ways 1 to 3 of a set in every bank (the
 +  // double errors of each bank below take way 0), with no operation on the
 +  // set until a miss reads it well after the arm. The miss must clear the
@@ -650,7 +716,7 @@ index 9b2c87a..fde70d3 100644
        end
      end
    endtask
-@@ -2685,11 +3130,15 @@ module dbu_tb;
+@@ -2685,11 +3196,15 @@ module dbu_tb;
      logic [63:0] masks [$];
      int          ids [$];
      int          targets [$];
@@ -666,7 +732,7 @@ index 9b2c87a..fde70d3 100644
          keys.push_back(slot_key(slot_cases[i].line, slot_cases[i].ctx));
          masks.push_back(64'(1) << slot_cases[i].position);
        end
-@@ -2770,6 +3219,7 @@ module dbu_tb;
+@@ -2770,6 +3285,7 @@ module dbu_tb;
                     {c.by_disarm ? "lookup after the disarm" : "lookup", " of a monitor with a single error in ", slot_place(c)});
      end
      model.count[6] += reads;
@@ -674,7 +740,7 @@ index 9b2c87a..fde70d3 100644
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2975,6 +3425,57 @@ module dbu_tb;
+@@ -2975,6 +3491,57 @@ module dbu_tb;
      end
    end
  
@@ -732,7 +798,7 @@ index 9b2c87a..fde70d3 100644
    task automatic run_ecc_slots();
      wake_policy = WAKE_TAKE;
      irq_allowed = 1'b0;
-@@ -2982,6 +3483,8 @@ module dbu_tb;
+@@ -2982,6 +3549,8 @@ module dbu_tb;
      expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the single errors");
      double_errors();
      resolve();
@@ -741,7 +807,7 @@ index 9b2c87a..fde70d3 100644
      snapshot_check("ecc_slots");
      $display("NOTE ecc_slots: %0d single errors (every bit of every way of every bank, under a lookup and under a disarm), %0d double errors",
               SINGLE_ROUNDS * SETS_PER_ROUND * BANKS * WAYS, double_count);
-@@ -2992,8 +3495,8 @@ module dbu_tb;
+@@ -2992,8 +3561,8 @@ module dbu_tb;
    // ==========================================================================
  
    task automatic run_ahb();
@@ -752,7 +818,7 @@ index 9b2c87a..fde70d3 100644
      bit error_seen;
      logic [31:0] data;
      wake_policy = WAKE_RANDOM;
-@@ -3006,6 +3509,7 @@ module dbu_tb;
+@@ -3006,6 +3575,7 @@ module dbu_tb;
      expect_read(REG_INJECT, 32'h0, "INJECT");
      expect_read(REG_SNAPSHOT, 32'h0, "SNAPSHOT");
      expect_read(REG_ECC_RECORD, 32'h0, "ECC_RECORD after reset");
@@ -760,7 +826,7 @@ index 9b2c87a..fde70d3 100644
      for (int i = 0; i < COUNTERS; i++) begin
        expect_read(REG_COUNT0 + 12'(4 * i), 32'h0, "counter before any snapshot");
      end
-@@ -3019,6 +3523,8 @@ module dbu_tb;
+@@ -3019,6 +3589,8 @@ module dbu_tb;
      expect_read(REG_ID, ID_VALUE, "ID after a write");
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      expect_read(REG_STATUS, 32'h1, "STATUS after a write");
@@ -769,7 +835,7 @@ index 9b2c87a..fde70d3 100644
  
      // CTRL
      set_ctrl(32'h3);
-@@ -3090,6 +3596,12 @@ module dbu_tb;
+@@ -3090,6 +3662,12 @@ module dbu_tb;
        model.error("read of COUNT0 right after a write to SNAPSHOT gave OKAY, expected ERROR while SNAP_BUSY");
      end
      snapshot_check("after a busy read");
@@ -782,7 +848,7 @@ index 9b2c87a..fde70d3 100644
      snapshot_exact();
  
      // core-side registers while the core is in reset and sweeping
-@@ -3110,6 +3622,7 @@ module dbu_tb;
+@@ -3110,6 +3688,7 @@ module dbu_tb;
      step(8);
      ahb_align();
      expect_error(1'b0, REG_COUNT0, 3'd2, "core sweeping");
@@ -790,7 +856,7 @@ index 9b2c87a..fde70d3 100644
      read_status(data);
      if (data[STAT_CORE_READY]) begin
        model.error("CORE_READY set during the sweep");
-@@ -3165,6 +3678,11 @@ module dbu_tb;
+@@ -3165,6 +3744,11 @@ module dbu_tb;
        model.error($sformatf("SNAPSHOT write and COUNT0 read back to back answered %s and %s, expected OKAY and ERROR",
                              error0 ? "ERROR" : "OKAY", error1 ? "ERROR" : "OKAY"));
      end
@@ -802,7 +868,7 @@ index 9b2c87a..fde70d3 100644
      ahb_pair(1'b1, REG_CTRL, 32'h3, 1'b0, REG_CTRL, '0, ignored, error0, data, error1);
      if (error0 || error1 || data !== 32'h3) begin
        model.error($sformatf("CTRL write and read back to back read %h, expected 3", data));
-@@ -3209,6 +3727,12 @@ module dbu_tb;
+@@ -3209,6 +3793,12 @@ module dbu_tb;
      make_hot_lines();
      set_ctrl(32'h3);
  
@@ -815,7 +881,7 @@ index 9b2c87a..fde70d3 100644
      // traffic on every port, then a reset in the middle of a cycle
      traffic_mode = TRAFFIC_MIX;
      mix_valid_percent = 100;
-@@ -3236,6 +3760,7 @@ module dbu_tb;
+@@ -3236,6 +3826,7 @@ module dbu_tb;
      expect_error(1'b0, REG_COUNT0, 3'd2, "counter read during a core reset");
      expect_read(REG_CTRL, 32'h3, "CTRL kept through a core reset");
      core_reset_release(0.61);
@@ -823,7 +889,7 @@ index 9b2c87a..fde70d3 100644
      wait_core_ready();
      expect_answer(held_arm, ST_ARMED, "arm held through the sweep");
      for (int p = 0; p < PORTS; p++) begin
-@@ -3270,6 +3795,8 @@ module dbu_tb;
+@@ -3270,6 +3861,8 @@ module dbu_tb;
      arms_without_injection(206, 6, 52, "arms after a core reset that cancelled an injection");
      resolve();
      snapshot_check("pending injection cancelled");
@@ -832,7 +898,7 @@ index 9b2c87a..fde70d3 100644
    endtask
  
    // ==========================================================================
-@@ -3294,6 +3821,12 @@ module dbu_tb;
+@@ -3294,6 +3887,12 @@ module dbu_tb;
      ecc_record_expected = {1'b1, 20'b0, 3'd1, 8'd90};
      expect_read(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS before the fabric reset");
  
@@ -845,7 +911,7 @@ index 9b2c87a..fde70d3 100644
      // fabric reset under core traffic
      traffic_mode = TRAFFIC_MIX;
      step(100);
-@@ -3307,6 +3840,7 @@ module dbu_tb;
+@@ -3307,6 +3906,7 @@ module dbu_tb;
      if (ahb_irq !== 1'b0) begin
        model.error("ahb_irq high after a fabric reset");
      end
@@ -853,7 +919,7 @@ index 9b2c87a..fde70d3 100644
      step(100);
  
      // a write in the first cycle after release
-@@ -3324,6 +3858,20 @@ module dbu_tb;
+@@ -3324,6 +3924,20 @@ module dbu_tb;
      expect_read(REG_CTRL, 32'h3, "write in the first cycle after a fabric reset");
      settle_spill_enable();
      step(100);
@@ -874,7 +940,7 @@ index 9b2c87a..fde70d3 100644
      drain();
  
      // no injection after a fabric reset alone, served or pending
-@@ -3834,10 +4382,10 @@ module dbu_tb;
+@@ -3834,10 +4448,10 @@ module dbu_tb;
      rng = new(longint'(seed) * 1000003 + longint'(test_name.len()));
      case (test_name)
        "workload":     watchdog_cycles = 9000;
