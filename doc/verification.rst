@@ -548,11 +548,11 @@ The bench has these known limits.
   Corruption is applied only while the unit is idle, so an error that
   appears between the read and the write-back of an operation is not
   tested. Three or more bit errors in one slot are not injected.
-* The ``ecc_slots`` run never leaves errors in two slots of one set at
-  once, so the rule of the interface specification (section 3.6) that a
-  read of a set with errors in both SRAMs counts once in ``COUNT6`` is
-  not tested. The testbench was held unchanged for the 1.2 GHz grade, so
-  this case stays open until the testbench next changes.
+* The ``ecc_slots`` run of revision A's bench never leaves errors in two
+  slots of one set at once, so the rule of the interface specification
+  (section 3.6) that a read of a set with errors in both SRAMs counts
+  once in ``COUNT6`` is not tested on revision A, whose bench is locked.
+  Revision B's bench tests it (section 8).
 * Each double-error pair is placed in one way of one bank, so a pair is
   not tested at every decoder as the single errors are.
 * A lookup and a disarm always carry a valid bit of 1, so a slot whose
@@ -966,3 +966,89 @@ budget allows. Flat timing met on these layouts, and the
 slice's layout mode keeps 25 ps in hand on its inputs, but the figure
 must be measured again before the next layout of the grade. The
 self-test passed.
+
+8 Revision B
+============
+
+Revision B's bench is revision A's with the patch ``eco/revb/tb.patch``,
+which ``make eco-sources`` applies to a copy in the build folder, and its
+design descriptions (``design-revb.json``, ``design-revb-1200.json``) name
+that copy with the patched RTL. It keeps the twelve runs and their
+arguments. The reference model holds ``ECC_CORRECTED`` and its snapshot
+copy. Because the model keeps no slot contents, the bench names each read
+that corrects, and where the order of several such reads is free it
+accepts any value that the last of them can leave. The cases added to each
+run are listed below.
+
+.. list-table:: Revision B cases
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Case
+     - Checked
+   * - ``ahb``
+     - ``ID``, ``ECC_CORRECTED`` after reset, after a write and among the
+       core-side registers while the core is in reset or sweeping, and
+       while ``SNAP_BUSY`` is 1, also in the data phase of the
+       ``SNAPSHOT`` write
+     - ID 0x4442_5502, 0 after reset, writes ignored, ERROR while
+       ``CORE_READY`` is 0 or ``SNAP_BUSY`` is 1
+   * - ``ecc``
+     - A single error in a set of each of the eight banks, the sets giving
+       every set bit both values
+     - VALID, global bank and set, and no change before the next snapshot
+   * - ``ecc``
+     - Single errors in two to five banks read at one edge
+     - the lowest global bank is recorded
+   * - ``ecc``
+     - A single error in each SRAM of one set, and a single error in SRAM
+       a beside a double error in SRAM b
+     - each read counts once in ``COUNT6``; one miss moves both records
+       and both error counters
+   * - ``ecc``
+     - Double errors left idle in ways 1 to 3 of every bank, with a miss of
+       another set one or two cycles behind
+     - the slot is cleared, counted and recorded once, and the other set's
+       monitors stay armed
+   * - ``ecc_slots``
+     - Single errors in both ways of SRAM a of a set, then in all four
+       ways
+     - each read counts once in ``COUNT6``, however many slots it corrects
+   * - ``spill``
+     - Every spill entry of every slice looked up twice, one cycle apart
+     - each monitor wakes once
+   * - ``core_reset``
+     - A copy and a newer record, then a core reset in mid-traffic, and
+       reads of ``ECC_CORRECTED`` from the release of ``rst_n`` on
+     - ERROR while the core sweeps, and the first read that completes
+       OKAY finds the copy cleared
+   * - ``core_reset``
+     - ``rst_n`` falling in the wait state of reads of ``ECC_CORRECTED``
+       and of counters, at three points before the ``hclk`` edge that
+       ends it, with a copy and counters that are not zero
+     - the read completes with ERROR (interface specification, section
+       5.1)
+   * - ``fabric_reset``
+     - A copy taken before a fabric reset in mid-traffic and a newer
+       record behind it, and accesses in the first cycle after release
+     - the copy is kept through the reset, and the read in the first
+       cycle after release returns it
+
+Revision A's bench, unchanged, passes on revision A's RTL (CI's
+``function-top`` lane), and revision B's passes on revision B's. Revision
+A's bench fails on revision B's RTL at the ``ahb`` run, which reads ``ID``
+as 0x4442_5501.
+
+The mutants of the patched RTL are drawn by the sign-off as for revision
+A. In the record run of the 1.125 GHz grade (run 045) 28 of 30 and 20 of 20
+were caught, and the two survivors are revision A's survivors 2 and 20 in
+unchanged modules, which the proofs of section 6 answer. A second draw
+(``--seed 2``) on the patched RTL, run while the bench was written, left
+survivors that the spill lookup pairs and the idle double errors above now
+catch (survivor 23, the spill match bypass, and survivor 27, the idle
+double-error clear). Its survivor 15, ``u_core_reset_sync.meta_q`` stuck at
+1, which releases the core reset one edge early, is not caught, since no
+run measures the release to the edge. Coverage of the patched RTL in run
+045 reached 100% of lines (724) and 99.2% of branches (245 of 247).
+
