@@ -1037,8 +1037,8 @@ run are listed below.
 
 Revision A's bench, unchanged, passes on revision A's RTL (CI's
 ``function-top`` lane), and revision B's passes on revision B's. Revision
-A's bench fails on revision B's RTL at the ``ahb`` run, which reads ``ID``
-as 0x4442_5501.
+A's bench fails on revision B's RTL at the ``ahb`` run, which expects
+``ID`` 0x4442_5501.
 
 The mutants of the patched RTL are drawn by the sign-off as for revision
 A. In the record run of the 1.125 GHz grade (run 045) 28 of 30 and 20 of 20
