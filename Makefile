@@ -408,6 +408,16 @@ layout-image:
 	$(PYTHON_EXE) scripts/layout_image.py $(TOP_FINAL)/dbu_top.gds \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LAYOUT_IMAGE) 480
 
+# Revision B's picture: the ECO'd top with every cell that the ECO added
+ECO_IMAGE = doc/images/dbu_top_revb$(if $(filter 1200,$(GRADE)),_1200).png
+
+.PHONY: eco-image
+eco-image:
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/eco_image.py $(ECO_FINAL)/dbu_top.gds \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_FINAL)/dbu_top.def $(ECO_IMAGE) 480 \
+	    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
 # ------------------------------------------------------------------------------
 # Whole sign-off of both levels, from the committed files
 # ------------------------------------------------------------------------------
