@@ -63,3 +63,37 @@ dbu_top-1200,synth_cells,20483
 dbu_top-1200,timed_endpoints,28153
 dbu_top-1200,wake_latency_spread,0
 dbu_top-1200,wire_length_um,419014
+dbu_top-revb,bench_lookups_per_kcycle,4883
+dbu_top-revb,bench_wake_latency_max,9
+dbu_top-revb,bench_wake_latency_min,9
+dbu_top-revb,cell_area_um2,5167.22
+dbu_top-revb,core_area_um2,13749.9
+dbu_top-revb,die_area_um2,84174.6
+dbu_top-revb,excepted_endpoints,252
+dbu_top-revb,exceptions,14
+dbu_top-revb,hold_slack_ns,0.00985
+dbu_top-revb,max_delays_ns,0.8888
+dbu_top-revb,period_ns,0.8888
+dbu_top-revb,power_mw,145.796
+dbu_top-revb,setup_slack_ns,0.036779
+dbu_top-revb,synth_cells,20394
+dbu_top-revb,timed_endpoints,28250
+dbu_top-revb,wake_latency_spread,0
+dbu_top-revb,wire_length_um,416027
+dbu_top-revb-1200,bench_lookups_per_kcycle,4883
+dbu_top-revb-1200,bench_wake_latency_max,9
+dbu_top-revb-1200,bench_wake_latency_min,9
+dbu_top-revb-1200,cell_area_um2,5195.55
+dbu_top-revb-1200,core_area_um2,13749.9
+dbu_top-revb-1200,die_area_um2,84174.6
+dbu_top-revb-1200,excepted_endpoints,252
+dbu_top-revb-1200,exceptions,14
+dbu_top-revb-1200,hold_slack_ns,0.009484
+dbu_top-revb-1200,max_delays_ns,0.8333
+dbu_top-revb-1200,period_ns,0.8333
+dbu_top-revb-1200,power_mw,152.972
+dbu_top-revb-1200,setup_slack_ns,0.017827
+dbu_top-revb-1200,synth_cells,20852
+dbu_top-revb-1200,timed_endpoints,28250
+dbu_top-revb-1200,wake_latency_spread,0
+dbu_top-revb-1200,wire_length_um,424616
