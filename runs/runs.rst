@@ -425,6 +425,61 @@ figure that the stage does not give.
      - --
      - 0
      - 5,167
+   * - 044
+     - 2026-12-23
+     - 36773ff
+     - top, both grades
+     - revision B ECO stage on the rebuilt release tops; frozen, slack, electrical, routing, placement and equiv pass
+     - +36.8 / +17.8
+     - 0
+     - +9.85 / +9.5
+     - --
+     - 0
+     - 5,167 / 5,196
+   * - 045
+     - 2026-12-23
+     - 066c19b
+     - slice and top, 1.125 GHz
+     - revision B, whole sign-off writing the record, SIGNOFF PASS at both levels, own checks pass
+     - +36.8
+     - 0
+     - +9.85
+     - --
+     - 0
+     - 5,167
+   * - 046
+     - 2026-12-23
+     - 066c19b
+     - slice and top, 1.2 GHz
+     - revision B, whole sign-off writing the record, SIGNOFF PASS at both levels, own checks pass except ``slice-tree-estimate`` (open)
+     - +17.8
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,196
+   * - 047
+     - 2026-12-23
+     - f62385a
+     - slice and top, 1.125 GHz
+     - release 1.2 (revision B), whole sign-off with the release bars, SIGNOFF PASS at both levels, own checks pass
+     - +36.8
+     - 0
+     - +9.85
+     - --
+     - 0
+     - 5,167
+   * - 048
+     - 2026-12-23
+     - f62385a
+     - slice and top, 1.2 GHz
+     - release 1.2 (revision B), whole sign-off with the release bars, SIGNOFF PASS at both levels, own checks pass except ``slice-tree-estimate`` (open)
+     - +17.8
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,196
 
 2 Releases
 ==========
@@ -466,3 +521,17 @@ The releases are listed below.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - applied at both levels
+   * - 1.2 (revision B, 1.125 GHz, ``make signoff``)
+     - f62385a
+     - f62385a
+     - 047 (record 047)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels, own checks pass
+   * - 1.2 (revision B, 1.2 GHz, ``make signoff GRADE=1200``)
+     - f62385a
+     - f62385a
+     - 048 (record 047)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels, ``slice-tree-estimate`` open
