@@ -68,10 +68,10 @@ synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 $(SLICE_SYNTH)/inputs.sha256: FORCE
-	$(call stamp,$(SLICE_RTL) tools/synth.tcl constraints/dbu_slice.sdc,$(shell $(GATESYN) --version) $(SLICE_PARAMS))
+	$(call stamp,$(SLICE_RTL) tools/synth.tcl constraints/dbu_slice.sdc constraints/slice_budgets.tcl,$(shell $(GATESYN) --version) $(SLICE_PARAMS))
 
 $(TOP_SYNTH)/inputs.sha256: FORCE
-	$(call stamp,$(TOP_RTL) tools/synth.tcl constraints/dbu_top.sdc,$(shell $(GATESYN) --version))
+	$(call stamp,$(TOP_RTL) tools/synth.tcl constraints/dbu_top.sdc constraints/slice_budgets.tcl,$(shell $(GATESYN) --version))
 
 $(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha256
 	@echo "gatesyn dbu_slice $(SLICE_PARAMS) -> $(SLICE_SYNTH)"
@@ -246,101 +246,50 @@ xcheck-selftest: $(XCHECK_DIR)/cells_L.v $(XCHECK_DIR)/cells_SL.v
 	@echo "xcheck-selftest: the check failed on the broken netlist"
 
 # ----------------------------------------------------------------------------
-# Synthesis of revision B
+# Equivalence of the routed top
 # ----------------------------------------------------------------------------
 
-# The patched RTL of the ECO, synthesized by the top's script. Its netlist is
-# the reference that the ECO'd layout is proved against.
-ECO_SYNTH   := $(BUILD)/eco/synth
-ECO_NETLIST := $(ECO_SYNTH)/dbu_top.v
-ECO_TOP_RTL  = $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(TOP_RTL))
-
-.PHONY: eco-synth
-eco-synth: eco-sources
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_NETLIST)
-
-$(ECO_SYNTH)/inputs.sha256: FORCE
-	$(call stamp,$(ECO_TOP_RTL) tools/synth.tcl constraints/dbu_top.sdc,$(shell $(GATESYN) --version))
-
-$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
-	@echo "gatesyn dbu_top, revision B -> $(ECO_SYNTH)"
-	@$(GATESYN) tools/synth.tcl dbu_top $(ECO_SYNTH) $(ECO_TOP_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
-	    || { tail -n 30 $(ECO_SYNTH)/synth.log; exit 1; }
-	@cat $(ECO_SYNTH)/summary.txt
-
-# ----------------------------------------------------------------------------
-# Equivalence of the ECO'd top
-# ----------------------------------------------------------------------------
-
-# The ECO'd layout netlist is proved against the patched RTL's synthesis
+# The routed top's netlist is proved against the top's synthesis netlist
 # register by register, as the slice's layout job does: scan_en held at 0,
 # scan_out made a wire on both sides, and the four slices compared at their
 # pins as black boxes, whose ports gatesyn ref writes from the RTL.
-ECO_EQ_LAYOUT    ?= $(BUILD)/eco/final/dbu_top.v
-ECO_EQ_REFERENCE ?= $(ECO_NETLIST)
-ECO_EQ_RTL       ?= $(ECO_TOP_RTL)
-ECO_EQ_DIR       ?= $(BUILD)/eqcheck/eco
-ECO_EQ_WALL      ?= 1800
+TOP_EQ_LAYOUT    ?= $(TOP_FINAL)/dbu_top.v
+TOP_EQ_REFERENCE ?= $(TOP_NETLIST)
+TOP_EQ_RTL       ?= $(TOP_RTL)
+TOP_EQ_DIR       ?= $(BUILD)/eqcheck/dbu_top
+TOP_EQ_WALL      ?= 1800
 
 # $(1) job folder, $(2) layout netlist, $(3) expected exit. The folder is
 # written afresh. The time of the run goes into its answer line.
-define eco_equiv_job
+define top_equiv_job
 	@rm -rf $(1) && mkdir -p $(1)/in $(1)/boxes
-	@test -s $(2) && test -s $(ECO_EQ_REFERENCE) || { echo "eco-equiv: missing netlist $(2) or $(ECO_EQ_REFERENCE)"; exit 1; }
+	@test -s $(2) && test -s $(TOP_EQ_REFERENCE) || { echo "top-equiv: missing netlist $(2) or $(TOP_EQ_REFERENCE)"; exit 1; }
 	@$(GATESYN) ref --top dbu_top --blackbox dbu_slice $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) \
-	    -o $(1)/boxes/rtl.v $(ECO_EQ_RTL) > $(1)/boxes/ref.log 2>&1 \
+	    -o $(1)/boxes/rtl.v $(TOP_EQ_RTL) > $(1)/boxes/ref.log 2>&1 \
 	    || { tail -n 20 $(1)/boxes/ref.log; exit 1; }
-	@grep -q '^module dbu_slice' $(1)/boxes/rtl.v.boxes || { echo "eco-equiv: no dbu_slice box"; exit 1; }
+	@grep -q '^module dbu_slice' $(1)/boxes/rtl.v.boxes || { echo "top-equiv: no dbu_slice box"; exit 1; }
 	@cp $(1)/boxes/rtl.v.boxes $(1)/in/slice.boxes
-	@tclsh tools/drop_outputs.tcl $(ECO_EQ_REFERENCE) $(1)/in/reference.v scan_out
+	@tclsh tools/drop_outputs.tcl $(TOP_EQ_REFERENCE) $(1)/in/reference.v scan_out
 	@tclsh tools/drop_outputs.tcl $(2) $(1)/in/layout.v scan_out
-	@sed -e "s|@LIBS@|$(LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(ECO_EQ_WALL)|" \
-	    tools/eqcheck_top_eco.yaml > $(1)/eco.yaml
-	@cd $$(realpath $(1)) && start=$$(date +%s) && $(EQCHECK) --config eco.yaml > eco.out 2>&1; \
+	@sed -e "s|@LIBS@|$(LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(TOP_EQ_WALL)|" \
+	    tools/eqcheck_top_layout.yaml > $(1)/layout.yaml
+	@cd $$(realpath $(1)) && start=$$(date +%s) && $(EQCHECK) --config layout.yaml > layout.out 2>&1; \
 	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
-	    echo "$$(grep 'Verdict' eco.out | tail -n 1) (exit $$status, $$seconds s)" | tee answer.txt; \
-	    if [ $$status -ne $(3) ]; then echo "eco-equiv: $(2) ended with exit $$status, not $(3)"; exit 1; fi
+	    echo "$$(grep 'Verdict' layout.out | tail -n 1) (exit $$status, $$seconds s)" | tee answer.txt; \
+	    if [ $$status -ne $(3) ]; then echo "top-equiv: $(2) ended with exit $$status, not $(3)"; exit 1; fi
 endef
 
-.PHONY: eco-equiv eco-equiv-selftest
-eco-equiv:
-	@echo "eqcheck $(ECO_EQ_LAYOUT) against $(ECO_EQ_REFERENCE) in $(ECO_EQ_DIR)"
-	$(call eco_equiv_job,$(ECO_EQ_DIR),$(ECO_EQ_LAYOUT),0)
-	@echo "eco-equiv: PASS, the layout netlist is equal to the patched RTL's synthesis"
+.PHONY: top-equiv top-equiv-selftest
+top-equiv:
+	@echo "eqcheck $(TOP_EQ_LAYOUT) against $(TOP_EQ_REFERENCE) in $(TOP_EQ_DIR)"
+	$(call top_equiv_job,$(TOP_EQ_DIR),$(TOP_EQ_LAYOUT),0)
+	@echo "top-equiv: PASS, the routed netlist is equal to the RTL's synthesis"
 
 # One NAND2 that drives a register's D pin, made an AND2 in a copy of the
 # layout netlist, must end NOT-EQUIVALENT with exit 1. No answer fails.
-eco-equiv-selftest:
-	@mkdir -p $(ECO_EQ_DIR)_selftest
-	python3 scripts/swap_gate.py $(ECO_EQ_LAYOUT) $(ECO_EQ_DIR)_selftest/swapped.v
-	$(call eco_equiv_job,$(ECO_EQ_DIR)_selftest/job,$(ECO_EQ_DIR)_selftest/swapped.v,1)
-	@grep -q 'NOT-EQUIVALENT' $(ECO_EQ_DIR)_selftest/job/eco.out
-	@echo "eco-equiv-selftest: the job failed on the swapped gate"
-
-# ----------------------------------------------------------------------------
-# Delta of revision B
-# ----------------------------------------------------------------------------
-
-# The module that holds revision B's new registers and gates, synthesized
-# under the top's libraries, bars and register policy. The ECO stage reads
-# its netlist and puts its cells into the routed top.
-ECO_DELTA_RTL     ?= eco/revb/dbu_revb_delta.sv
-ECO_DELTA_DIR     := $(BUILD)/eco/delta
-ECO_DELTA_NETLIST := $(ECO_DELTA_DIR)/dbu_revb_delta.v
-
-# The grade's core period in ps, as constraints/dbu_top.sdc gives it
-ECO_DELTA_PERIOD  := $(if $(filter 1200,$(GRADE)),833.3,888.8)
-
-.PHONY: eco-delta
-eco-delta: $(ECO_DELTA_NETLIST)
-
-$(ECO_DELTA_DIR)/inputs.sha256: FORCE
-	@test -f $(ECO_DELTA_RTL) || { echo "eco-delta: no delta module $(ECO_DELTA_RTL)"; exit 1; }
-	$(call stamp,$(ECO_DELTA_RTL) tools/eco_delta.tcl,$(shell $(GATESYN) --version) period $(ECO_DELTA_PERIOD))
-
-$(ECO_DELTA_NETLIST): $(ECO_DELTA_DIR)/inputs.sha256
-	@echo "gatesyn dbu_revb_delta -> $(ECO_DELTA_DIR)"
-	@ECO_DELTA_PERIOD=$(ECO_DELTA_PERIOD) $(GATESYN) tools/eco_delta.tcl $(ECO_DELTA_DIR) $(ECO_DELTA_RTL) \
-	    > $(ECO_DELTA_DIR)/synth.log 2>&1 \
-	    || { tail -n 30 $(ECO_DELTA_DIR)/synth.log; exit 1; }
-	@grep -E '^ +[0-9]+ +[0-9.]+ cells$$' $(ECO_DELTA_DIR)/cells.txt
+top-equiv-selftest:
+	@mkdir -p $(TOP_EQ_DIR)_selftest
+	python3 scripts/swap_gate.py $(TOP_EQ_LAYOUT) $(TOP_EQ_DIR)_selftest/swapped.v
+	$(call top_equiv_job,$(TOP_EQ_DIR)_selftest/job,$(TOP_EQ_DIR)_selftest/swapped.v,1)
+	@grep -q 'NOT-EQUIVALENT' $(TOP_EQ_DIR)_selftest/job/layout.out
+	@echo "top-equiv-selftest: the job failed on the swapped gate"
