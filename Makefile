@@ -46,7 +46,6 @@ include flow/handoff.mk
 -include model/model.mk
 -include flow/budget.mk
 -include flow/proofs.mk
--include flow/eco.mk
 
 .PHONY: all ci signoff clean-signoff
 all: slice-place top-place
@@ -67,15 +66,6 @@ function-top:
 function-slice:
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-slice
 
-# Revision B's bench and mutants on the patched sources of the grade.
-# Coverage is left to revision A's run, whose RTL is the larger part.
-.PHONY: function-revb function-revb-1200
-function-revb: eco-sources
-	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(FUNCTION_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function-revb
-
-function-revb-1200:
-	$(MAKE) --no-print-directory function-revb GRADE=1200
-
 # Constraints and taps on the placed slice and on the synthesized top
 early-slice: slice-gp
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(JOBS) --early $(SLICE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early-slice
@@ -87,16 +77,14 @@ early-top: synth-top
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Four lanes side by side: the bench and its mutants, the layout of the
-# slice through global placement with everything that reads it, the same
-# start of the 1.2 GHz grade followed by that grade's revision B bench and
-# mutants, and the 1.125 GHz grade's revision B bench and mutants.
+# Three lanes side by side: the bench and its mutants, the layout of the
+# slice through global placement with everything that reads it, and the
+# same start of the 1.2 GHz grade.
 CI_STEPS ?= function-top function-slice :: \
             synth-slice synth-top slice-gp equiv-placed early-slice early-top \
             check-floorplan-slice check-floorplan-selftest vt-share vt-share-selftest \
             xcheck xcheck-selftest :: \
-            grade-early function-revb-1200 :: \
-            function-revb
+            grade-early
 
 # The 1.2 GHz grade's slice through global placement, with its early
 # sign-off and floorplan check, in the grade's own build folder
@@ -222,12 +210,12 @@ clock-tree-selftest:
 	grep -q 'FAIL empty spine_flip_flops: 0 sinks' $(CLOCK_DIR)_selftest/empty.log
 	@echo "clock-tree-selftest: the check failed on both bad inputs"
 
-# The 1.2 GHz grade's layout SDC types the slice's clock tree at SS. It
-# must lie within 5 ps of the tree measured on the final layouts: the late
+# Each grade's layout SDC types the slice's clock tree at SS, from the
+# budget file that both SDCs source. It must lie within 5 ps of the tree measured on the final layouts: the late
 # arrival at the slice's reference register, flat, less the late arrival
 # at the slice's clk pin with its timing view, both with the SDC's derates.
 TREE_DIR     = $(OWN_DIR)/slice_tree
-TREE_SDC    ?= constraints/dbu_top.sdc
+TREE_SDC    ?= constraints/slice_budgets.tcl
 TREE_MARGIN  = 5.0
 
 define tree_session
@@ -239,7 +227,6 @@ endef
 
 .PHONY: slice-tree-estimate slice-tree-estimate-selftest slice-tree-sessions
 slice-tree-sessions:
-	@test "$(GRADE)" = 1200 || { echo "slice-tree-estimate: only the 1.2 GHz grade's SDC uses the figure"; exit 1; }
 	rm -rf $(TREE_DIR) && mkdir -p $(TREE_DIR)
 	TREE_LIBS="$(call top_libs,SS) $(SLICE_VIEWS)/dbu_slice_SS.lib" TREE_LEFS="$(PLATFORM_LEFS) $(SLICE_VIEWS)/dbu_slice.lef" \
 	    $(call tree_session,top)
@@ -267,8 +254,8 @@ slice-tree-estimate-selftest:
 	test -n "$$measured" || { echo "slice-tree-estimate-selftest: no measured tree"; exit 1; }; \
 	for shift in 0 10 -10; do \
 	    figure=$$(awk -v m=$$measured -v s=$$shift 'BEGIN {printf "%.1f", m + s}'); \
-	    sed -E "s/^(\s*set slice_tree\s+)[0-9.]+/\1$$figure/" $(TREE_SDC) > $(TREE_TEST)/tree_$$shift.sdc; \
-	    grep -q "set slice_tree $$figure" $(TREE_TEST)/tree_$$shift.sdc || exit 1; \
+	    sed -E "s/^(\s*set slice_tree_$(GRADE)\s+)[0-9.]+/\1$$figure/" $(TREE_SDC) > $(TREE_TEST)/tree_$$shift.sdc; \
+	    grep -q "set slice_tree_$(GRADE) $$figure" $(TREE_TEST)/tree_$$shift.sdc || exit 1; \
 	done
 	tclsh scripts/slice_tree_check.tcl $(TREE_TEST)/tree_0.sdc $(TREE_DIR)/top_SS.rpt $(TREE_DIR)/flat_SS.rpt $(TREE_MARGIN) \
 	    > $(TREE_TEST)/good.rpt
@@ -350,14 +337,13 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 # Every own check and self-test, each run even after a failure. A failed
 # check with a row of its name in signoff/pending is open, as the sign-off
 # treats its own pending rows, and fails nothing. The SLVT
-# share and its self-test read the final netlists. Only the 1.2 GHz grade's
-# SDC uses the typed slice tree.
+# share and its self-test read the final netlists.
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest utilization utilization-selftest \
              clock-tree clock-tree-selftest xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
              mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest \
-             $(if $(filter 1200,$(GRADE)),slice-tree-estimate slice-tree-estimate-selftest)
+             slice-tree-estimate slice-tree-estimate-selftest top-equiv top-equiv-selftest
 
 .PHONY: own-checks
 own-checks:
@@ -408,60 +394,15 @@ layout-image:
 	$(PYTHON_EXE) scripts/layout_image.py $(TOP_FINAL)/dbu_top.gds \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LAYOUT_IMAGE) 480
 
-# Revision B's picture: the ECO'd top with every cell that the ECO added
-ECO_IMAGE = doc/images/dbu_top_revb$(if $(filter 1200,$(GRADE)),_1200).png
-
-.PHONY: eco-image
-eco-image:
-	mkdir -p doc/images
-	$(PYTHON_EXE) scripts/eco_image.py $(ECO_FINAL)/dbu_top.gds \
-	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_FINAL)/dbu_top.def $(ECO_IMAGE) 480 \
-	    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-
 # ------------------------------------------------------------------------------
 # Whole sign-off of both levels, from the committed files
 # ------------------------------------------------------------------------------
 
-# Release 1.2 is revision B of the grade: the release's slice and top are
-# rebuilt from the frozen scripts, and the ECO stage changes the routed top.
-# The own checks and the hand-off then read the ECO's folders in place of
-# the top's. -o keeps the frozen flow's rules from remaking the ECO's
-# final files from the release's database.
-ECO_OVERRIDES = ECO_START_DB=$(TOP_FINAL)/dbu_top.odb TOP_FINAL=$(ECO_FINAL) TOP_VIEWS=$(BUILD_DIR)/eco/views \
-                FLAT_DIR=$(BUILD_DIR)/eco/flat OWN_DIR=$(BUILD_DIR)/eco/own_checks \
-                SCAN_DIR=$(BUILD_DIR)/eco/scan_sim SCAN_TOP_RPT=$(BUILD_DIR)/eco/reports/scan_chains.rpt \
-                HANDOFF_DIR=$(BUILD_DIR)/eco/handoff HANDOFF_SELFTEST=$(BUILD_DIR)/eco/handoff_selftest \
-                $(foreach file,def v spef gds,-o $(ECO_FINAL)/dbu_top.$(file))
-ECO_OWN_DIR   = $(BUILD_DIR)/eco/own_checks
-ECO_OWN_CHECKS = $(OWN_CHECKS) eco-equiv eco-equiv-selftest eco-selftest
-
-# Own checks and hand-off of the ECO'd top
-.PHONY: eco-own-checks eco-handoff
-eco-own-checks:
-	rm -f $(ECO_OWN_DIR)/failed $(ECO_OWN_DIR)/results.txt
-	$(MAKE) --no-print-directory own-checks $(ECO_OVERRIDES) OWN_CHECKS="$(ECO_OWN_CHECKS)"
-
-eco-handoff:
-	$(MAKE) --no-print-directory handoff handoff-selftest $(ECO_OVERRIDES)
-
-# The own checks run between the two levels' runs. A failed own check
-# does not hold back the top's run or the hand-off, but fails the target at
-# its end.
+# The release run of the grade: the slice's whole sign-off, the top's
+# layout, the own checks, the top's whole sign-off and the hand-off. The
+# own checks run between the two levels' runs. A failed own check does not
+# hold back the top's run or the hand-off, but fails the target at its end.
 signoff: slice-final slice-views
-	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-synth eco-final
-	$(MAKE) --no-print-directory eco-own-checks || { mkdir -p $(ECO_OWN_DIR); echo own-checks >> $(ECO_OWN_DIR)/failed; }
-	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/revb-full
-	$(MAKE) --no-print-directory eco-handoff
-	@test -s $(ECO_OWN_DIR)/results.txt && test ! -e $(ECO_OWN_DIR)/failed \
-	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(ECO_OWN_DIR)/failed)"; exit 1; }
-	@test ! -e $(ECO_OWN_DIR)/open || echo "signoff: own checks open: $$(tr '\n' ' ' < $(ECO_OWN_DIR)/open)"
-
-# Releases 1.0.1 (GRADE=1125) and 1.1 (GRADE=1200), revision A, as they
-# were signed off
-.PHONY: signoff-reva
-signoff-reva: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
@@ -470,19 +411,14 @@ signoff-reva: slice-final slice-views
 	$(MAKE) --no-print-directory handoff handoff-selftest
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
+	@test ! -e $(OWN_DIR)/open || echo "signoff: own checks open: $$(tr '\n' ' ' < $(OWN_DIR)/open)"
 
 # The sign-off compares a release run's figures with runs/signoff.csv and
 # refuses to rewrite that record in the same run, so the record is written
 # by whole runs of their own, in the folders that the top's levels check
 # reads. Commit the file before the release run.
-.PHONY: signoff-record signoff-record-reva
+.PHONY: signoff-record
 signoff-record: slice-final slice-views
-	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-synth eco-final
-	$(SIGNOFF) run signoff/dbu_top-revb.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/revb-full
-
-signoff-record-reva: slice-final slice-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full

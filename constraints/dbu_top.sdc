@@ -124,40 +124,36 @@ set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0    [get_ports hresetn]
 
 # ----------------------------------------------------------------------------
-# Slice pin budgets, 1.2 GHz layout
+# Slice pin budgets in layout mode
 # ----------------------------------------------------------------------------
 
 # The top's repair stops once a path meets its margin, so across a slice
-# pin it takes whatever the slice leaves. In the 1.2 GHz grade's layout
-# mode each slice pin is therefore held to the outside part of its slice
-# budget: an output pin starts a path at the latest time that the slice
-# may deliver, and an input pin ends one at the latest time that the
-# slice may receive. Both count from the slice's clock pin plus its tree,
-# which stands for the slice's reference register. The budgets are read
-# from the slice SDC's table, as the slice computes them.
-if {$mode eq "layout" && $grade == 1200} {
-    set slice_sdc [file join [file dirname [info script]] dbu_slice.sdc]
-    if {![file isfile $slice_sdc] && [info exists ::env(FLOW_SDC_FILE)]} {
-        set slice_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] dbu_slice.sdc]
+# pin it takes whatever the slice leaves. In layout mode each slice pin is
+# therefore held to the outside part of its slice budget: an output pin
+# starts a path at the latest time that the slice may deliver, and an
+# input pin ends one at the latest time that the slice may receive. Both
+# count from the slice's clock pin plus its tree, which stands for the
+# slice's reference register. The budgets and the tree of the grade's
+# routed slice come from slice_budgets.tcl beside this file, which the
+# slice's SDC reads as well. A flow that runs a copy of this file
+# elsewhere names the original in FLOW_SDC_FILE.
+if {$mode eq "layout"} {
+    set budget_file [file join [file dirname [info script]] slice_budgets.tcl]
+    if {![file isfile $budget_file] && [info exists ::env(FLOW_SDC_FILE)]} {
+        set budget_file [file join [file dirname $::env(FLOW_SDC_FILE)] slice_budgets.tcl]
     }
-    set file [open $slice_sdc]
-    set text [read $file]
-    close $file
-    set start [string first "set port_budgets_1200 \{" $text]
-    set end   [string first "\n\}" $text $start]
-    if {![regexp -line {^set port_margin\s+([0-9.]+)$} $text -> slice_margin] || $start < 0 || $end < 0} {
-        error "dbu_top.sdc: no 1.2 GHz budget table in $slice_sdc"
+    if {![file isfile $budget_file]} {
+        error "dbu_top.sdc: no slice_budgets.tcl beside [info script]"
     }
-    set slice_table [string range $text [expr {[string first "\{" $text $start] + 1}] $end]
-
-    # The slice's clock tree at SS, from its timing view
-    set slice_tree 145.0
+    source $budget_file
+    set slice_table [set port_budgets_$grade]
+    set slice_tree  [set slice_tree_$grade]
 
     foreach {group direction patterns func shift floor} $slice_table {
         if {$group in {test_mode scan_en}} {
             continue
         }
-        set budget [expr {ceil(10.0 * max($func + $slice_margin, $floor / 100.0 * $core_period)) / 10.0}]
+        set budget [expr {ceil(10.0 * max($func + $port_margin, $floor / 100.0 * $core_period)) / 10.0}]
         foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
             set pins [get_pins $slice/$patterns]
             set reference [list -clock clk -reference_pin [get_pins $slice/clk]]

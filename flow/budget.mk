@@ -5,7 +5,7 @@
 # Read after top.mk, whose flat timing session it uses.
 
 BUDGET_DIR  = $(BUILD_DIR)/dbu_top/budgets
-BUDGET_FILE ?= constraints/dbu_slice.sdc
+BUDGET_FILE ?= constraints/slice_budgets.tcl
 
 # ----------------------------------------------------------------------------
 # Measurement
@@ -38,16 +38,16 @@ BUDGET_SELFTEST = $(FLAT_DIR)/budget_selftest
 flat-budgets-selftest:
 	rm -rf $(BUDGET_SELFTEST) && mkdir -p $(BUDGET_SELFTEST)
 	sed -E 's/^( +[a-z_0-9]+ +(input|output) +\{[^}]*\}) +[^ ]+ +[^ ]+ +[^ ]+$$/\1 0.0 - 0.0/' \
-	    constraints/dbu_slice.sdc > $(BUDGET_SELFTEST)/tight.sdc
-	! cmp -s constraints/dbu_slice.sdc $(BUDGET_SELFTEST)/tight.sdc
+	    $(BUDGET_FILE) > $(BUDGET_SELFTEST)/tight.sdc
+	! cmp -s $(BUDGET_FILE) $(BUDGET_SELFTEST)/tight.sdc
 	! tclsh scripts/flat_budgets.tcl check $(BUDGET_SELFTEST)/tight.sdc $(FLAT_DIR) $(FLAT_RUNS) > $(BUDGET_SELFTEST)/tight.log
 	grep -q 'flat_budgets: FAIL .* outside .* over its budget' $(BUDGET_SELFTEST)/tight.log
-	! tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/missing.log
+	! tclsh scripts/flat_budgets.tcl check $(BUDGET_FILE) $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/missing.log
 	grep -q 'flat_budgets: FAIL missing pin times' $(BUDGET_SELFTEST)/missing.log
-	sed 's/^set port_min_$(GRADE) .*/set port_min_$(GRADE) {scan_in 1000.0}/' constraints/dbu_slice.sdc > $(BUDGET_SELFTEST)/late.sdc
+	sed 's/^set port_min_$(GRADE) .*/set port_min_$(GRADE) {scan_in 1000.0}/' $(BUDGET_FILE) > $(BUDGET_SELFTEST)/late.sdc
 	! tclsh scripts/flat_budgets.tcl check $(BUDGET_SELFTEST)/late.sdc $(FLAT_DIR) $(FLAT_RUNS) > $(BUDGET_SELFTEST)/late.log
 	grep -q 'flat_budgets: FAIL .* scan_in changes at' $(BUDGET_SELFTEST)/late.log
 	head -n 20 $(FLAT_DIR)/func_slow.pins > $(BUDGET_SELFTEST)/func_slow.pins
-	! tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/short.log
+	! tclsh scripts/flat_budgets.tcl check $(BUDGET_FILE) $(BUDGET_SELFTEST) func_slow > $(BUDGET_SELFTEST)/short.log
 	grep -q 'flat_budgets: FAIL' $(BUDGET_SELFTEST)/short.log
 	@echo "flat-budgets-selftest: the check failed on budgets cut to the margin, a late earliest change, a missing run and a short file"

@@ -81,7 +81,7 @@ endef
 # Slice
 # ----------------------------------------------------------------------------
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/dbu_slice.sdc
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/dbu_slice.sdc constraints/slice_budgets.tcl
 	$(call stage_netlist,$<,constraints/dbu_slice.sdc,$(SLICE_RESULTS))
 
 .PHONY: slice-floorplan slice-gp slice-place slice-abstract
@@ -102,7 +102,7 @@ slice-place: $(SLICE_RESULTS)/1_2_yosys.v
 slice-abstract: slice-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SLICE_ABSTRACT)/dbu_slice.lef
 
-$(SLICE_ABSTRACT)/dbu_slice.lib: $(SLICE_RESULTS)/3_place.odb constraints/dbu_slice.sdc
+$(SLICE_ABSTRACT)/dbu_slice.lib: $(SLICE_RESULTS)/3_place.odb constraints/dbu_slice.sdc constraints/slice_budgets.tcl
 	mkdir -p $(SLICE_ABSTRACT)
 	FLOW_DB=$< FLOW_SDC=$(CURDIR)/constraints/dbu_slice.sdc \
 	FLOW_ABSTRACT=$(SLICE_ABSTRACT) FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_LIBS="$(FLOW_LIBS)" \
@@ -114,7 +114,7 @@ $(SLICE_ABSTRACT)/dbu_slice.lef: $(SLICE_ABSTRACT)/dbu_slice.lib
 # Top
 # ----------------------------------------------------------------------------
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/dbu_top.sdc \
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/dbu_top.sdc constraints/slice_budgets.tcl \
                             $(SLICE_ABSTRACT)/dbu_slice.lef $(SLICE_ABSTRACT)/dbu_slice.lib
 	$(call stage_netlist,$<,constraints/dbu_top.sdc,$(TOP_RESULTS))
 

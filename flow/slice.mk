@@ -137,7 +137,8 @@ $(SLICE_FINAL)/dbu_slice.gds: $(SLICE_FINAL)/dbu_slice.def $(SLICE_RESULTS)/6_fi
 slice-views: $(SLICE_VIEWS)/dbu_slice_SS.lib $(SLICE_VIEWS)/dbu_slice_TT.lib $(SLICE_VIEWS)/dbu_slice_FF.lib
 slice-mode-sdc: $(SLICE_VIEWS)/dbu_slice_func.sdc $(SLICE_VIEWS)/dbu_slice_shift.sdc
 
-$(SLICE_VIEWS)/dbu_slice_%.lib: $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc $(FLOW_SCRIPTS)/slice_views.tcl
+$(SLICE_VIEWS)/dbu_slice_%.lib: $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc constraints/slice_budgets.tcl \
+                                $(FLOW_SCRIPTS)/slice_views.tcl
 	mkdir -p $(SLICE_VIEWS)
 	FLOW_LIBS="$(call slice_libs,$*)" FLOW_CORNER=$* FLOW_VIEWS=$(SLICE_VIEWS) \
 	    $(call slice_session,$(SLICE_FINAL)/dbu_slice.odb,slice_views.tcl) > $(SLICE_VIEWS)/views_$*.log 2>&1 \

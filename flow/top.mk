@@ -202,7 +202,7 @@ flat-timing: $(TOP_FINAL)/dbu_top.spef $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call flat_session,shift,slow,SS,$(FLAT_DIR))
 	$(call flat_session,shift,fast,FF,$(FLAT_DIR))
 	tclsh scripts/flat_summary.tcl $(FLAT_DIR) $(FLAT_RUNS)
-	tclsh scripts/flat_budgets.tcl check constraints/dbu_slice.sdc $(FLAT_DIR) $(FLAT_RUNS) > $(FLAT_DIR)/budgets.rpt; \
+	tclsh scripts/flat_budgets.tcl check $(BUDGET_FILE) $(FLAT_DIR) $(FLAT_RUNS) > $(FLAT_DIR)/budgets.rpt; \
 	    status=$$?; grep -E '^flat_budgets' $(FLAT_DIR)/budgets.rpt; test $$status -eq 0
 
 # The script must stop on a missing slice SPEF and give no summary.

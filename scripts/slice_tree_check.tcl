@@ -2,11 +2,13 @@
 # slice_tree_check.tcl : typed slice clock tree against the layout's
 # ============================================================================
 
-# Words: the top SDC, the top and flat reports of slice_tree.tcl, and the
-# margin in ps. Every instance must lie within the margin of the figure.
+# Words: the budget file that the top SDC sources, the top and flat
+# reports of slice_tree.tcl, and the margin in ps. The figure is
+# slice_tree_GRADE, GRADE taken from DBU_GRADE (1125 if unset). Every
+# instance must lie within the margin of the figure.
 
 if {[llength $argv] != 4} {
-  puts stderr "usage: slice_tree_check.tcl SDC TOP_REPORT FLAT_REPORT MARGIN"
+  puts stderr "usage: slice_tree_check.tcl BUDGETS TOP_REPORT FLAT_REPORT MARGIN"
   exit 2
 }
 lassign $argv sdc top_report flat_report margin
@@ -31,13 +33,20 @@ proc read_text {path} {
 # Figure of the SDC
 # ----------------------------------------------------------------------------
 
-set figures [regexp -all -line -inline {^\s*set slice_tree\s+(\S+)\s*$} [read_text $sdc]]
+set grade 1125
+if {[info exists ::env(DBU_GRADE)]} {
+  set grade $::env(DBU_GRADE)
+}
+if {$grade ni {1125 1200}} {
+  fail "unknown grade $grade"
+}
+set figures [regexp -all -line -inline "^\\s*set slice_tree_$grade\\s+(\\S+)\\s*\$" [read_text $sdc]]
 if {[llength $figures] != 2} {
-  fail "$sdc sets slice_tree [expr {[llength $figures] / 2}] times, not once"
+  fail "$sdc sets slice_tree_$grade [expr {[llength $figures] / 2}] times, not once"
 }
 set figure [lindex $figures 1]
 if {![string is double -strict $figure]} {
-  fail "slice_tree in $sdc is not a number: $figure"
+  fail "slice_tree_$grade in $sdc is not a number: $figure"
 }
 
 # ----------------------------------------------------------------------------

@@ -47,7 +47,7 @@ reason = "sampled by the core only when the synchronized injection request start
 # request and read by the fabric after the acknowledge has crossed back.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_counters.snap_count_q", "u_counters.snap_record_bank_q", "u_counters.snap_record_set_q", "u_counters.snap_record_valid_q"]
+from   = ["u_counters.snap_count_q", "u_counters.snap_record_bank_q", "u_counters.snap_record_set_q", "u_counters.snap_record_valid_q", "u_counters.snap_record_corrected_bank_q", "u_counters.snap_record_corrected_set_q", "u_counters.snap_record_corrected_valid_q"]
 to     = ["u_ahb_regs.rdata_q"]
 reason = "read only while SNAP_BUSY is low, which follows the synchronized snapshot acknowledge"
 
