@@ -25,6 +25,11 @@ top_libs      = $(call top_cell_libs,$(1)) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x
 # Buffer that the ECO puts on a port left bare by repair
 TOP_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
+# Setup margin of the ECO's repair on extracted wires. At 1.125 GHz the
+# spine's own paths must keep 26.5 ps in flat timing, which reads them
+# about 5 ps better than the top does.
+TOP_ECO_SETUP_MARGIN ?= $(if $(filter 1200,$(GRADE)),15,30)
+
 # Fill and decap cells of every threshold voltage, as the flow places them
 TOP_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
@@ -37,6 +42,7 @@ define top_session
 	FLOW_DB=$(1) FLOW_SDC=$(CURDIR)/constraints/dbu_top.sdc FLOW_RCX=$(TOP_RCX) \
 	FLOW_PLATFORM=$(TOP_PLATFORM) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
 	FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_FILL_CELLS='$(TOP_FILL_CELLS)' FLOW_PORT_BUFFER=$(TOP_PORT_BUFFER) \
+	FLOW_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	FLOW_SLOW_LIBS="$(call top_libs,SS) $(SLICE_LIB_SLOW)" \
 	FLOW_FAST_LIBS="$(call top_libs,FF) $(SLICE_LIB_FAST)" \
 	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/$(2)

@@ -76,7 +76,7 @@ proc repair_round {block scratch} {
   # The setup margin covers flat timing, whose port budgets count from the
   # mean arrival over the slices' registers too and came out 8 ps tighter.
   global_route -start_incremental
-  repair_timing -setup_margin 15 -hold_margin 5
+  repair_timing -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin 5
 
   # Repair can take out the buffer that the flow put on a port of a late
   # path, and it is put back here.
