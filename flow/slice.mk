@@ -145,6 +145,34 @@ $(SLICE_VIEWS)/dbu_slice_%.lib: $(SLICE_FINAL)/dbu_slice.def constraints/dbu_sli
 	    || { tail -n 30 $(SLICE_VIEWS)/views_$*.log; exit 1; }
 	grep -E '^slice_views' $(SLICE_VIEWS)/views_$*.log
 
+# Each sign-off mode's view at each corner, again in a session of its own.
+# A mode's view is timed on the SPEF that the layout-mode session of the
+# same corner wrote, and that session's view stays as it is, because the
+# top's layout and sign-off read it.
+SLICE_FUNC_VIEWS  = $(foreach corner,SS TT FF,$(SLICE_VIEWS)/dbu_slice_func_$(corner).lib)
+SLICE_SHIFT_VIEWS = $(foreach corner,SS TT FF,$(SLICE_VIEWS)/dbu_slice_shift_$(corner).lib)
+SLICE_MODE_VIEWS  = $(SLICE_FUNC_VIEWS) $(SLICE_SHIFT_VIEWS)
+SLICE_MODE_INPUTS = $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc constraints/slice_budgets.tcl \
+                    $(FLOW_SCRIPTS)/slice_mode_views.tcl $(FLOW_SCRIPTS)/slice_rc.tcl
+
+.PHONY: slice-mode-views
+slice-mode-views: $(SLICE_MODE_VIEWS)
+
+# $(1) func or shift, the corner in the stem
+define slice_mode_view
+	FLOW_LIBS="$(call slice_libs,$*)" FLOW_MODE=$(1) FLOW_CORNER=$* \
+	FLOW_SPEF=$(SLICE_VIEWS)/dbu_slice_$*.spef FLOW_OUT=$@ \
+	    $(call slice_session,$(SLICE_FINAL)/dbu_slice.odb,slice_mode_views.tcl) > $(SLICE_VIEWS)/views_$(1)_$*.log 2>&1 \
+	    || { tail -n 30 $(SLICE_VIEWS)/views_$(1)_$*.log; exit 1; }
+	grep -E '^slice_mode_views' $(SLICE_VIEWS)/views_$(1)_$*.log
+endef
+
+$(SLICE_FUNC_VIEWS): $(SLICE_VIEWS)/dbu_slice_func_%.lib: $(SLICE_VIEWS)/dbu_slice_%.lib $(SLICE_MODE_INPUTS)
+	$(call slice_mode_view,func)
+
+$(SLICE_SHIFT_VIEWS): $(SLICE_VIEWS)/dbu_slice_shift_%.lib: $(SLICE_VIEWS)/dbu_slice_%.lib $(SLICE_MODE_INPUTS)
+	$(call slice_mode_view,shift)
+
 # Constraints of each sign-off mode, written by the timer from the SDC
 $(SLICE_VIEWS)/dbu_slice_func.sdc $(SLICE_VIEWS)/dbu_slice_shift.sdc: $(SLICE_VIEWS)/dbu_slice_%.sdc: \
         $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc $(FLOW_SCRIPTS)/mode_sdc.tcl
