@@ -32,6 +32,9 @@ trap 'rm -f "$list"' EXIT
         echo "dbu_slice/dbu_slice_$corner.spef $slice_views/dbu_slice_$corner.spef slice-views,${corner}_session"
     done
     for mode in func shift; do
+        for corner in SS TT FF; do
+            echo "dbu_slice/dbu_slice_${mode}_$corner.lib $slice_views/dbu_slice_${mode}_$corner.lib slice-mode-views,${mode}_${corner}_session"
+        done
         echo "dbu_slice/dbu_slice_$mode.sdc $slice_views/dbu_slice_$mode.sdc slice-mode-sdc,$mode"
     done
     echo "dbu_slice/dbu_slice_budget.sdc $slice_views/dbu_slice.sdc slice-views,SS_session,layout_mode"
