@@ -402,7 +402,7 @@ layout-image:
 # layout, the own checks, the top's whole sign-off and the hand-off. The
 # own checks run between the two levels' runs. A failed own check does not
 # hold back the top's run or the hand-off, but fails the target at its end.
-signoff: slice-final slice-views
+signoff: slice-final slice-views slice-mode-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
