@@ -246,6 +246,58 @@ xcheck-selftest: $(XCHECK_DIR)/cells_L.v $(XCHECK_DIR)/cells_SL.v
 	@echo "xcheck-selftest: the check failed on the broken netlist"
 
 # ----------------------------------------------------------------------------
+# Equivalence of the top's synthesis
+# ----------------------------------------------------------------------------
+
+# The top's synthesis netlist is proved against the RTL as the slice's RTL
+# job does, with synthesis's stages as hints and the four slices compared
+# at their pins as black boxes.
+TOP_RTL_EQ_DIR  ?= $(BUILD)/eqcheck/dbu_top_rtl
+TOP_RTL_EQ_WALL ?= 600
+
+# $(1) job folder, $(2) netlist, $(3) RTL files, $(4) expected exit. The
+# folder is written afresh. The time of the run goes into its answer line.
+define top_rtl_equiv_job
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@test -s $(2) && test -d $(TOP_SYNTH)/stages || { echo "equiv-top-rtl: missing netlist $(2) or $(TOP_SYNTH)/stages"; exit 1; }
+	@$(GATESYN) ref --top dbu_top --blackbox dbu_slice $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+	    || { tail -n 20 $(1)/ref.log; exit 1; }
+	@grep -q '^module dbu_slice' $(1)/in/ref.v.boxes || { echo "equiv-top-rtl: no dbu_slice box"; exit 1; }
+	@cp $(2) $(1)/in/synth.v
+	@cp -r $(TOP_SYNTH)/stages $(1)/in/stages
+	@sed -e "s|@LIBS@|$(LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(TOP_RTL_EQ_WALL)|" \
+	    tools/eqcheck_top_rtl.yaml > $(1)/rtl.yaml
+	@cd $$(realpath $(1)) && start=$$(date +%s) && $(EQCHECK) --config rtl.yaml > rtl.out 2>&1; \
+	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$(grep 'Verdict' rtl.out | tail -n 1) (exit $$status, $$seconds s)" | tee answer.txt; \
+	    if [ $$status -ne $(4) ]; then echo "equiv-top-rtl: $(2) ended with exit $$status, not $(4)"; exit 1; fi
+endef
+
+.PHONY: equiv-top-rtl equiv-top-rtl-selftest
+equiv-top-rtl: $(TOP_NETLIST)
+	@echo "eqcheck $(TOP_NETLIST) against the RTL in $(TOP_RTL_EQ_DIR)"
+	$(call top_rtl_equiv_job,$(TOP_RTL_EQ_DIR),$(TOP_NETLIST),$(TOP_RTL),0)
+	@echo "equiv-top-rtl: PASS, the top's synthesis netlist is equal to the RTL"
+
+# Two bad inputs must each end NOT-EQUIVALENT with exit 1: the netlist
+# with one NAND2 that drives a register's D pin made an AND2, and the RTL
+# with revision A's ID value. No answer fails.
+TOP_RTL_EQ_TEST = $(TOP_RTL_EQ_DIR)_selftest
+
+equiv-top-rtl-selftest: $(TOP_NETLIST)
+	@rm -rf $(TOP_RTL_EQ_TEST) && mkdir -p $(TOP_RTL_EQ_TEST)/rtl
+	python3 scripts/swap_gate.py $(TOP_NETLIST) $(TOP_RTL_EQ_TEST)/swapped.v
+	$(call top_rtl_equiv_job,$(TOP_RTL_EQ_TEST)/gate,$(TOP_RTL_EQ_TEST)/swapped.v,$(TOP_RTL),1)
+	@grep -q 'NOT-EQUIVALENT' $(TOP_RTL_EQ_TEST)/gate/rtl.out
+	@cp $(TOP_RTL) $(TOP_RTL_EQ_TEST)/rtl/
+	sed -i "s/ID_VALUE = 32'h4442_5502;/ID_VALUE = 32'h4442_5501;/" $(TOP_RTL_EQ_TEST)/rtl/dbu_ahb_regs.sv
+	grep -q "ID_VALUE = 32'h4442_5501;" $(TOP_RTL_EQ_TEST)/rtl/dbu_ahb_regs.sv
+	$(call top_rtl_equiv_job,$(TOP_RTL_EQ_TEST)/id,$(TOP_NETLIST),$(addprefix $(TOP_RTL_EQ_TEST)/rtl/,$(notdir $(TOP_RTL))),1)
+	@grep -q 'NOT-EQUIVALENT' $(TOP_RTL_EQ_TEST)/id/rtl.out
+	@echo "equiv-top-rtl-selftest: the job failed on the swapped gate and on revision A's ID"
+
+# ----------------------------------------------------------------------------
 # Equivalence of the routed top
 # ----------------------------------------------------------------------------
 
