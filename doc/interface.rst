@@ -374,11 +374,48 @@ the read then completes OKAY with the data from before the reset. In
 revision A the read completes OKAY, and its data can be partly cleared. A core
 reset clears ``ECC_CORRECTED`` and its snapshot copy (revision B).
 
-After release, each bank writes all 256 rows to zero, one per cycle. Every
-core-side ready output stays low until the sweeps of all eight banks end,
-which is at most 300 ``clk`` cycles after ``rst_n`` rises. A request
-presented in the first cycle after release is held by its valid signal
-until its ready rises, and is then accepted.
+The release is counted in rising edges of ``clk``. Edge 1 is the first
+edge after ``rst_n`` rises that meets the recovery time of the
+synchronizer. The release passes through the synchronizer and one
+register to the spine, and through the slices' reset pin registers to the
+banks. Each bank then writes all 256 rows to zero, one per edge. The
+steps are listed below.
+
+========= =================================================================
+Edge      Event
+========= =================================================================
+1, 2      the two synchronizer stages go high
+3         the core reset register goes high, and the spine leaves reset
+4         the slices' reset pin registers go high, and the banks leave
+          reset
+5 to 260  every bank writes rows 0 to 255 to zero
+261       every slice raises ``init_done``
+262       the spine registers the slices' ``init_done``
+263       the core is initialized
+264       ``snp_ready``, ``dw0_ready`` to ``dw3_ready`` and ``arm_ready``
+          rise
+========= =================================================================
+
+Every core-side ready output is low up to edge 264 and high after it, so
+edge 265 is the first edge at which a request can be accepted. Until then
+``wake_valid`` and ``arm_rsp_valid`` stay low, a request presented at a
+port is held by its valid signal, and an AHB-Lite access to a core-side
+register completes with an ERROR response. ``STATUS.CORE_READY`` follows
+the initialized core through a two-stage synchronizer on ``hclk``, so it
+sets after the ready outputs rise.
+
+The count is fixed. All eight banks leave reset at edge 4 and each sweep
+has 256 rows, so it does not depend on the SRAM contents, on the requests
+presented, on ``CTRL``, on ``hclk`` or ``hresetn``, or on how long
+``rst_n`` was low. Because ``rst_n`` is asynchronous to ``clk``, a rise
+within the recovery time of an edge may be taken at that edge or at the
+next, and the ready outputs then rise after the 264th or the 265th edge
+that follows the rise of ``rst_n``. With ``test_mode`` high the
+synchronizer is bypassed, and the ready outputs rise after edge 262.
+
+``rst_n`` must be low at two rising edges of ``clk`` at least. The port
+registers clear at the second edge, and a shorter pulse can leave a ready
+output high in the cycle after the release.
 
 5.2 Fabric reset alone
 ----------------------
