@@ -374,9 +374,14 @@ the read then completes OKAY with the data from before the reset. In
 revision A the read completes OKAY, and its data can be partly cleared. A core
 reset clears ``ECC_CORRECTED`` and its snapshot copy (revision B).
 
-The release is counted in rising edges of ``clk``. Edge 1 is the first
-edge after ``rst_n`` rises that meets the recovery time of the
-synchronizer. The release passes through the synchronizer and one
+``rst_n`` must be low at two rising edges of ``clk`` at least. The port
+and output registers clear at the second edge, and after a shorter pulse a
+ready output or ``wake_valid`` can be high in the cycle after the release.
+
+The release is counted in rising edges of ``clk`` from edge 1, at which
+the first synchronizer stage takes the high level of ``rst_n``. That is
+the first edge after ``rst_n`` rises when the rise meets the recovery
+time of the synchronizer. The release passes through the synchronizer and one
 register to the spine, and through the slices' reset pin registers to the
 banks. Each bank then writes all 256 rows to zero, one per edge. The
 steps are listed below.
@@ -409,13 +414,9 @@ has 256 rows, so it does not depend on the SRAM contents, on the requests
 presented, on ``CTRL``, on ``hclk`` or ``hresetn``, or on how long
 ``rst_n`` was low. Because ``rst_n`` is asynchronous to ``clk``, a rise
 within the recovery time of an edge may be taken at that edge or at the
-next, and the ready outputs then rise after the 264th or the 265th edge
-that follows the rise of ``rst_n``. With ``test_mode`` high the
-synchronizer is bypassed, and the ready outputs rise after edge 262.
-
-``rst_n`` must be low at two rising edges of ``clk`` at least. The port
-registers clear at the second edge, and a shorter pulse can leave a ready
-output high in the cycle after the release.
+next, so counted from the rise of ``rst_n`` the ready outputs rise after
+the 264th or the 265th edge. With ``test_mode`` high the synchronizer is
+bypassed, and the ready outputs rise after edge 262.
 
 5.2 Fabric reset alone
 ----------------------
