@@ -31,6 +31,12 @@ Every run starts with both resets asserted. No output is judged before
 state, as in gate-level simulation. The bench keeps its own random number
 generator and gives the same stimulus in any simulator.
 
+The bench raises ``rst_n`` between two ``clk`` edges, away from both, and
+counts the edges that follow from 1. At every release in every run, the
+first ready output seen high must be seen at edge 265 and at no edge
+before, which is the window of the Multihull-DBU Interface Specification,
+section 5.1 (ready outputs high after edge 264).
+
 Each run compiles from the RTL file list (``rtl/dbu_pkg.sv``, the other
 packages, ``rtl/*.sv``), the SRAM and clock-gate models in ``sim/`` and the
 two bench files, with a time scale of 1 ns / 1 ps.
@@ -293,11 +299,10 @@ or ordering case (section 4 of the specification) that it covers.
      - ``rst_n`` falls mid-cycle under traffic on every port. Ready
        outputs, ``wake_valid`` and ``arm_rsp_valid`` must fall within 1 ps,
        and no transfer may complete while it is low. Requests presented
-       in the first cycle after release are held until ready rises, which
-       must be between 256 and 300 cycles after release, and are then
-       served. Fabric registers keep their values. After a served double
-       injection, and after a pending one, a core reset must leave later
-       arms unmarked.
+       in the first cycle after release are held until ready rises at
+       edge 265 (section 1), and are then served. Fabric registers keep
+       their values. After a served double injection, and after a pending
+       one, a core reset must leave later arms unmarked.
      - Review finding 5, section 5.1
    * - ``fabric_reset``
      - ``hresetn`` asserted alone under core traffic with an interrupt
@@ -575,7 +580,19 @@ The bench has these known limits.
   and ``random`` runs. The ``spill`` run prints how many wakes the lookup
   behind the arm gave, which is 1 on the present RTL and 0 on that copy.
 * Scan shift and ``test_mode`` are not exercised. ``scan_en``,
-  ``test_mode`` and ``scan_in`` are held at 0.
+  ``test_mode`` and ``scan_in`` are held at 0, so the bench does not
+  test the shorter release with the synchronizer bypassed. A copy of the
+  bench with ``test_mode`` held at 1, run once outside the repository in
+  ``core_reset`` and ``latency``, saw the first ready output at edge 263
+  after every release, as the interface specification (section 5.1)
+  gives.
+* Every release of ``rst_n`` lies at least 5% of a period from a ``clk``
+  edge, and every core reset holds ``rst_n`` low at two edges or more. A
+  release within the recovery time of an edge, which may be taken one
+  edge later, and a shorter reset pulse are not tested.
+* That ``STATUS.CORE_READY`` sets after the ready outputs is checked only
+  loosely: it must read 0 eight edges after a release (``ahb``) and 1
+  once the ready outputs have risen.
 
 6 Mutants without a port test
 =============================
@@ -1029,6 +1046,13 @@ run are listed below.
        ends it, with a copy and counters that are not zero
      - the read completes with ERROR (interface specification, section
        5.1)
+   * - ``core_reset``
+     - ``rst_n`` rising 0.05, 0.5 and 0.95 of a ``clk`` period after an
+       edge, each time with a lookup waiting on every observed port and a
+       disarm on the arm port from before the release
+     - each of the six ready outputs is first seen high at edge 265
+       after the release, and every waiting request is accepted at that
+       edge (interface specification, section 5.1)
    * - ``fabric_reset``
      - A copy taken before a fabric reset in mid-traffic and a newer
        record behind it, and accesses in the first cycle after release
@@ -1048,7 +1072,53 @@ unchanged modules, which the proofs of section 6 answer. A second draw
 survivors that the spill lookup pairs and the idle double errors above now
 catch (survivor 23, the spill match bypass, and survivor 27, the idle
 double-error clear). Its survivor 15, ``u_core_reset_sync.meta_q`` stuck at
-1, which releases the core reset one edge early, is not caught, since no
-run measures the release to the edge. Coverage of the patched RTL in run
-045 reached 100% of lines (724) and 99.2% of branches (245 of 247).
+1, releases the core reset one edge early. It survived because the bench
+then accepted a first ready output anywhere from 256 to 300 edges after the
+release. Every release is now held to edge 265 (section 1), and the
+release case of ``core_reset`` above checks each ready output and each
+waiting request at that edge. Coverage of the patched RTL in run 045
+reached 100% of lines (724) and 99.2% of branches (245 of 247).
+
+The bench with the release checks gave the development results below, on
+revision B's RTL in this repository. Each row names the command, run from
+the project's root.
+
+.. list-table:: Development runs of the release checks
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/dbu_top.toml -j 4 --only
+       lock,design,bench --out build/signoff/bench``
+     - lock, design and bench pass, all 12 runs BENCH PASS, 4.4 s of
+       simulation in all (4.3 s before the change); ``core_reset`` ends
+       at edge 7443 (6447 before)
+   * - ``signoff run signoff/dbu_top.toml -D grade=1200 -D suffix=-1200
+       -D build=build/g1200 -j 4 --only lock,design,bench --out
+       build/signoff/bench1200``
+     - lock, design and bench pass, all 12 runs BENCH PASS at 0.8333 ns
+   * - ``signoff run signoff/dbu_top.toml -j 4 --only mutants --seed 2
+       --out build/signoff/mut2``
+     - 30 of 30 and 20 of 20 caught, one other mutant proved equivalent
+       (``u_slice1.u_spill.clear[20]`` stuck at 0 in the logic of
+       ``search_line``). Survivor 15 is caught by ``fabric_reset``, the
+       first run tried, at its first release, where the first ready
+       output is high at edge 264.
+   * - ``signoff run signoff/dbu_top.toml -j 4 --only mutants,coverage
+       --out build/signoff/mut1``
+     - 28 of 30 and 20 of 20 caught, survivors 2 and 20 as before
+       (section 6). 100% of lines (724) and 99.2% of branches (245 of
+       247)
+
+The release checks were seen to fail on two copies of the RTL outside the
+repository, each built and run directly with the sign-off's simulator
+and options, with ``+test=core_reset``. In the first,
+``u_core_reset_sync`` alone has ``meta_q`` reset to 1, which is survivor
+15. Every release reported a first ready output at edge 264, and the
+release case reported each of the six ready outputs, the five lookups and
+the disarm at edge 264 at all three phases (49 errors, BENCH FAIL). In the
+second, ``u_core_reset_sync`` has a third stage, which releases the core
+one edge late, and the same checks reported edge 266 (49 errors). The
+unchanged RTL passes the same run.
 
