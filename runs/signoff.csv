@@ -32,37 +32,37 @@ dbu_slice-1200,wire_length_um,269845
 dbu_top,bench_lookups_per_kcycle,4883
 dbu_top,bench_wake_latency_max,9
 dbu_top,bench_wake_latency_min,9
-dbu_top,cell_area_um2,5141.08
+dbu_top,cell_area_um2,5206.55
 dbu_top,core_area_um2,13749.9
 dbu_top,die_area_um2,84174.6
 dbu_top,excepted_endpoints,250
 dbu_top,exceptions,14
-dbu_top,hold_slack_ns,0.009851
+dbu_top,hold_slack_ns,0.010539
 dbu_top,max_delays_ns,0.8888
 dbu_top,period_ns,0.8888
-dbu_top,power_mw,145.77
-dbu_top,setup_slack_ns,0.037861
-dbu_top,synth_cells,20875
-dbu_top,timed_endpoints,28153
+dbu_top,power_mw,146.252
+dbu_top,setup_slack_ns,0.019291
+dbu_top,synth_cells,20394
+dbu_top,timed_endpoints,28249
 dbu_top,wake_latency_spread,0
-dbu_top,wire_length_um,412106
+dbu_top,wire_length_um,430239
 dbu_top-1200,bench_lookups_per_kcycle,4883
 dbu_top-1200,bench_wake_latency_max,9
 dbu_top-1200,bench_wake_latency_min,9
-dbu_top-1200,cell_area_um2,5167.17
+dbu_top-1200,cell_area_um2,5289.73
 dbu_top-1200,core_area_um2,13749.9
 dbu_top-1200,die_area_um2,84174.6
 dbu_top-1200,excepted_endpoints,250
 dbu_top-1200,exceptions,14
-dbu_top-1200,hold_slack_ns,0.009484
+dbu_top-1200,hold_slack_ns,0.009457
 dbu_top-1200,max_delays_ns,0.8333
 dbu_top-1200,period_ns,0.8333
-dbu_top-1200,power_mw,152.928
-dbu_top-1200,setup_slack_ns,0.017563
-dbu_top-1200,synth_cells,20483
-dbu_top-1200,timed_endpoints,28153
+dbu_top-1200,power_mw,153.037
+dbu_top-1200,setup_slack_ns,0.030337
+dbu_top-1200,synth_cells,20852
+dbu_top-1200,timed_endpoints,28249
 dbu_top-1200,wake_latency_spread,0
-dbu_top-1200,wire_length_um,419014
+dbu_top-1200,wire_length_um,420048
 dbu_top-revb,bench_lookups_per_kcycle,4883
 dbu_top-revb,bench_wake_latency_max,9
 dbu_top-revb,bench_wake_latency_min,9
