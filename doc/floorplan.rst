@@ -384,23 +384,27 @@ tracing the clock pin back to its port through buffers and clock gates.
 an inverter in front of its ``scan_out``, so that every chain shifts its
 input out unchanged after as many cycles as it has flip-flops.
 
-The chains of the current runs are listed below.
+The chains of release 1.3's layouts (run 049) are listed below. They are
+the same in both grades.
 
 ======== ====== ====== ============ ==============
 Level    Chain  Clock  Flip-flops   End inverter
 ======== ====== ====== ============ ==============
-slice    0      clk    624          no
-slice    1      clk    625          yes
-slice    2      clk    625          yes
-slice    3      clk    625          yes
-top      16     clk    1714         no
-top      17     clk    1715         yes
-top      18     clk    1715         yes
-top      19     clk    1715         yes
+slice    0      clk    738          no
+slice    1      clk    738          no
+slice    2      clk    738          no
+slice    3      clk    738          no
+top      16     clk    1,663        yes
+top      17     clk    1,663        yes
+top      18     clk    1,663        yes
+top      19     clk    1,663        yes
 top      20     hclk   65           yes
 ======== ====== ====== ============ ==============
 
 Chains 0 to 15 of the top are the slices' own chains at the slice ports.
+The spine's core-clock chains held 1,657 flip-flops each in revision A.
+Revision B adds 24 flip-flops to the spine, six to each chain, so every
+chain keeps its parity.
 
 5 Placement
 ===========
@@ -489,3 +493,19 @@ The placed top is shown below, with the four slices and the spine.
 
 .. image:: images/dbu_top_placed.png
    :width: 60%
+
+The scan figures of section 4 come from the scan reports of release 1.3's
+layouts of both grades (run 049). The routed tops of release 1.3 are
+shown below, drawn by ``make layout-image`` (``GRADE=1200`` for the
+second) from the merged top GDS of run 049, with the SRAMs in blue and
+nothing above M3. The 1.125 GHz top is shown first and the 1.2 GHz top
+second.
+
+.. image:: images/dbu_top_layout.png
+   :width: 45%
+
+.. image:: images/dbu_top_layout_1200.png
+   :width: 45%
+
+Release 1.2's picture of the ECO'd top, which marked the cells that the
+ECO added, left the tree with the ECO stage and its generator.
