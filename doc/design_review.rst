@@ -177,10 +177,12 @@ below.
 3 Review of revision B
 ======================
 
-Revision B, the corrected-error record made as an ECO on the routed tops
-(Multihull-DBU Implementation Plan, section 6), was reviewed by one
-reviewer with the requirements and the plan, reading the implemented RTL,
-constraints and floorplan checks. The five findings below were all taken.
+Revision B, the corrected-error record made in release 1.2 as an ECO on
+the routed tops (Multihull-DBU Implementation Plan, section 6), was
+reviewed by one reviewer with the requirements and the plan, reading the
+implemented RTL, constraints and floorplan checks. The five findings below
+were all taken. They are given as they stood for the ECO, and their status
+in release 1.3, which has revision B in the RTL, follows the table.
 
 .. list-table:: Revision B review findings
    :header-rows: 1
@@ -244,3 +246,45 @@ constraints and floorplan checks. The five findings below were all taken.
        sees the core reset asserted completes with an ERROR response.
      - revision B bench, a core reset in the wait state of a counter
        read and of an ``ECC_CORRECTED`` read
+
+Release 1.3 builds revision B from its RTL and lays the top out again
+(Multihull-DBU Implementation Plan, section 7), so each fix either stands
+in the RTL, the constraints or the sign-off configuration, or no longer
+has a case to answer. The status of each finding is listed below.
+
+.. list-table:: Revision B findings in release 1.3
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - No.
+     - Status in release 1.3
+     - Covered by
+   * - B1
+     - No case. The placement stitches the spine's flip-flops into four
+       core-clock chains of equal length, now 1,663 each, and each ends in
+       an inverter. No flip-flop is added at the end of a chain.
+     - the scan chain report and ``scan-sim`` of both grades in run 049,
+       and the floorplan check's chain item
+   * - B2
+     - Fix stands. The RTL names the copy
+       ``u_counters.snap_record_corrected_*``, which the top SDC's
+       snapshot bound (``u_counters.snap_record_*``) covers, and the top's
+       sign-off configuration lists it in the snapshot's crossing entry.
+     - crossing and slack checks of the top's sign-off in both grades, and
+       flat timing of run 049
+   * - B3
+     - No case. The top's design descriptions name ``rtl/`` and ``tb/``,
+       which hold revision B, and the ECO's own descriptions have left the
+       tree.
+     - bench, gatesim, equiv and rtl checks of the top's sign-off in both
+       grades
+   * - B4
+     - No case. Releases 1.0.1 and 1.1 are built from their own commits
+       (7f292ac and fd9b18f), whose bench is revision A's. The register
+       table keeps its revision column.
+     - the interface specification, section 6
+   * - B5
+     - Fix stands, now in the RTL. A core-side read whose wait state sees
+       the core reset completes with ERROR.
+     - the ``core_reset`` run of the bench, a core reset in the wait state
+       of a counter read and of an ``ECC_CORRECTED`` read
