@@ -10,7 +10,8 @@ Multihull-DBU Timing Constraints
 ========
 
 Each level has one SDC file, ``constraints/dbu_top.sdc`` and
-``constraints/dbu_slice.sdc``, in ps and fF. The file reads the mode from
+``constraints/dbu_slice.sdc``, in ps and fF. Both source the slice's budget
+table, ``constraints/slice_budgets.tcl`` (section 6.4). The file reads the mode from
 ``SIGNOFF_MODE``. Sign-off runs it once as ``func`` and once as ``shift``,
 and synthesis reads it as ``func``. The layout flow runs it without the
 variable, which gives the ``func`` clocks with ``scan_en`` and
@@ -223,9 +224,19 @@ floor and its inputs may change at the clock.
 6.4 Budgets
 -----------
 
-The groups, the outside parts measured in run 027 and the budgets in the
-slice SDC of ba26076 are listed below, in ps. A is the first layout, built
-from d2bd097, and B the second, whose build the run record describes.
+The measured figures of both grades stand in one Tcl file,
+``constraints/slice_budgets.tcl``, with the margin, the earliest input
+changes and the slice clock trees of section 6.7. The slice SDC and the top
+SDC both source it. The slice takes its port delays from it, the top its
+slice pin constraints in ``layout`` mode, and the flat check and the budget
+measurement read their tables from it. Up to release 1.2 the tables stood
+in the slice SDC, and the top SDC searched that file's text for the 1.2 GHz
+table.
+
+The groups of the 1.125 GHz grade, the outside parts measured in run 027
+and the budgets derived from them in commit ba26076 are listed below, in
+ps. A is the first layout, built from d2bd097, and B the second, whose
+build the run record describes.
 
 =============== ======= ====== ====== ====== ====== ======= ======= =========
 Group           Dir.    A      B      Worst  Margin Budget  Inside  shift
@@ -275,11 +286,26 @@ run 027 the earliest change came 33.9 ps after the reference at FF.
 place of 50 ps, with a missing run and with a pin times file cut short,
 and passes only when each of them fails.
 
-In the 1.125 GHz grade the top's flow does not see these budgets, so a
-later layout of the top can again spend more than the margin on its side.
-The check in flat timing is the guard, and a failure there calls for the
-figures to be measured again. The 1.2 GHz grade holds the top to them
-(section 6.6).
+The top's layout holds the slice pins to these budgets in both grades
+(section 6.7). The check in flat timing stays the guard on the final
+layout, and a failure there calls for the figures to be measured again.
+Up to release 1.2 the 1.125 GHz top did not see the budgets, and this
+check alone held it.
+
+On release 1.3's tops (run 049) every group of every slice kept both
+sides inside the budget in both modes and in both grades. The closest
+figures are listed below, in ps of room left.
+
+=========== ========================== ==========================
+Grade       Outside the slice          Inside the slice
+=========== ========================== ==========================
+1.125 GHz   49.5, ``scan_out``         2.4, ``scan_in`` (u_slice1)
+1.2 GHz     41.2, ``scan_out``         9.9, ``wake_vec`` (u_slice2)
+=========== ========================== ==========================
+
+Both are ``func`` mode at SS. The earliest change at a slice input came
+at FF, 32.6 ps after the reference at 1.125 GHz (``scan_in``) and 33.9 ps
+after it at 1.2 GHz (``req1``).
 
 6.6 The 1.2 GHz grade
 ---------------------
@@ -329,17 +355,12 @@ the slice leaves. Measuring again would have raised ``scan_out`` to
 735.3 ps and left the slice 71 ps, less than its register and output
 buffer need. Three measures close the grade instead.
 
-* The top's SDC, in the grade's ``layout`` mode only, holds every slice
-  pin to its budget. An output pin is given an input delay at the latest
-  time the slice may deliver, and an input pin an output delay at the
-  latest time it may receive, both from the slice's clock pin plus the
-  slice's clock tree (145 ps at SS from its view), which stands for the
-  reference register. The budgets are read from the slice SDC's table.
-  An own check measures that tree on the final layouts (Multihull-DBU
-  Verification Plan, section 7.1). On release 1.1's layouts it gave
-  130.0 ps, 15 ps below the typed figure, and so failed.
-  The top's repair keeps its 50 ps margin on these ends too, so its side
-  of every pin stays at or below the measured figure.
+* The top's SDC, in the grade's ``layout`` mode, holds every slice pin
+  to its budget (section 6.7). Release 1.1 brought this in for this grade
+  alone, with the slice's clock tree typed as 145 ps at SS from the
+  slice's view. The own check of that figure gave 130.0 ps on release
+  1.1's layouts, 15 ps below it, and so failed until release 1.3 typed
+  the measured figure.
 * Flat timing reads a slice input 15 to 25 ps later than the slice does
   alone, because no reconvergence credit is given over the top's tree and
   the top's wire brings a slower edge. The slice's ``layout`` mode
@@ -355,6 +376,63 @@ buffer need. Three measures close the grade instead.
 The sixth layout (commit 5777734) kept every group of every slice inside
 its budget in both modes at SS and FF, and so did the seventh (commit
 df432cd), which holds the slice to release 1.0.1's outline (run 039).
+Release 1.3's top of the grade (run 049), laid out on the same slice with
+the measured tree, kept them as well (section 6.5).
+
+6.7 Slice pins in the top's layout
+----------------------------------
+
+The top's repair stops once a whole path meets its margin, so across a
+slice pin it takes whatever the slice leaves (section 6.6). The top's SDC
+therefore holds every slice pin to the outside part of its budget in
+``layout`` mode, in both grades since release 1.3. The sign-off modes
+leave the slice pins to the slice's views.
+
+For every group but ``scan_en`` and ``test_mode``, the SDC takes the
+grade's table from the budget file and computes the budget B as the slice
+SDC does, from the ``func`` figure, the 50 ps margin and the floor. With T
+the period and S the typed slice clock tree, the two sides are set as
+listed below, both from the late clock arrival at the slice's ``clk``
+pin. S stands for the rest of the way to the slice's reference register.
+
+=========== ================= =========================== =====================
+Slice pin   Constraint        Value                       Meaning
+=========== ================= =========================== =====================
+output      input delay       S + T - 27 ps - B           latest time that the
+                                                          slice may deliver
+input       output delay      T - 27 ps - S - B           latest time that the
+                                                          slice may receive
+=========== ================= =========================== =====================
+
+The top's repair then keeps its side of every pin within the budget, which
+is the measured outside part plus the 50 ps margin.
+
+S is the slice's clock tree at SS with the SDC's derates, from the late
+arrival at the slice's ``clk`` pin to the late arrival at its reference
+register, as measured on the grade's routed slice. The budget file holds
+143.7 ps for the 1.125 GHz grade and 130.0 ps for the 1.2 GHz grade. Up to
+release 1.2 the 1.2 GHz grade typed 145.0 ps, read from the slice's timing
+view, whose ``max_clock_tree_path`` is the latest sink's insertion delay
+and not the reference register's.
+
+``make slice-tree-estimate`` measures the tree on the final layouts of
+either grade and fails when any slice lies more than 5 ps from the typed
+figure (Multihull-DBU Verification Plan, section 7.1). Its figures on
+release 1.3's layouts (run 049) are listed below, in ps.
+
+=========== ======= ================ ================ ================ ========
+Grade       Typed   Slew at pin      Measured tree    Difference       Verdict
+=========== ======= ================ ================ ================ ========
+1.125 GHz   143.7   17.2 to 17.6     143.7 to 143.8   0.0 to +0.1      pass
+1.2 GHz     130.0   32.0 to 33.7     133.0 to 133.4   +3.0 to +3.4     pass
+=========== ======= ================ ================ ================ ========
+
+The 1.125 GHz figure is met to 0.1 ps. At 1.2 GHz the tree came out 3 ps
+longer than the 130.0 ps measured on release 1.1's layouts, where the
+slice pins saw a slew of 18.5 to 19.1 ps. In run 049 the top's clock
+script put one delay buffer in front of each slice pin of that grade
+(Multihull-DBU Integration Notes, section 5.2), which brings the slower
+edge.
 
 7 Exceptions
 ============
