@@ -10,13 +10,14 @@ Multihull-DBU Timing Constraints
 ========
 
 Each level has one SDC file, ``constraints/dbu_top.sdc`` and
-``constraints/dbu_slice.sdc``, in ps and fF. Both source the slice's budget
-table, ``constraints/slice_budgets.tcl`` (section 6.4). The file reads the mode from
-``SIGNOFF_MODE``. Sign-off runs it once as ``func`` and once as ``shift``,
-and synthesis reads it as ``func``. The layout flow runs it without the
-variable, which gives the ``func`` clocks with ``scan_en`` and
-``test_mode`` left free, so that the layout also repairs hold on the shift
-paths. Sections of each file follow the clocks, then the interfaces.
+``constraints/dbu_slice.sdc``, in ps and fF, and both source the slice's
+budget table, ``constraints/slice_budgets.tcl`` (section 6.4). Each SDC
+reads the mode from ``SIGNOFF_MODE``. Sign-off runs it once as ``func``
+and once as ``shift``, and synthesis reads it as ``func``. The layout flow
+runs it without the variable, which gives the ``func`` clocks with
+``scan_en`` and ``test_mode`` left free, so that the layout also repairs
+hold on the shift paths. Sections of each file follow the clocks, then the
+interfaces.
 
 2 Clocks and modes
 ==================
