@@ -263,21 +263,21 @@ has a case to answer. The status of each finding is listed below.
      - No case. The placement stitches the spine's flip-flops into four
        core-clock chains of equal length, now 1,663 each, and each ends in
        an inverter. No flip-flop is added at the end of a chain.
-     - the scan chain report and ``scan-sim`` of both grades in run 049,
-       and the floorplan check's chain item
+     - the scan chain report, ``scan-sim`` and the floorplan check's
+       chain item, which passed in both grades in run 049
    * - B2
      - Fix stands. The RTL names the copy
        ``u_counters.snap_record_corrected_*``, which the top SDC's
        snapshot bound (``u_counters.snap_record_*``) covers, and the top's
        sign-off configuration lists it in the snapshot's crossing entry.
-     - crossing and slack checks of the top's sign-off in both grades, and
-       flat timing of run 049
+     - crossing and slack checks of the top's sign-off and flat timing,
+       which passed in both grades in run 049
    * - B3
      - No case. The top's design descriptions name ``rtl/`` and ``tb/``,
        which hold revision B, and the ECO's own descriptions have left the
        tree.
-     - bench, gatesim, equiv and rtl checks of the top's sign-off in both
-       grades
+     - bench, gatesim, equiv and rtl checks of the top's sign-off, which
+       passed in both grades in run 049
    * - B4
      - No case. Releases 1.0.1 and 1.1 are built from their own commits
        (7f292ac and fd9b18f), whose bench is revision A's. The register
@@ -287,4 +287,10 @@ has a case to answer. The status of each finding is listed below.
      - Fix stands, now in the RTL. A core-side read whose wait state sees
        the core reset completes with ERROR.
      - the ``core_reset`` run of the bench, a core reset in the wait state
-       of a counter read and of an ``ECC_CORRECTED`` read
+       of a counter read and of an ``ECC_CORRECTED`` read, which passed in
+       the top's sign-off of both grades in run 049
+
+The top's sign-off of run 049 ended in FAIL in both grades, on its levels
+check alone: the slice's sign-off report in those working clones was made
+before revision B's RTL files changed, although the slice itself is
+unchanged. Every other check of the top's sign-off passed.
