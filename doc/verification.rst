@@ -901,37 +901,33 @@ grade's build folder. The checks are listed below.
      - Proofs that survivors 2 and 20 change no output (section 6)
      - both
    * - ``slice-tree-estimate``
-     - The slice clock tree typed into the top's SDC against the one
-       measured on the layouts, within 5 ps (section 7.1)
-     - 1.2 GHz only
+     - The slice clock tree typed for the top's layout mode against the
+       one measured on the layouts, within 5 ps (section 7.1)
+     - both
+   * - ``top-equiv``
+     - The equivalence checker's proof of the routed top's netlist
+       against the synthesis of the RTL, register by register with
+       ``scan_en`` held at 0 and the slices compared at their pins
+     - both
 
-The 1.125 GHz grade's SDC does not use the typed slice tree, so
-``slice-tree-estimate`` and its self-test are in the list only with
-``GRADE=1200`` and stop with a message at the other grade.
+``make top-equiv-selftest`` must see the proof fail on a copy of the
+routed netlist with one NAND2 in front of a register made an AND2.
+Release 1.2 ran the same proof, then named ``eco-equiv``, on each
+grade's ECO'd netlist against the patched RTL's synthesis.
 
-Revision B adds one check that belongs to its own layout and is not in
-the list of revision A's releases. ``make eco-equiv`` proves the ECO'd
-top's netlist equal to the synthesis of the patched RTL, register by
-register with ``scan_en`` held at 0 and the slices compared at their
-pins, and ``make eco-equiv-selftest`` must see the proof fail on a copy
-of that netlist with one NAND2 in front of a register made an AND2. Both
-were run on revision A's routed top of each grade, which passed the
-proof and failed the self-test as required. They have not yet run on an
-ECO'd netlist.
+7.1 Slice clock tree
+--------------------
 
-7.1 Slice clock tree of the 1.2 GHz grade
------------------------------------------
-
-The top's SDC holds every slice pin to its budget in the 1.2 GHz
-grade's ``layout`` mode, and counts each budget from the slice's
-``clk`` pin plus a typed slice clock tree at SS (Timing Constraints,
-section 6.6). The budgets themselves count from the late clock arrival
+The top's SDC holds every slice pin to its budget in the ``layout``
+mode of both grades, and counts each budget from the slice's ``clk``
+pin plus the slice clock tree at SS that the slice budget file types
+for the grade (Timing Constraints, sections 6.6 and 6.7). The budgets themselves count from the late clock arrival
 at the slice's reference register, so the figure stands for that
 arrival less the late arrival at the slice's ``clk`` pin, at SS with the
 sign-off's 5% late derate.
 
-``make slice-tree-estimate GRADE=1200`` reads the figure from the top's
-SDC and measures it on the final layouts in two sessions at SS in
+``make slice-tree-estimate`` reads the grade's figure from the slice
+budget file and measures it on the final layouts in two sessions at SS in
 ``func`` mode with the SDC's derates. The top session reads the routed
 top with the slice's timing view and gives the late arrival and slew at
 each slice's ``clk`` pin. The flat session reads the routed top with the
@@ -948,7 +944,7 @@ delay into the slice's clock net the top's tree does not have. The
 timing view's ``max_clock_tree_path`` is the latest sink's insertion
 delay, not the reference register's.
 
-``make slice-tree-estimate-selftest`` makes SDC copies with the
+``make slice-tree-estimate-selftest`` makes copies of the budget file with the
 figure set to the measured tree and 10 ps above and below it, and a copy
 of the flat report with one reference arrival 10 ps later. It passes
 only when the check passes on the first copy and fails on the other
@@ -975,22 +971,40 @@ figure. Behind the SDC's driving cell it gave 149.2 ps at the reference
 and a mean of 148.1 ps, and 141.1 ps mean without derates, so the driving
 cell adds about 18 ps that the top's tree does not have.
 
-The check fails. The typed figure lies 15.0 ps above the measured tree
-of 130.0 ps, so the grade's layout mode started every path out of a
+The check failed there. The typed figure lay 15.0 ps above the measured
+tree of 130.0 ps, so the grade's layout mode started every path out of a
 slice 15 ps after the latest time that the slice may deliver, and let
 every path into a slice end up to 15 ps after the latest time that its
-budget allows. Flat timing met on these layouts, and the
-slice's layout mode keeps 25 ps in hand on its inputs, but the figure
-must be measured again before the next layout of the grade. The
-self-test passed.
+budget allows. Flat timing met on those layouts.
+
+Release 1.3 types the figures measured on each grade's routed slice,
+143.7 ps at 1.125 GHz (on release 1.0.1's layouts) and 130.0 ps at
+1.2 GHz, and lays out both tops again with them. On run 049's layouts
+the check passes in both grades, as listed below in ps. At 1.2 GHz the
+top's clock script put one delay buffer in front of each slice pin,
+whose slower edge (32 to 34 ps) lengthens the slice's tree by about
+3 ps. The self-tests passed in both grades.
+
+========== ========= ========= ========= ========== ===========
+Grade      Slice     Slew      Tree      Typed      Difference
+========== ========= ========= ========= ========== ===========
+1.125 GHz  u_slice0  17.4      143.7     143.7      +0.0
+1.125 GHz  u_slice1  17.6      143.8     143.7      +0.1
+1.125 GHz  u_slice2  17.2      143.7     143.7      -0.0
+1.125 GHz  u_slice3  17.5      143.7     143.7      +0.0
+1.2 GHz    u_slice0  32.0      133.0     130.0      +3.0
+1.2 GHz    u_slice1  32.0      133.0     130.0      +3.0
+1.2 GHz    u_slice2  33.7      133.4     130.0      +3.4
+1.2 GHz    u_slice3  33.2      133.3     130.0      +3.3
+========== ========= ========= ========= ========== ===========
 
 8 Revision B
 ============
 
-Revision B's bench is revision A's with the patch ``eco/revb/tb.patch``,
-which ``make eco-sources`` applies to a copy in the build folder, and its
-design descriptions (``design-revb.json``, ``design-revb-1200.json``) name
-that copy with the patched RTL. It keeps the twelve runs and their
+Revision B's bench is revision A's with release 1.2's testbench patch
+applied. Release 1.2 applied it, with the RTL patch, to a copy in the
+build folder; from release 1.3 on, ``tb/`` and ``rtl/`` hold revision B,
+and ``design.json`` and ``design-1200.json`` name them. It keeps the twelve runs and their
 arguments. The reference model holds ``ECC_CORRECTED`` and its snapshot
 copy. Because the model keeps no slot contents, the bench names each read
 that corrects, and where the order of several such reads is free it
