@@ -480,6 +480,28 @@ figure that the stage does not give.
      - --
      - 0
      - 5,196
+   * - 049
+     - 2026-12-23
+     - 1c8dc7c
+     - top, 1.125 GHz
+     - release 1.3's top from revision B's RTL on release 1.2's slice, own checks pass, whole sign-off writing the record (``levels`` fails on the seeded slice's older report, all else passes)
+     - +19.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,207
+   * - 049
+     - 2026-12-23
+     - 1c8dc7c
+     - top, 1.2 GHz
+     - as above, 1.2 GHz grade
+     - +30.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,290
 
 2 Releases
 ==========
