@@ -502,6 +502,28 @@ figure that the stage does not give.
      - 0
      - 0
      - 5,290
+   * - 050
+     - 2026-12-23
+     - 9758d60
+     - slice and top, 1.125 GHz
+     - release 1.3 (revision B in the RTL), whole sign-off with the release bars, SIGNOFF PASS at both levels, own checks pass
+     - +19.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,207
+   * - 051
+     - 2026-12-23
+     - 9758d60
+     - slice and top, 1.2 GHz
+     - release 1.3 (revision B in the RTL), whole sign-off with the release bars, SIGNOFF PASS at both levels, own checks pass
+     - +30.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,290
 
 2 Releases
 ==========
@@ -557,3 +579,17 @@ The releases are listed below.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - applied at both levels, ``slice-tree-estimate`` open
+   * - 1.3 (revision B in the RTL, 1.125 GHz, ``make signoff``)
+     - 9758d60
+     - 9758d60
+     - 050 (record 050)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels, own checks pass
+   * - 1.3 (revision B in the RTL, 1.2 GHz, ``make signoff GRADE=1200``)
+     - 9758d60
+     - 9758d60
+     - 051 (record 050)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels, own checks pass

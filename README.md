@@ -19,12 +19,9 @@ the unchanged slices.
 
 ## Targets and results
 
-Release 1.3's figures below come from run 049
-([runs/049-release-1.3-layouts.rst](runs/049-release-1.3-layouts.rst)): its
-tops laid out in working clones seeded with release 1.2's slices, whose
-DEF files a fresh clone rebuilt byte for byte. The release runs, one
-`make signoff` and one `make signoff GRADE=1200` in fresh clones of commit
-9758d60, have not finished yet.
+Every figure of release 1.3 comes from its release runs, one `make signoff`
+and one `make signoff GRADE=1200`, each in a fresh clone of commit 9758d60
+(runs 050 and 051, record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)).
 Release 1.2's figures come from runs 047 and 048 (commit f62385a). Slack is
 in ps, at SS for setup and at FF for hold, and each limit is the
 specification's. The release's own bars against release 1.2 stand in the
@@ -32,7 +29,7 @@ second column where they are tighter than the specification's.
 
 | Target | Limit | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz | 1.2 at 1.125 GHz | 1.2 at 1.2 GHz |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS at every level | 28 of 29 top checks pass, `levels` fails on the seeded slice report (run 049) | the same (run 049) | slice PASS, top PASS | slice PASS, top PASS |
+| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
 | Setup, slice / top / flat | WNS >= 0 at 888.8 or 833.3 ps; flat func >= +26.5 / +15.1 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 | +19.5 / +36.8 / +29.5 | +15.2 / +17.8 / +18.1 |
 | Hold, slice / top / flat | WNS >= 0; flat >= +8.2 / +6.0 in both modes | +9.9 / +10.5 / +10.2 | +9.1 / +9.5 / +9.4 | +9.9 / +9.85 / +10.2 | +9.1 / +9.5 / +8.0 |
 | Shift mode, flat setup / hold | WNS >= 0; hold as above | +99.6 / +10.2 | +44.9 / +9.4 | +104.6 / +10.2 | +80.9 / +8.0 |
@@ -43,13 +40,13 @@ second column where they are tighter than the specification's.
 | Spine cells, routed (synthesis) | recorded | 35,882 (20,394) | 36,810 (20,852) | 35,812 by ECO (revision A 35,615) | 35,211 by ECO (revision A 34,992) |
 | Spine core chains | lengths differ by at most 1, same parity, every chain shifts | 4 x 1,663, all 21 chains shift | 4 x 1,663, all 21 chains shift | 4 x 1,663 | 4 x 1,663 |
 | Slice tree, typed / measured | within 5 ps | 143.7 / 143.7 | 130.0 / 133.2 | -- | 145.0 / 130.0 (open) |
-| SLVT share, slice / whole unit | <= 35%; unit at most +1 point | 9.6% / 10.8% | 15.2% / 16.0% | 9.6% / 10.9% | 15.2% / 15.3% |
-| Static IR drop, top VDD / VSS | 2% of 0.7 V (slice 1%); at most +0.05 points | 1.16% / 1.24% | 1.20% / 1.18% | 1.12% / 1.33% | 1.31% / 1.46% |
-| Workload power at TT | at most +1% | 146.25 mW (+0.31%) | 153.04 mW (+0.05%) | 145.80 mW | 152.97 mW |
+| SLVT share, slice / whole unit | <= 35%; unit at most +1 point | 9.6% / 10.8% | 15.2% / 16.0% (+0.7) | 9.6% / 10.9% | 15.2% / 15.3% |
+| Static IR drop, top VDD / VSS | 2% of 0.7 V (slice 1%); at most +0.05 points | 1.16% / 1.24% (+0.035 VDD) | 1.20% / 1.18% | 1.12% / 1.33% | 1.31% / 1.46% |
+| Workload power at TT | at most +1% | 146.22 mW (+0.29%) | 153.00 mW (+0.02%) | 145.80 mW | 152.97 mW |
 | Mutants of the top's RTL | at least 85%, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines / branches | at least 90% | 100% / 99.2% | 100% / 99.2% | 100% / 99.2% | 100% / 99.2% |
 | Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 | 24 of 24 | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | 23 of 23 (run 049) | 23 of 23 (run 049) | 22 of 22 | 23 of 24, `slice-tree-estimate` open |
+| Own checks | pass, `signoff/pending` empty | 23 of 23, `signoff/pending` empty | 23 of 23, `signoff/pending` empty | 22 of 22 | 23 of 24, `slice-tree-estimate` open |
 
 The top's two mutant survivors of the default draw (2 and 20) are proved
 equivalent by `make mutant-proofs` (the verification plan, section 6). The
@@ -59,11 +56,15 @@ specification, section 5.1).
 
 ## Status
 
-Release 1.3 is **not yet signed off**: its release runs on commit 9758d60
-have not finished. In run 049 every check of the top's sign-off passed in
-both grades but `levels`, which found the seeded slice's report older than
-revision B's RTL, and every own check passed. `signoff/pending` is empty.
-Release 1.2 (commit f62385a) stays signed off at 1.125 GHz.
+Release 1.3 is **signed off** in both grades: each release run ends in
+SIGNOFF PASS at both levels under the release bars, every own check
+passes, `signoff/pending` is empty, and every bar against release 1.2 is
+met (runs 050 and 051, commit 9758d60, 45 min 40 s and 46 min 19 s side by
+side, both exit 0). The slices' DEF files equal releases 1.0.1 and 1.1
+byte for byte, and the tops' equal those of run 049.
+
+A CI dry run in a fresh clone of commit 9758d60 with an empty `HOME`
+printed `ci: 17 passed, 0 failed` in 7 min 8 s.
 
 Closed in release 1.3:
 - `rtl/` and `tb/` hold revision B: revision A with release 1.2's two
@@ -114,6 +115,18 @@ Open, and known weaknesses:
   plan, section 5).
 - The CI proof of the top's synthesis runs with the glitch check off,
   which was undecided with two clocks.
+- The flat shift setup at 1.2 GHz fell from +80.9 to +44.9 ps, on the
+  path from `rst_n` through the ready gate to `dw2_ready`, which is bound
+  to one functional period in every mode. No bar covers it, and its
+  placement was not looked into.
+- The slice budgets of each grade rest on two routed tops of its first
+  release, and the 1.2 GHz grade's `scan_in` group on an earliest change
+  of 20 ps that the flat check, not the top's flow, holds.
+- The slice's view-writing session reports -1.2 ps of hold at FF on the
+  1.125 GHz slice, timed without the SDC's driving cell. The sign-off,
+  with it, gives +9.9 ps. This was not looked into.
+- The mode views keep the scan flip-flop's own checks, so the `func`
+  views still check `scan_in` and the `shift` views the functional inputs.
 - The design rule deck of the sign-off checks a sample of windows (36 of 180
   on the slice, 173 of 864 on the top).
 - The SRAM's timing (typical view, derated 10%) and power (3 mW) are
@@ -141,6 +154,13 @@ folder or a link to one. The releases are listed below, and in
 | 1.1 (1.2 GHz grade) | fd9b18f | `make signoff GRADE=1200` | 042, 043 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels |
 | 1.2 (revision B by ECO, 1.125 GHz) | f62385a | `make signoff` | 047 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.2 (revision B by ECO, 1.2 GHz) | f62385a | `make signoff GRADE=1200` | 048 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, one own check open |
+| 1.3 (revision B in the RTL, 1.125 GHz) | 9758d60 | `make signoff` | 050 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
+| 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
+
+Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
+(record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). From release
+1.3 on, the tree holds no ECO stage: release 1.2 and earlier are rebuilt
+from their own commits by the commands above.
 
 ## Building
 
