@@ -213,6 +213,72 @@ clock-tree-selftest:
 	grep -q 'FAIL empty spine_flip_flops: 0 sinks' $(CLOCK_DIR)_selftest/empty.log
 	@echo "clock-tree-selftest: the check failed on both bad inputs"
 
+# Clock gates of each level, the share of flip-flops behind them and the
+# clock arrival at SS of gated and ungated flip-flops. The slice is read
+# from its final database, the top from its exported netlist, each with
+# the flow's extracted wires. GATING_SLICE_SPEF=placement times an
+# unrouted slice stage on estimated wires.
+GATING_DIR          = $(OWN_DIR)/clock_gating
+GATING_LEVELS      ?= slice top
+GATING_SLICE_DB    ?= $(SLICE_FINAL)/dbu_slice.odb
+GATING_SLICE_SPEF  ?= $(SLICE_VIEWS)/dbu_slice_SS.spef
+GATING_TOP_NETLIST ?= $(TOP_FINAL)/dbu_top.v
+GATING_TOP_SPEF    ?= $(TOP_FINAL)/dbu_top.spef
+GATING_SLICE_VIEWS ?= $(SLICE_VIEWS)
+
+# $(1) level, $(2) report, further inputs in the environment
+define gating_session
+	GATING_LEVEL=$(1) GATING_GRADE=$(GRADE) GATING_REPORT=$(2) \
+	    $(CHECK_EXE) $(CURDIR)/scripts/clock_gating.tcl > $(basename $(2)).log 2>&1 \
+	    || { tail -n 5 $(basename $(2)).log; echo "clock-gating: $(1) did not run"; exit 1; }
+endef
+
+define gating_slice
+	GATING_SDC=$(CURDIR)/constraints/dbu_slice.sdc GATING_LIBS="$(call slice_libs,SS)" \
+	GATING_DB=$(GATING_SLICE_DB) GATING_SPEF=$(GATING_SLICE_SPEF) \
+	GATING_RC=$(FLOW_SCRIPTS)/slice_rc.tcl PLATFORM_DIR=$(SLICE_PLATFORM) \
+	    $(call gating_session,slice,$(1))
+endef
+
+define gating_top
+	GATING_SDC=$(CURDIR)/constraints/dbu_top.sdc \
+	GATING_LIBS="$(call top_libs,SS) $(GATING_SLICE_VIEWS)/dbu_slice_SS.lib" \
+	GATING_LEFS="$(PLATFORM_LEFS) $(GATING_SLICE_VIEWS)/dbu_slice.lef" \
+	GATING_NETLIST=$(GATING_TOP_NETLIST) GATING_SPEF=$(GATING_TOP_SPEF) \
+	    $(call gating_session,top,$(1))
+endef
+
+.PHONY: clock-gating clock-gating-selftest
+clock-gating:
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
+	$(if $(filter slice,$(GATING_LEVELS)),$(call gating_slice,$(GATING_DIR)/slice.rpt))
+	$(if $(filter top,$(GATING_LEVELS)),$(call gating_top,$(GATING_DIR)/top.rpt))
+	for level in $(GATING_LEVELS); do \
+	    echo "== $$level"; cat $(GATING_DIR)/$$level.rpt; \
+	done > $(GATING_DIR)/clock_gating.rpt
+	@cat $(GATING_DIR)/clock_gating.rpt
+	@echo "clock-gating: $(GATING_DIR)/clock_gating.rpt, figures only"
+
+# The script must stop on a missing SPEF and on a top netlist in which one
+# flip-flop's clock pin is left open, and write no report for either.
+GATING_TEST = $(GATING_DIR)_selftest
+
+clock-gating-selftest:
+	rm -rf $(GATING_TEST) && mkdir -p $(GATING_TEST)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-gating \
+	    GATING_DIR=$(GATING_TEST)/missing GATING_LEVELS=top GATING_TOP_SPEF=$(GATING_TEST)/missing.spef \
+	    > $(GATING_TEST)/missing.log 2>&1
+	grep -q 'missing or empty input .*missing.spef' $(GATING_TEST)/missing/top.log
+	awk '!done && /^ *(SDFH|DFFH)[^ ]* / {open = 1} open && sub(/[.]CLK[(][^)]*[)],?/, "") {open = 0; done = 1} {print}' \
+	    $(GATING_TOP_NETLIST) > $(GATING_TEST)/open_clock.v
+	test $$(grep -c '[.]CLK(' $(GATING_TEST)/open_clock.v) -eq $$(( $$(grep -c '[.]CLK(' $(GATING_TOP_NETLIST)) - 1 ))
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-gating \
+	    GATING_DIR=$(GATING_TEST)/open_clock GATING_LEVELS=top GATING_TOP_NETLIST=$(GATING_TEST)/open_clock.v \
+	    > $(GATING_TEST)/open_clock.log 2>&1
+	grep -q 'is not connected' $(GATING_TEST)/open_clock/top.log
+	test ! -e $(GATING_TEST)/missing/top.rpt && test ! -e $(GATING_TEST)/open_clock/top.rpt
+	@echo "clock-gating-selftest: the script failed on both bad inputs"
+
 # Each grade's layout SDC types the slice's clock tree at SS, from the
 # budget file that both SDCs source. It must lie within 5 ps of the tree measured on the final layouts: the late
 # arrival at the slice's reference register, flat, less the late arrival
@@ -343,7 +409,8 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 # share and its self-test read the final netlists.
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest utilization utilization-selftest \
-             clock-tree clock-tree-selftest xcheck-final xcheck-final-selftest \
+             clock-tree clock-tree-selftest clock-gating clock-gating-selftest \
+             xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
              mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest \
              slice-tree-estimate slice-tree-estimate-selftest top-equiv top-equiv-selftest
