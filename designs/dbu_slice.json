@@ -3,6 +3,7 @@
   "files": [
     "rtl/dbu_pkg.sv",
     "rtl/dbu_slot_pkg.sv",
+    "rtl/dbu_clock_gate.sv",
     "rtl/dbu_sram.sv",
     "rtl/dbu_ecc_enc.sv",
     "rtl/dbu_ecc_dec.sv",
@@ -31,7 +32,6 @@
     "files": [
       "rtl/dbu_sync.sv",
       "rtl/dbu_reset_sync.sv",
-      "rtl/dbu_clock_gate.sv",
       "rtl/dbu_hash.sv",
       "rtl/dbu_port_in.sv",
       "rtl/dbu_voq.sv",
