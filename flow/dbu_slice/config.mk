@@ -101,6 +101,12 @@ export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/place_checks.tcl
 # apart from the registers. After it each SRAM gets a buffer level with the
 # register tree's leaf buffers.
 export PRE_CTS_TCL            = $(HOOKS)/slice_cts_pre.tcl
+
+# Each clock gate is copied for every cluster of its flip-flops that lies
+# more than the gap (um) from the others, and stands among them. A group
+# of fewer loads joins the nearest cluster.
+export GATE_CLONE_GAP         = 20
+export GATE_CLONE_MIN_LOADS   = 4
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # The port budgets count from the mean clock arrival, so timing is repaired

@@ -107,6 +107,11 @@ export TOP_CLOCK_SLICE_CELL   = BUFx24_ASAP7_75t_SL
 export TOP_CLOCK_TRUNK_STEP   = 60.0
 export TOP_CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -max_sink_slew 70
 
+# Clock gates are copied for far clusters of their flip-flops, as in the
+# slice (gate_clone.tcl).
+export GATE_CLONE_GAP         = 20
+export GATE_CLONE_MIN_LOADS   = 4
+
 # Buffers that delay a slice clock pin, and how near its registers must come
 # to the spine's (ps)
 export TOP_CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L

@@ -9,29 +9,39 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Leaf nets of the register tree, each with the place of its driver
+# Leaf nets of the register tree, each with the place of its driver. The
+# tree is followed from the clock port through buffers alone, so that the
+# SRAMs stand level with the ungated flip-flops, never behind a gate.
 set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    continue
+set nets   [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set flip_flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      incr flip_flops
+    }
   }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  set net [$clock_pin getNet]
-  if {[dict exists $leaves [$net getName]]} {
+  if {$flip_flops == 0} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       lassign [[$iterm getInst] getLocation] x y
       dict set leaves [$net getName] [list $net $x $y]
     }
   }
 }
 if {[dict size $leaves] == 0} {
-  error "slice_cts_post: no leaf net of the clock tree found"
+  error "slice_cts_post: no ungated leaf net of the clock tree found"
 }
 
 # Each SRAM gets a buffer of its own beside its clock pin, of the same cell

@@ -1,5 +1,5 @@
 # ============================================================================
-# slice_cts_pre.tcl : SRAM clock pins off the clock net
+# slice_cts_pre.tcl : SRAM clock pins off, clock gates cloned
 # ============================================================================
 
 # The tree builder puts macros on a tree of their own, which clocked SRAMs
@@ -24,3 +24,11 @@ if {[llength $::slice_sram_clocks] != 4} {
   error "slice_cts_pre: found [llength $::slice_sram_clocks] SRAM clock pins, expected 4"
 }
 puts "slice_cts_pre: SRAM clock pins detached: $::slice_sram_clocks"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] gate_clone.tcl]
+gate_clone_run
+detailed_placement

@@ -158,9 +158,14 @@ foreach name $::clock_trunk_cells {
 # Trees
 # ----------------------------------------------------------------------------
 
-# The trees behind the clock gates are built first, so that the spine tree
-# is balanced against each gate and its own tree. Built together, the
+# Gates are copied for far clusters of their flip-flops and placed among
+# them. The trees behind the gates are then built first, so that the spine
+# tree is balanced against each gate and its own tree. Built together, the
 # gated registers came about 150 ps after the others.
+source [file join [file dirname [info script]] gate_clone.tcl]
+gate_clone_run
+detailed_placement
+
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
