@@ -92,6 +92,13 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/place_checks.tcl
 
+# The repair of slew and load may upsize any cell. Cells whose paths keep
+# more than REPAIR_GUARD_SLACK ps of setup slack at SS are set dont_touch
+# for the repairs after placement, after the tree and at global route.
+export REPAIR_GUARD_SLACK     = 60
+export PRE_RESIZE_TCL         = $(HOOKS)/guard_set.tcl
+export POST_RESIZE_TCL        = $(HOOKS)/guard_free.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -133,6 +140,10 @@ export SETUP_SLACK_MARGIN     = 15
 export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_REPORT_METRICS    = 1
 export PRE_FINAL_REPORT_TCL   = $(HOOKS)/slice_final_pre.tcl
+
+# Repair at global route under the same guard
+export PRE_GLOBAL_ROUTE_TCL   = $(HOOKS)/guard_set.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(HOOKS)/guard_free.tcl
 
 # ----------------------------------------------------------------------------
 # Speed grade

@@ -111,7 +111,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+source [file join [file dirname [info script]] slack_guard.tcl]
+slack_guard_set
 repair_timing_helper
+slack_guard_release
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

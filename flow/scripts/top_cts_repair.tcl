@@ -138,7 +138,10 @@ report_clock_latency -include_internal_latency -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] slack_guard.tcl]
+slack_guard_set
 repair_timing_helper
+slack_guard_release
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
