@@ -107,9 +107,14 @@ proc gate_behind {pin} {
 
 # Flip-flops of every clock, without the SRAMs, the slices and the gates
 set flip_flops {}
+set srams      {}
 foreach pin [get_pins -quiet [all_registers -clock_pins]] {
   set cell [ref_name $pin]
-  if {[string match fakeram* $cell] || [string match dbu_slice* $cell] || [string match ICG* $cell]} {
+  if {[string match fakeram* $cell]} {
+    lappend srams $pin
+    continue
+  }
+  if {[string match dbu_slice* $cell] || [string match ICG* $cell]} {
     continue
   }
   lappend flip_flops $pin
@@ -184,6 +189,7 @@ proc statistics {values} {
             [format %.1f $low] [format %.1f $high] [format %.1f [expr {$high - $low}]]]
 }
 
+set sram_row    [statistics [arrivals $srams]]
 set gated_row   [statistics [arrivals $gated]]
 set ungated_row [statistics [arrivals $ungated]]
 if {[lindex $ungated_row 0] == 0} {
@@ -213,8 +219,10 @@ puts $channel [format "%-24s %s" gated_flip_flops $gated_count]
 puts $channel [format "%-24s %s" gated_share_percent $share]
 puts $channel [format "%-24s %s" gated_minus_ungated $offset]
 puts $channel [format "%-10s %7s %8s %8s %8s %8s %8s" set sinks mean sigma min max range]
-foreach name {gated ungated} row [list $gated_row $ungated_row] {
-  puts $channel [format "%-10s %7s %8s %8s %8s %8s %8s" $name {*}$row]
+foreach name {gated ungated sram} row [list $gated_row $ungated_row $sram_row] {
+  if {$name ne "sram" || [llength $srams]} {
+    puts $channel [format "%-10s %7s %8s %8s %8s %8s %8s" $name {*}$row]
+  }
 }
 close $channel
 
