@@ -30,10 +30,11 @@ set ::DBU_GRADE $grade
 # ----------------------------------------------------------------------------
 
 # The slice is read from its database, the top from its exported netlist
-# with the slice's timing view. GATING_SPEF names the extracted wires, or
+# with the slice's timing view, or from a stage's database where
+# GATING_DB is given. GATING_SPEF names the extracted wires, or
 # "placement" for wires estimated from the placement of an unrouted stage.
 set spef [input GATING_SPEF]
-if {$level eq "slice"} {
+if {$level eq "slice" || ([info exists ::env(GATING_DB)] && $::env(GATING_DB) ne "")} {
   foreach library [input GATING_LIBS] {
     read_liberty [input_file $library]
   }
