@@ -135,7 +135,7 @@ foreach {clock first count} $::env(SCAN_PLAN) {
     set length [expr {$stop - $start + 1}]
     if {$length % 2} {
       set tail [odb::dbInst_create $block $inverter "scan_tail_$port"]
-      set tail_net [odb::dbNet_create $block "scan_tail_$port"]
+      set tail_net [odb::dbNet_create $block "scan_tail_${port}_out"]
       [$tail findITerm A] connect $previous
       [$tail findITerm Y] connect $tail_net
       set last [lindex $ordered $stop 2]
