@@ -524,6 +524,17 @@ figure that the stage does not give.
      - 0
      - 0
      - 5,290
+   * - 052
+     - 2026-12-23
+     - 9758d60
+     - slice and top, both grades
+     - power baseline of release 1.3 from runs 050 and 051 (logic power 47.550 and 51.188 mW, targets 40.417 and 43.509 mW) and register activity of the RTL workload run (record 052)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2 Releases
 ==========
