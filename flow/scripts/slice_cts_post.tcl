@@ -48,6 +48,7 @@ if {[dict size $leaves] == 0} {
 # as the nearest leaf buffer and fed by that buffer's input net, so that it
 # stands level with the leaves. On the leaf net itself, 30 um away, the
 # SRAMs were clocked 60 ps after the registers.
+set ::sram_leaf_nets [dict create]
 set index 0
 foreach entry $::slice_sram_clocks {
   lassign $entry name old_net
@@ -73,6 +74,7 @@ foreach entry $::slice_sram_clocks {
       set leaf_driver [$iterm getInst]
     }
   }
+  dict set ::sram_leaf_nets $index $best
   set parent [[$leaf_driver findITerm A] getNet]
   if {$parent eq "NULL"} {
     error "slice_cts_post: leaf buffer [$leaf_driver getName] has no input net"
@@ -102,6 +104,75 @@ detailed_placement
 # The SDC is read again with the tree built, so that the port delays count
 # from the registers' mean clock arrival.
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock feeds by arrival
+# ----------------------------------------------------------------------------
+
+# With most flip-flops behind gates the ungated leaves are few and far
+# apart, and a buffer fed beside the nearest one clocked the SRAMs 25 to
+# 40 ps after the flip-flops. Each SRAM buffer is therefore tried on its
+# leaf net and on every buffered net above it, and keeps the feed whose
+# arrival at SS comes nearest the flip-flops' mean. The clock port's own
+# net is left out: four SRAM buffers on it delayed the whole tree by
+# 100 ps.
+set flop_pins {}
+foreach pin [get_pins [all_registers -clock [get_clocks clk] -clock_pins]] {
+  if {![string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+    lappend flop_pins $pin
+  }
+}
+proc mean_flop_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set index 0
+foreach entry $::slice_sram_clocks {
+  set name   [lindex $entry 0]
+  set buffer [$block findInst "sram_clock_buffer_$index"]
+  set input  [$buffer findITerm A]
+  set feed   [$input getNet]
+
+  # Leaf net under the feed, then the feed and the nets above it
+  set candidates [list [dict get $::sram_leaf_nets $index]]
+  set net $feed
+  while {$net ne "NULL"} {
+    set above "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend candidates $net
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $above
+  }
+
+  set best ""
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set target  [mean_flop_arrival $flop_pins]
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $best_target)} {
+      set best $net
+      set best_arrival $arrival
+      set best_target  $target
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "slice_cts_post: %-32s fed from %s, %.1f ps against the flip-flops' %.1f ps" \
+          $name [$best getName] $best_arrival $best_target]
+  incr index
+}
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
