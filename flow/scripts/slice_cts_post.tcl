@@ -9,6 +9,32 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
+# Whether a clock net is reached from the clock port through buffers alone.
+# Leaves behind a clock gate are left out, because an SRAM hung there would
+# be clocked only while the gate is open.
+proc ungated_clock_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Leaf nets of the register tree, each with the place of its driver
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -20,7 +46,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$clock_pin getNet]
-  if {[dict exists $leaves [$net getName]]} {
+  if {[dict exists $leaves [$net getName]] || ![ungated_clock_net $net]} {
     continue
   }
   foreach iterm [$net getITerms] {
