@@ -121,3 +121,22 @@ foreach {group direction patterns func shift floor} $port_budgets {
         set_output_delay {*}$core -min 0       $ports
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate test enables, layout mode
+# ----------------------------------------------------------------------------
+
+# Both sign-off modes hold scan_en by case analysis, so its arcs into the
+# clock gates' test enables are never timed there. The layout mode leaves
+# scan_en free only so that the scan paths get hold repair. Its setup into
+# a gate, which is clocked a gate's delay ahead of the flip-flops, would
+# otherwise be repaired against the functional period it never runs at.
+if {$mode eq "layout"} {
+    set gate_test_enables {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        lappend gate_test_enables [get_pins [get_property $gate full_name]/SE]
+    }
+    if {[llength $gate_test_enables]} {
+        set_false_path -setup -from [get_ports scan_en] -to $gate_test_enables
+    }
+}
