@@ -38,6 +38,17 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Whether a flip-flop's clock comes straight from a clock gate
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Driver chain left without loads, removed back to its source
 proc remove_unloaded {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -113,6 +124,23 @@ foreach {clock first count} $::env(SCAN_PLAN) {
     set port  [expr {$first + $chain}]
     set start [expr {$chain * $total / $count}]
     set stop  [expr {($chain + 1) * $total / $count - 1}]
+
+    # A chain ends on a free-running flip-flop, the one nearest its end. A
+    # gated one is clocked later by its gate and tree, and the scan output
+    # then misses its functional budget.
+    for {set index $stop} {$index >= $start} {incr index -1} {
+      if {![behind_gate [lindex $ordered $index 2]]} {
+        break
+      }
+    }
+    if {$index < $start} {
+      error "scan_stitch: chain $port has no flip-flop outside a clock gate"
+    }
+    if {$index != $stop} {
+      set last    [lindex $ordered $index]
+      set ordered [lreplace $ordered $index $index]
+      set ordered [linsert $ordered $stop $last]
+    }
     set scan_in  [$block findBTerm "scan_in\[$port\]"]
     set scan_out [$block findBTerm "scan_out\[$port\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
