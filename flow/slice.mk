@@ -86,19 +86,24 @@ $(SLICE_ECO_DB): $(SLICE_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/slice_eco.tcl
 	FLOW_SLOW_LIBS="$(call slice_libs,SS)" FLOW_FAST_LIBS="$(call slice_libs,FF)" \
 	FLOW_OUT=$@ FLOW_REPORTS=$(SLICE_REPORTS) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_HOLD_MARGIN=5 FLOW_SETUP_SWAP=$(SLICE_SETUP_SWAP) \
+	FLOW_INTERNAL_MARGIN=$(SLICE_INTERNAL_MARGIN) \
 	    $(call slice_session,$<,slice_eco.tcl) > $(SLICE_REPORTS)/6_2_eco.log 2>&1 \
 	    || { tail -n 30 $(SLICE_REPORTS)/6_2_eco.log; exit 1; }
 	grep -E '^slice_eco' $(SLICE_REPORTS)/6_2_eco.log
 
-# The 1.2 GHz grade always takes the round, in which failing setup paths
-# are also swapped to SLVT.
+# The slice's internal paths are held 5 ps above the grade's flat setup bar
+# (+26.5 and +15.1 ps), for the small difference between the slice timed
+# alone and timed flat.
 ifeq ($(GRADE),1200)
+SLICE_INTERNAL_MARGIN = 20.1
+else
+SLICE_INTERNAL_MARGIN = 31.5
+endif
+
+# Both grades take the round, in which failing setup paths and internal
+# paths under their margin are also swapped to SLVT.
 SLICE_SETUP_SWAP = 1
 SLICE_LAST_DB    = $(SLICE_ECO_DB)
-else
-SLICE_SETUP_SWAP = 0
-SLICE_LAST_DB    = $(if $(wildcard $(SLICE_ECO_DB)),$(SLICE_ECO_DB),$(SLICE_RESULTS)/6_final.odb)
-endif
 
 slice-final: $(SLICE_FINAL)/dbu_slice.gds
 

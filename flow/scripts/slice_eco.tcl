@@ -52,12 +52,22 @@ foreach inst [$block getInsts] {
 # enables are left alone, because only the layout mode times them at the
 # functional period. The pass repeats until no path fails or nothing is
 # left to swap.
+#
+# Paths between the slice's own registers and SRAMs are held to
+# FLOW_INTERNAL_MARGIN instead of zero, because flat timing judges them
+# against the grade's flat bar, which no port budget covers.
 proc func_setup_paths {} {
+  set internal_margin [expr {[info exists ::env(FLOW_INTERNAL_MARGIN)] ? $::env(FLOW_INTERNAL_MARGIN) : 0.0}]
   set found {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max [expr {max(0.0, $internal_margin)}]] {
     set start [get_full_name [[[$path path] start_path] pin]]
     set end   [get_full_name [$path pin]]
     if {$start in {scan_en test_mode} || [string match */SE $end]} {
+      continue
+    }
+    set internal [expr {[string first / $start] >= 0 && [string first / $end] >= 0}]
+    if {[$path slack] >= 0.0 && !$internal} {
       continue
     }
     lappend found $path
