@@ -75,8 +75,12 @@ proc func_setup_paths {} {
   return $found
 }
 
+# The swap judges func mode, with scan_en and test_mode held off as sign-off
+# holds them. In the layout mode their paths to the scan enables fill the
+# list of failing ends and hide the functional ones.
 set swapped 0
 if {[info exists ::env(FLOW_SETUP_SWAP)] && $::env(FLOW_SETUP_SWAP)} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   for {set pass 1} {$pass <= 10} {incr pass} {
     set paths [func_setup_paths]
     set count 0
@@ -109,6 +113,7 @@ if {[info exists ::env(FLOW_SETUP_SWAP)] && $::env(FLOW_SETUP_SWAP)} {
       break
     }
   }
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 puts "slice_eco: $swapped cells swapped to SLVT on failing paths"
 
