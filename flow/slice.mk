@@ -91,13 +91,14 @@ $(SLICE_ECO_DB): $(SLICE_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/slice_eco.tcl
 	    || { tail -n 30 $(SLICE_REPORTS)/6_2_eco.log; exit 1; }
 	grep -E '^slice_eco' $(SLICE_REPORTS)/6_2_eco.log
 
-# The slice's internal paths are held 5 ps above the grade's flat setup bar
-# (+26.5 and +15.1 ps), for the small difference between the slice timed
-# alone and timed flat.
+# The slice's internal paths are held above the grade's flat setup bar
+# (+26.5 and +15.1 ps) in the ECO's own timing, which reads them about 4 ps
+# worse than sign-off. The 1.125 GHz grade keeps 1 ps over its bar, because
+# its SLVT share lies close to its limit, and the 1.2 GHz grade 5 ps.
 ifeq ($(GRADE),1200)
 SLICE_INTERNAL_MARGIN = 20.1
 else
-SLICE_INTERNAL_MARGIN = 31.5
+SLICE_INTERNAL_MARGIN = 27.5
 endif
 
 # Both grades take the round, in which failing setup paths and internal
