@@ -174,17 +174,19 @@ mutant-equiv-selftest: $(BUILD)/proofs/dbu_arm_order_bad.sv $(BUILD)/proofs/dbu_
 # Simulation and lint
 # ----------------------------------------------------------------------------
 
-SIM_DIR       := $(BUILD)/sim
+SIM_DIR       ?= $(BUILD)/sim
 SIM_MODELS    ?= $(wildcard sim/*.sv)
 SIM_TIMESCALE ?= 1ns/1ps
+SIM_FILES     ?= $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES)
 
 # Every run of the bench, each in a log of its own. A run passes when the
 # simulator exits 0 and its last line is BENCH PASS, with no BENCH FAIL.
 # Files without a timescale get sign-off's 1ns/1ps, because the bench's
-# clock delays are fractions of a nanosecond.
+# clock delays are fractions of a nanosecond. SIM_FILES may add checkers
+# bound into the RTL, or name a copy of it.
 sim:
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(SIM_DIR)/files.f
+	@printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
 	@test -s $(SIM_DIR)/runs.txt || { echo "sim: the bench lists no run"; exit 1; }
 	@failed=0; \
