@@ -46,6 +46,7 @@ include flow/handoff.mk
 -include model/model.mk
 -include flow/budget.mk
 -include flow/proofs.mk
+-include flow/power_checks.mk
 
 .PHONY: all ci signoff clean-signoff
 all: slice-place top-place
