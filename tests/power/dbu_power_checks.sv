@@ -283,6 +283,96 @@ module dbu_req_fifo_power_checks #(
 endmodule
 
 // ----------------------------------------------------------------------------
+// Port queue
+// ----------------------------------------------------------------------------
+
+// An entry loads only with a push at the write pointer, which is kept here
+// from push alone.
+module dbu_voq_power_checks #(
+  parameter int WIDTH = 44,
+  parameter int DEPTH = 2
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic push
+);
+
+  logic [DEPTH-1:0]            entry_enable;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [$clog2(DEPTH)-1:0]    write_pointer;
+  logic [DEPTH-1:0]            load;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry_tap
+    assign entry_enable[k] = gen_entry[k].u_clock_gate.enable;
+    assign entry[k]        = gen_entry[k].data_q;
+    assign load[k]         = push && write_pointer == k;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (push) begin
+      write_pointer <= write_pointer == DEPTH - 1 ? '0 : write_pointer + 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry_check
+    dbu_power_hold #(.CHECK("queue_entry_hold"), .WIDTH(WIDTH)) u_hold (
+      .clk (clk), .active (rst_n), .load (load[k]), .value (entry[k])
+    );
+
+    dbu_power_gate #(.CHECK("queue_entry_gate")) u_gate (
+      .clk (clk), .active (rst_n), .update (load[k]), .enable (entry_enable[k])
+    );
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Counter snapshot
+// ----------------------------------------------------------------------------
+
+// A snapshot is taken in the cycle before its acknowledge rises, so these
+// checks run one cycle behind, on delayed copies. The snapshot also clears
+// in reset.
+module dbu_counters_power_checks
+  import dbu_pkg::*;
+#(
+  localparam int SNAPSHOT_W = 8 * 32 + 2 * (1 + 3 + SET_W)
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic                  snap_ack,
+  input logic                  snapshot_enable,
+  input logic [SNAPSHOT_W-1:0] snapshot
+);
+
+  logic                  last_rst_n = 1'b0;
+  logic                  last_ack;
+  logic                  last_enable;
+  logic [SNAPSHOT_W-1:0] last_snapshot;
+  logic                  taken;
+
+  always @(posedge clk) begin
+    last_rst_n    <= rst_n;
+    last_ack      <= snap_ack;
+    last_enable   <= snapshot_enable;
+    last_snapshot <= snapshot;
+  end
+
+  assign taken = !last_ack && snap_ack;
+
+  dbu_power_hold #(.CHECK("snapshot_hold"), .WIDTH(SNAPSHOT_W)) u_hold (
+    .clk (clk), .active (last_rst_n), .load (taken), .value (last_snapshot)
+  );
+
+  dbu_power_gate #(.CHECK("snapshot_gate")) u_gate (
+    .clk (clk), .active (1'b1), .update (!last_rst_n || taken), .enable (last_enable)
+  );
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binding
 // ----------------------------------------------------------------------------
 
@@ -321,4 +411,19 @@ bind dbu_req_fifo dbu_req_fifo_power_checks #(.WIDTH (WIDTH)) u_power_checks (
   .reset (reset),
   .push  (push),
   .pop   (pop)
+);
+
+bind dbu_voq dbu_voq_power_checks #(.WIDTH (WIDTH), .DEPTH (DEPTH)) u_power_checks (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .push  (push)
+);
+
+bind dbu_counters dbu_counters_power_checks u_power_checks (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .snap_ack        (snap_ack),
+  .snapshot_enable (u_snap_clock_gate.enable),
+  .snapshot        ({snap_count_q, snap_record_valid_q, snap_record_bank_q, snap_record_set_q,
+                     snap_record_corrected_valid_q, snap_record_corrected_bank_q, snap_record_corrected_set_q})
 );
