@@ -1136,3 +1136,150 @@ second, ``u_core_reset_sync`` has a third stage, which releases the core
 one edge late, and the same checks reported edge 266 (49 errors). The
 unchanged RTL passes the same run.
 
+
+9 Power checks
+==============
+
+Release 1.4 loads many register groups through clock gates and enables
+each SRAM only when it is read or written. These enables serve power
+alone, and every port shows the same transfers with a gate held open, so
+the bench cannot see a fault in them. Checker modules in
+``tests/power/dbu_power_checks.sv`` are bound to the RTL modules with
+``bind`` and judge the enables from inside while the bench runs. Neither
+the RTL nor the bench is changed.
+
+Every check samples at the rising edge of ``clk`` the values of the cycle
+before it and reports a failure with ``$error`` and the check's name. A
+check judges no cycle in which its block's reset is asserted, except the
+sweep, wake vector and snapshot gates, whose groups load in reset. The
+bench's ``$assertoff`` holds all of them off until the reset has acted,
+as for the design's own assertions (section 5). Where a group's update
+can only be seen a cycle later, as the grant of a spill entry or the
+taking of a snapshot, that check runs one cycle behind on delayed copies.
+
+9.1 Checks
+----------
+
+Three rules are checked. An SRAM is enabled only in a cycle with a read
+or a write, and is enabled and written in each of the 256 cycles of the
+reset sweep. A payload register keeps its value across an edge at which
+its load was low. A clock gate's enable is low in a cycle in which its
+group would not change. The checks are listed below with the condition
+under which each group may change. The sweep is counted by the checker
+from the reset, and the FIFO and queue pointers are kept by the checker
+from the push and pop pins, apart from the design's own registers.
+
+.. list-table:: Power checks
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Check
+     - Block
+     - Group and the cycles in which it may change
+   * - ``bank_sram_idle``
+     - ``dbu_bank``
+     - Enable of SRAM a and of SRAM b, with an issued request, a sweep
+       cycle or a write-back write of that SRAM
+   * - ``bank_sram_sweep``
+     - ``dbu_bank``
+     - Enable and write of both SRAMs, high in every sweep cycle
+   * - ``bank_match_hold``, ``bank_match_gate``
+     - ``dbu_bank``
+     - Match stage payload (``mt_fires`` to ``mt_same_set``), at issue
+   * - ``bank_write_back_hold``, ``bank_write_back_gate``
+     - ``dbu_bank``
+     - Write-back payload (``wb_status`` to ``wb_corrected``), with
+       ``mt_valid``
+   * - ``bank_sweep_gate``
+     - ``dbu_bank``
+     - Sweep count, in reset and in sweep cycles
+   * - ``spill_key_hold``, ``spill_key_gate``
+     - ``dbu_spill``
+     - Key of each entry, in the cycle in which the entry is granted
+       (its valid bit rises at the next edge)
+   * - ``spill_found_hold``, ``spill_found_gate``
+     - ``dbu_spill``
+     - Search result of each bank, with that bank's ``search_valid``
+   * - ``wake_vector_gate``
+     - ``dbu_wake_vec``
+     - Wake vector, in reset, with a wake or while the vector is set
+   * - ``fifo_entry_hold``, ``fifo_entry_gate``
+     - ``dbu_req_fifo``
+     - Each entry, when it is at the write pointer and the FIFO is not
+       full. The FIFO's valid is an input pin, so this group is the one
+       exception to the payload rule.
+   * - ``queue_entry_hold``, ``queue_entry_gate``
+     - ``dbu_voq``
+     - Each entry, with a push at the write pointer
+   * - ``snapshot_hold``, ``snapshot_gate``
+     - ``dbu_counters``
+     - Counter snapshot and records, in reset and in the cycle in which
+       a snapshot is taken (its acknowledge rises at the next edge)
+
+In a cycle with the bank's reset asserted the sweep count is held at 0,
+so each SRAM is enabled and written at row 0. Those cycles are not
+judged.
+
+9.2 Running the checks
+----------------------
+
+``make power-checks`` runs all 12 runs of the bench with the checkers
+bound, first in the project's simulator and then in Verilator, which the
+sign-off uses. A run passes only when it ends with ``BENCH PASS`` and
+exits 0 with no ``$error`` and no failed assertion. Both sets run even
+after a failure. The Verilator build takes about 6 minutes on 4 threads.
+
+``make power-checks-selftest`` applies each mutant of
+``tests/power/mutants.tsv`` to a copy of the RTL in the build folder and
+runs all 12 runs in the simulator. A mutant passes the self-test when a
+run fails and the check that the table names is among the checks that
+failed. The first mutant is also built and run in Verilator, which must
+fail its check too. Every check is named by one mutant. A gate mutant
+ties the gate's enable to 1, and a payload mutant clocks the group from
+``clk`` with its gate left in place, so that only the hold check sees it.
+
+The self-test's mutants are listed below with the checks that failed and
+the runs that failed, in the simulator on commit 52d84ed (the slice's 14)
+and on the commit after it (the spine's 4). Bench gives the runs that the
+bench itself ended with ``BENCH FAIL``. Verilator failed
+``bank_sram_idle`` on ``sram_enable_on`` in the ``latency`` run.
+
+======================== ====================== ===== ===== ==========================================
+Mutant                   Check                  Runs  Bench Checks failed (runs)
+======================== ====================== ===== ===== ==========================================
+sram_enable_on           bank_sram_idle         12    1     bank_sram_idle (12)
+sram_sweep_dropped       bank_sram_sweep        12    12    bank_sram_sweep (12), bank_sram_idle (12),
+                                                            wake_vector_gate (8)
+match_gate_open          bank_match_gate        12    0     bank_match_gate (12), bank_match_hold (12)
+match_payload_free       bank_match_hold        12    0     bank_match_hold (12)
+write_back_gate_open     bank_write_back_gate   12    0     bank_write_back_gate (12),
+                                                            bank_write_back_hold (12)
+write_back_payload_free  bank_write_back_hold   12    0     bank_write_back_hold (12)
+sweep_gate_open          bank_sweep_gate        12    12    bank_sweep_gate (12), bank_sram_idle (12)
+spill_key_gate_open      spill_key_gate         12    6     spill_key_gate (12), spill_key_hold (12)
+spill_key_free           spill_key_hold         12    6     spill_key_hold (12)
+spill_found_gate_open    spill_found_gate       12    0     spill_found_gate (12), spill_found_hold (7)
+spill_found_free         spill_found_hold       7     0     spill_found_hold (7)
+wake_vector_gate_open    wake_vector_gate       12    0     wake_vector_gate (12)
+fifo_entry_gate_open     fifo_entry_gate        12    12    fifo_entry_gate (12), fifo_entry_hold (12)
+fifo_entry_free          fifo_entry_hold        12    12    fifo_entry_hold (12)
+queue_entry_gate_open    queue_entry_gate       12    11    queue_entry_gate (12), queue_entry_hold (12)
+queue_entry_free         queue_entry_hold       12    11    queue_entry_hold (12)
+snapshot_gate_open       snapshot_gate          12    4     snapshot_gate (12), snapshot_hold (12)
+snapshot_free            snapshot_hold          12    4     snapshot_hold (12)
+======================== ====================== ===== ===== ==========================================
+
+9.3 Limits
+----------
+
+The sign-off's mutant runs read the RTL flattened into one module, so
+the checkers bind to nothing there. With the checks given as an extra
+bench in a copy of the top's sign-off configuration, the sign-off
+accepted it and built it, but no run printed a power check and the
+figures were those of the bench alone (28 of 30 and 20 of 20 caught,
+survivors 2 and 20 as in section 6). The power checks therefore run only
+through ``make power-checks``.
+
+The spine's request payload, counter, arm order and ready map gates of
+release 1.4 are not yet checked. Only the port queue entries and the
+counter snapshot, which were gated before, are.
