@@ -345,3 +345,53 @@ top-equiv-selftest:
 	$(call top_equiv_job,$(TOP_EQ_DIR)_selftest/job,$(TOP_EQ_DIR)_selftest/swapped.v,1)
 	@grep -q 'NOT-EQUIVALENT' $(TOP_EQ_DIR)_selftest/job/layout.out
 	@echo "top-equiv-selftest: the job failed on the swapped gate"
+
+# ----------------------------------------------------------------------------
+# Equivalence with release 1.3
+# ----------------------------------------------------------------------------
+
+# The current RTL is proved against release 1.3's RTL from a reset, with
+# every input free after it, scan_en and test_mode held at 0, and each
+# side built under the port wrapper of tests/equiv (tools/eqcheck_release.sh).
+# Both sides take the masked SRAM wrapper, whose macro stays a black box.
+# The release's sources are read from git at each run.
+RELEASE_COMMIT  ?= 9758d60
+RELEASE_EQ_DIR  := $(BUILD)/eqcheck/release
+RELEASE_WALL    ?= 1200
+RELEASE_THREADS ?= 3
+YOSYS           ?= yosys
+RELEASE_MASKED  := tests/equiv/dbu_sram_masked.sv
+SLICE_EQ_RTL     = $(filter-out rtl/dbu_sram.sv,$(SLICE_RTL)) $(RELEASE_MASKED) tests/equiv/dbu_slice_ports.sv
+EQ_RELEASE       = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) YOSYS=$(YOSYS) THREADS=$(RELEASE_THREADS) \
+                   WALL=$(RELEASE_WALL) LIBS="$(SS_LIBS) $(SRAM_LIB)" LIB_LIST="$(LIB_LIST)" \
+                   tools/eqcheck_release.sh
+
+# $(1) design description, $(2) folder. The release's files of that
+# description are written to $(2), and their paths are echoed, with the
+# SRAM wrapper left out.
+release_sources = mkdir -p $(2) && for file in $$(git show $(RELEASE_COMMIT):$(1) \
+	    | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+	    [ "$$file" = rtl/dbu_sram.sv ] && continue; \
+	    git show $(RELEASE_COMMIT):$$file > $(2)/$$(basename $$file) || exit 1; \
+	    echo $(2)/$$(basename $$file); done
+
+.PHONY: equiv-release-slice equiv-release-slice-selftest
+
+equiv-release-slice:
+	@golden="$$($(call release_sources,designs/dbu_slice.json,$(RELEASE_EQ_DIR)/rtl-$(RELEASE_COMMIT)))" || exit 1; \
+	RESET='{rst_n: 0}' RESET_CYCLES=2 CLOCKS="['clk']" $(EQ_RELEASE) $(RELEASE_EQ_DIR)/slice dbu_slice_ports 0 \
+	    -- $$golden $(RELEASE_MASKED) tests/equiv/dbu_slice_ports.sv -- $(SLICE_EQ_RTL)
+
+# The bad input shortens the SRAM sweep after reset from 256 sets to 4 in
+# a copy of the current bank, so init_done rises and requests are answered
+# some 250 cycles early. The job must end NOT-EQUIVALENT with exit 1.
+RELEASE_BAD_DIR := $(RELEASE_EQ_DIR)/bad_rtl
+
+equiv-release-slice-selftest:
+	@golden="$$($(call release_sources,designs/dbu_slice.json,$(RELEASE_EQ_DIR)/rtl-$(RELEASE_COMMIT)))" || exit 1; \
+	mkdir -p $(RELEASE_BAD_DIR) && cp rtl/dbu_bank.sv $(RELEASE_BAD_DIR)/ && \
+	sed -i 's/assign sweeping = !sweep_count\[SET_W\];/assign sweeping = !sweep_count[2];/' $(RELEASE_BAD_DIR)/dbu_bank.sv && \
+	grep -q 'sweep_count\[2\]' $(RELEASE_BAD_DIR)/dbu_bank.sv || { echo "equiv-release-slice-selftest: mutant not made"; exit 1; }; \
+	RESET='{rst_n: 0}' RESET_CYCLES=2 CLOCKS="['clk']" $(EQ_RELEASE) $(RELEASE_EQ_DIR)/slice_bad dbu_slice_ports 1 \
+	    -- $$golden $(RELEASE_MASKED) tests/equiv/dbu_slice_ports.sv \
+	    -- $(patsubst rtl/dbu_bank.sv,$(RELEASE_BAD_DIR)/dbu_bank.sv,$(SLICE_EQ_RTL))
