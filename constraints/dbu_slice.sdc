@@ -62,11 +62,15 @@ if {$mode eq "func"} {
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-# The timing views are written from this file with skip_driving_cells set,
-# because a driving cell would be counted into every arc of the view.
-if {![info exists ::skip_driving_cells] || !$::skip_driving_cells} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with timing_view set to 1. The clock port
+# then has no driving cell, because the view would count its delay into
+# every arc.
+if {[info exists ::timing_view] && $::timing_view} {
+    set driven_inputs [all_inputs -no_clocks]
+} else {
+    set driven_inputs [all_inputs]
 }
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 4 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -173,6 +173,20 @@ $(SLICE_FUNC_VIEWS): $(SLICE_VIEWS)/dbu_slice_func_%.lib: $(SLICE_VIEWS)/dbu_sli
 $(SLICE_SHIFT_VIEWS): $(SLICE_VIEWS)/dbu_slice_shift_%.lib: $(SLICE_VIEWS)/dbu_slice_%.lib $(SLICE_MODE_INPUTS)
 	$(call slice_mode_view,shift)
 
+# The mode view must stop where a scan flip-flop's SE is not held, as in
+# the layout mode.
+SLICE_VIEWS_SELFTEST = $(BUILD_DIR)/slice_views_selftest
+
+.PHONY: slice-mode-views-selftest
+slice-mode-views-selftest: $(SLICE_VIEWS)/dbu_slice_FF.spef
+	mkdir -p $(SLICE_VIEWS_SELFTEST)
+	! FLOW_LIBS="$(call slice_libs,FF)" FLOW_MODE=layout FLOW_CORNER=FF FLOW_SPEF=$< \
+	  FLOW_OUT=$(SLICE_VIEWS_SELFTEST)/dbu_slice_layout_FF.lib \
+	    $(call slice_session,$(SLICE_FINAL)/dbu_slice.odb,slice_mode_views.tcl) > $(SLICE_VIEWS_SELFTEST)/layout_FF.log 2>&1
+	grep -q '/SE is not held in mode layout' $(SLICE_VIEWS_SELFTEST)/layout_FF.log
+	test ! -s $(SLICE_VIEWS_SELFTEST)/dbu_slice_layout_FF.lib
+	@echo "slice-mode-views-selftest: the mode view stopped on a free scan enable"
+
 # Constraints of each sign-off mode, written by the timer from the SDC
 $(SLICE_VIEWS)/dbu_slice_func.sdc $(SLICE_VIEWS)/dbu_slice_shift.sdc: $(SLICE_VIEWS)/dbu_slice_%.sdc: \
         $(SLICE_FINAL)/dbu_slice.def constraints/dbu_slice.sdc $(FLOW_SCRIPTS)/mode_sdc.tcl

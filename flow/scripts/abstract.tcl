@@ -7,9 +7,9 @@ foreach library $::env(FLOW_LIBS) {
 }
 read_db $::env(FLOW_DB)
 
-# The view is written from the SDC without driving cells, which would be
+# The view is written without a driving cell at the clock, which would be
 # counted into every arc.
-set ::skip_driving_cells 1
+set ::timing_view 1
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
 estimate_parasitics -placement

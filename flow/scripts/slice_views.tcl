@@ -10,10 +10,10 @@ foreach library $::env(FLOW_LIBS) {
 }
 read_db $::env(FLOW_DB)
 
-# The view is written with the tree built and without driving cells, which
-# write_timing_model would count into every arc.
-set ::skip_driving_cells 1
-set ::clock_tree_built   1
+# Layout-mode constraints, with the tree built and no driving cell at the
+# clock
+set ::timing_view      1
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_SCRIPTS)/slice_rc.tcl
 set_propagated_clock [all_clocks]
@@ -27,8 +27,11 @@ extract_parasitics -ext_model_file $::env(FLOW_RCX)
 write_spef $views/dbu_slice_$corner.spef
 read_spef $views/dbu_slice_$corner.spef
 write_timing_model -library_name dbu_slice_$corner $views/dbu_slice_$corner.lib
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 2
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 2
 
 # ----------------------------------------------------------------------------
 # Abstract, netlist and constraints, once
