@@ -54,10 +54,12 @@ names for a neighbouring block's port. The load is about 20 um of wire at
 0.17 fF/um and one gate input of about 0.5 fF, which covers the short wire
 from a top pin to the neighbour's port register.
 
-The driving cells stand in a block that is skipped when the Tcl variable
-``skip_driving_cells`` is 1. The partition's timing views are written that
-way, because a driving cell at the clock port would be counted into every
-arc of the view.
+The timing views are written without the driving cell at the clock port,
+because the view writer is known to count it into every arc. The slice's
+file leaves out only that one when the Tcl variable ``timing_view`` is 1,
+so the slice's views keep the drivers of the data inputs and the loads.
+The top's file skips every driving cell when ``skip_driving_cells`` is 1,
+as its views are written.
 
 Derates are 5% early and late on cells and nets. The SRAM
 ``fakeram_256x128`` has a typical view only, so its cells are derated by

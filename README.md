@@ -122,11 +122,10 @@ Open, and known weaknesses:
 - The slice budgets of each grade rest on two routed tops of its first
   release, and the 1.2 GHz grade's `scan_in` group on an earliest change
   of 20 ps that the flat check, not the top's flow, holds.
-- The slice's view-writing session reports -1.2 ps of hold at FF on the
-  1.125 GHz slice, timed without the SDC's driving cell. The sign-off,
-  with it, gives +9.9 ps. This was not looked into.
-- The mode views keep the scan flip-flop's own checks, so the `func`
-  views still check `scan_in` and the `shift` views the functional inputs.
+- The slice's mode views leave out the scan flip-flops' checks on the data
+  pin that the mode does not select, which the mode SDC files and sign-off
+  still time (Integration Notes, section 10.1).
+- The top's timing views are still written without any driving cell.
 - The design rule deck of the sign-off checks a sample of windows (36 of 180
   on the slice, 173 of 864 on the top).
 - The SRAM's timing (typical view, derated 10%) and power (3 mW) are
