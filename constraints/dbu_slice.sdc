@@ -109,6 +109,11 @@ set port_min     [set port_min_$grade]
 # the inputs therefore keep 25 ps more in hand.
 set input_allowance [expr {$mode eq "layout" && $grade == 1200 ? 25.0 : 0.0}]
 
+# The outputs of the gated slice read about 4 ps later flat than alone at
+# 1.2 GHz (scan_out 145.6 ps inside against 141.7), so the grade's layout
+# mode keeps 10 ps in hand there too.
+set output_allowance [expr {$mode eq "layout" && $grade == 1200 ? 10.0 : 0.0}]
+
 foreach {group direction patterns func shift floor} $port_budgets {
     set measured [expr {$mode eq "shift" && $shift ne "-" ? $shift : $func}]
     set budget   [expr {ceil(10.0 * max($measured + $port_margin, $floor / 100.0 * $core_period)) / 10.0}]
@@ -121,7 +126,7 @@ foreach {group direction patterns func shift floor} $port_budgets {
         set_input_delay  {*}$core -max $budget   $ports
         set_input_delay  {*}$core -min $earliest $ports
     } else {
-        set_output_delay {*}$core -max $budget $ports
+        set_output_delay {*}$core -max [expr {$budget + $output_allowance}] $ports
         set_output_delay {*}$core -min 0       $ports
     }
 }
