@@ -45,7 +45,19 @@ proc slice_insertion {liberty} {
 # stage up the trunk. If a pin is still late, the whole spine tree is
 # delayed at its root. Buffers are then added in front of each pin that
 # comes too early.
-set insertion [slice_insertion $::env(SLICE_LIB_SLOW)]
+# The view's figure is its slowest sink's, which lies 10 to 20 ps above the
+# mean arrival of the gated slice's registers. The mean measured on the
+# routed tops is typed in slice_budgets.tcl and checked to 5 ps by
+# slice-tree-estimate, so the pins are aimed by it, and the slices' mean
+# register arrival comes level with the spine's.
+set view_insertion [slice_insertion $::env(SLICE_LIB_SLOW)]
+set budget_file [file join [file dirname $::env(FLOW_SDC_FILE)] slice_budgets.tcl]
+if {![file isfile $budget_file]} {
+  error "top_cts_repair: no $budget_file"
+}
+source $budget_file
+set insertion [set slice_tree_$::env(DBU_GRADE)]
+puts [format "top_cts_repair: slice tree %.1f ps in the view, %.1f ps measured" $view_insertion $insertion]
 set tolerance $::env(TOP_CLOCK_SLICE_TOLERANCE)
 set step_cell $::env(TOP_CLOCK_DELAY_CELL)
 set block     [ord::get_db_block]
