@@ -415,7 +415,8 @@ OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
              mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest \
-             slice-tree-estimate slice-tree-estimate-selftest top-equiv top-equiv-selftest
+             slice-tree-estimate slice-tree-estimate-selftest top-equiv top-equiv-selftest \
+             power-checks power-checks-selftest
 
 .PHONY: own-checks
 own-checks:
@@ -480,10 +481,17 @@ signoff: slice-final slice-views slice-mode-views
 	rm -f $(OWN_DIR)/failed $(OWN_DIR)/results.txt
 	$(MAKE) --no-print-directory own-checks || { mkdir -p $(OWN_DIR); echo own-checks >> $(OWN_DIR)/failed; }
 	$(SIGNOFF) run signoff/dbu_top.toml $(SIGNOFF_GRADE) -j $(TOP_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/top-full
+	mkdir -p $(OWN_DIR) && touch $(OWN_DIR)/results.txt
+	$(MAKE) --no-print-directory power-breakdown logic-power power-breakdown-selftest \
+	    && echo "logic-power PASS" >> $(OWN_DIR)/results.txt \
+	    || { echo "logic-power FAIL" >> $(OWN_DIR)/results.txt; echo logic-power >> $(OWN_DIR)/failed; }
 	$(MAKE) --no-print-directory handoff handoff-selftest
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
 	@test ! -e $(OWN_DIR)/open || echo "signoff: own checks open: $$(tr '\n' ' ' < $(OWN_DIR)/open)"
+
+# Logic power needs both levels' power, so it is checked once the top is
+# signed off, against 15% below release 1.3's figure.
 
 # The sign-off compares a release run's figures with runs/signoff.csv and
 # refuses to rewrite that record in the same run, so the record is written
