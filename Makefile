@@ -475,6 +475,8 @@ layout-image:
 # layout, the own checks, the top's whole sign-off and the hand-off. The
 # own checks run between the two levels' runs. A failed own check does not
 # hold back the top's run or the hand-off, but fails the target at its end.
+# Logic power needs both levels' power, so it is checked once the top is
+# signed off, against 15% below release 1.3's figure.
 signoff: slice-final slice-views slice-mode-views
 	$(SIGNOFF) run signoff/dbu_slice.toml $(SIGNOFF_GRADE) -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/slice-full
 	$(MAKE) --no-print-directory top-final
@@ -489,9 +491,6 @@ signoff: slice-final slice-views slice-mode-views
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }
 	@test ! -e $(OWN_DIR)/open || echo "signoff: own checks open: $$(tr '\n' ' ' < $(OWN_DIR)/open)"
-
-# Logic power needs both levels' power, so it is checked once the top is
-# signed off, against 15% below release 1.3's figure.
 
 # The sign-off compares a release run's figures with runs/signoff.csv and
 # refuses to rewrite that record in the same run, so the record is written
