@@ -132,20 +132,14 @@ foreach {group direction patterns func shift floor} $port_budgets {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gate test enables, layout mode
+# Test enables, layout mode
 # ----------------------------------------------------------------------------
 
-# Both sign-off modes hold scan_en by case analysis, so its arcs into the
-# clock gates' test enables are never timed there. The layout mode leaves
-# scan_en free only so that the scan paths get hold repair. Its setup into
-# a gate, which is clocked a gate's delay ahead of the flip-flops, would
-# otherwise be repaired against the functional period it never runs at.
+# Both sign-off modes hold scan_en and test_mode by case analysis, so no
+# change of either is ever timed there. The layout mode leaves them free
+# only so that the scan paths get hold repair. Their setup at the functional
+# period, into the scan enables and the clock gates' test enables, would
+# only draw repair away from the functional paths.
 if {$mode eq "layout"} {
-    set gate_test_enables {}
-    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-        lappend gate_test_enables [get_pins [get_property $gate full_name]/SE]
-    }
-    if {[llength $gate_test_enables]} {
-        set_false_path -setup -from [get_ports scan_en] -to $gate_test_enables
-    }
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }

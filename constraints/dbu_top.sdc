@@ -198,6 +198,12 @@ if {$mode eq "layout"} {
     # flip-flops and core-ready pair. They settle while the clocks are
     # stopped, so the layout times them on clk alone.
     set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+
+    # Both sign-off modes hold them by case analysis, so their setup at the
+    # functional period is never timed there. Left in, the path into the
+    # slices' scan_en pins led the repair at -260 ps at 1.2 GHz and drew it
+    # away from the functional paths. Their hold is still repaired.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------
