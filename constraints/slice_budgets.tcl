@@ -61,11 +61,13 @@ set port_budgets_1200 {
 }
 
 # Earliest change of an input after the reference register's clock, in ps,
-# where it is not 0. At 833.3 ps the hold buffers behind scan_in, padded
-# against a change at 0 ps, took more than the slice's share of the period
-# in flat timing, where scan_in changed 35 ps or more after the reference at
-# FF (Timing Constraints, section 6.6). The flat check judges this side.
-set port_min_1125 {}
+# where it is not 0. The hold buffers behind scan_in, padded against a
+# change at 0 ps, took more than the slice's share of the period in flat
+# timing, where scan_in changed 35 ps or more after the reference at FF
+# (Timing Constraints, section 6.6): at 833.3 ps from release 1.1 on, and
+# at 888.8 ps with the gated slice of release 1.4 (scan_in 254.6 ps inside
+# against 243.8). The flat check judges this side.
+set port_min_1125 {scan_in 20.0}
 set port_min_1200 {scan_in 20.0}
 
 # The slice's clock tree at SS, from its clk pin to the mean arrival at its
@@ -73,4 +75,4 @@ set port_min_1200 {scan_in 20.0}
 # derates (make slice-tree-estimate). The top's layout mode counts the
 # slice's reference register this far behind the slice's clock pin.
 set slice_tree_1125 185.3
-set slice_tree_1200 199.8
+set slice_tree_1200 175.0
