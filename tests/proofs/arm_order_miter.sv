@@ -10,6 +10,7 @@ module arm_path
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     enable,
   input  logic                     arm_valid,
   input  logic [ADDR_W+CTX_W+2:0]  arm_data,
@@ -80,6 +81,7 @@ module arm_order_miter
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     enable,
   input  logic                     arm_valid,
   input  logic [ADDR_W+CTX_W+2:0]  arm_data,
@@ -101,7 +103,7 @@ module arm_order_miter
   // ==========================================================================
 
   arm_path #(.MUTANT (1'b0)) original (
-    .clk, .rst_n, .enable, .arm_valid, .arm_data, .issue_grant, .rsp_valid, .rsp_status,
+    .clk, .rst_n, .test_enable, .enable, .arm_valid, .arm_data, .issue_grant, .rsp_valid, .rsp_status,
     .inj_req, .inj_setting,
     .arm_ready      (original_out[0]),
     .issue_valid    (original_out[1+:NBANK]),
@@ -119,7 +121,7 @@ module arm_order_miter
   );
 
   arm_path #(.MUTANT (1'b1)) mutant (
-    .clk, .rst_n, .enable, .arm_valid, .arm_data, .issue_grant, .rsp_valid, .rsp_status,
+    .clk, .rst_n, .test_enable, .enable, .arm_valid, .arm_data, .issue_grant, .rsp_valid, .rsp_status,
     .inj_req, .inj_setting,
     .arm_ready      (mutant_out[0]),
     .issue_valid    (mutant_out[1+:NBANK]),
@@ -207,6 +209,7 @@ module arm_order_miter
                    && original.g_order.u_order.arm_rsp_ctx_q    == mutant.g_order.u_order.arm_rsp_ctx_q
                    && original.g_order.u_order.arm_rsp_status_q == mutant.g_order.u_order.arm_rsp_status_q
                    && original.g_order.u_order.withheld_q       == mutant.g_order.u_order.withheld_q
+                   && original.g_order.u_order.accept_q         == mutant.g_order.u_order.accept_q
                    && original.g_order.u_order.inj_seen_low_q   == mutant.g_order.u_order.inj_seen_low_q
                    && original.g_order.u_order.inj_active_q     == mutant.g_order.u_order.inj_active_q
                    && original.g_order.u_order.inj_ack_q        == mutant.g_order.u_order.inj_ack_q

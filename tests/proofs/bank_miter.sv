@@ -28,10 +28,16 @@ module bank_miter
   localparam int OUT_W = 1 + 1 + 1 + 3 + 1 + 1 + SET_W
                        + 2 * (SET_W + TAG_W + CTX_W)
                        + SET_W + TAG_W + CTX_W + 2 + 2 * SPILL_DEPTH + 1
-                       + 4 + 4 * CTX_W + SPILL_DEPTH;
+                       + 4 + 4 * CTX_W + SPILL_DEPTH + 1;
 
   logic [OUT_W-1:0] original_out;
   logic [OUT_W-1:0] mutant_out;
+
+  // Functional mode only. In scan shift every gated register loads from
+  // its data pin, and the request FIFO's held entries take the idle bus.
+  logic test_enable;
+
+  assign test_enable = 1'b0;
 
   // ==========================================================================
   // Both copies
@@ -40,7 +46,7 @@ module bank_miter
   dbu_bank #(
     .SPILL_DEPTH (SPILL_DEPTH)
   ) original (
-    .clk, .reset, .spill_enable, .req_valid, .req_op, .req_src, .req_kind, .req_set, .req_tag,
+    .clk, .reset, .test_enable, .spill_enable, .req_valid, .req_op, .req_src, .req_kind, .req_set, .req_tag,
     .req_ctx, .req_flip, .spill_line, .spill_ctx_equal, .spill_kind, .spill_found, .spill_granted,
     .req_credit     (original_out[0]),
     .ready          (original_out[1]),
@@ -64,13 +70,14 @@ module bank_miter
     .spill_insert   (original_out[10+4*SET_W+3*TAG_W+3*CTX_W+2*SPILL_DEPTH]),
     .way_wake       (original_out[11+4*SET_W+3*TAG_W+3*CTX_W+2*SPILL_DEPTH+:4]),
     .way_ctx        (original_out[15+4*SET_W+3*TAG_W+3*CTX_W+2*SPILL_DEPTH+:4*CTX_W]),
-    .spill_wake     (original_out[15+4*SET_W+3*TAG_W+7*CTX_W+2*SPILL_DEPTH+:SPILL_DEPTH])
+    .spill_wake     (original_out[15+4*SET_W+3*TAG_W+7*CTX_W+2*SPILL_DEPTH+:SPILL_DEPTH]),
+    .search_valid   (original_out[OUT_W-1])
   );
 
   dbu_bank_mutant #(
     .SPILL_DEPTH (SPILL_DEPTH)
   ) mutant (
-    .clk, .reset, .spill_enable, .req_valid, .req_op, .req_src, .req_kind, .req_set, .req_tag,
+    .clk, .reset, .test_enable, .spill_enable, .req_valid, .req_op, .req_src, .req_kind, .req_set, .req_tag,
     .req_ctx, .req_flip, .spill_line, .spill_ctx_equal, .spill_kind, .spill_found, .spill_granted,
     .req_credit     (mutant_out[0]),
     .ready          (mutant_out[1]),
@@ -94,7 +101,8 @@ module bank_miter
     .spill_insert   (mutant_out[10+4*SET_W+3*TAG_W+3*CTX_W+2*SPILL_DEPTH]),
     .way_wake       (mutant_out[11+4*SET_W+3*TAG_W+3*CTX_W+2*SPILL_DEPTH+:4]),
     .way_ctx        (mutant_out[15+4*SET_W+3*TAG_W+3*CTX_W+2*SPILL_DEPTH+:4*CTX_W]),
-    .spill_wake     (mutant_out[15+4*SET_W+3*TAG_W+7*CTX_W+2*SPILL_DEPTH+:SPILL_DEPTH])
+    .spill_wake     (mutant_out[15+4*SET_W+3*TAG_W+7*CTX_W+2*SPILL_DEPTH+:SPILL_DEPTH]),
+    .search_valid   (mutant_out[OUT_W-1])
   );
 
   // ==========================================================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// macros.sv : SRAM macro and clock gate cell as black boxes
+// macros.sv : SRAM macro black box and clock gate cell model
 // ============================================================================
 
 (* blackbox *)
@@ -13,11 +13,24 @@ module fakeram_256x128 (
 );
 endmodule
 
-(* blackbox *)
+// The clock gate cell is modelled as a latch open while CLK is low and an
+// AND, so the proofs run with multiclock on and see every gated register
+// load exactly at the edges the cell passes.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,
   input  logic CLK
 );
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
 endmodule

@@ -18,8 +18,9 @@ module spine_sources
     started <= 1'b1;
   end
 
-  // The launch registers load in every cycle, so from the first edge on the
-  // pins hold what the arbiters picked, whatever the state at power-up.
+  // req_valid loads in every cycle and the gated payload with each launch,
+  // so from the first edge on a valid request holds what its arbiter
+  // picked, whatever the state at power-up.
   always_comb begin
     lookup_sources = 1'b1;
     for (int g = 0; g < NBANK; g++) begin
