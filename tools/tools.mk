@@ -138,8 +138,8 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 # 20 are equal only behind the spine's lookup sources, and stay with the
 # proofs of flow/proofs.mk (tools/README.rst, section 5).
 MUTANT_EQ_DIR := $(BUILD)/eqcheck/mutants
-ARM_EQ_RTL    := rtl/dbu_pkg.sv rtl/dbu_sync.sv rtl/dbu_hash.sv rtl/dbu_arm_order.sv
-BANK_EQ_RTL   := rtl/dbu_pkg.sv rtl/dbu_slot_pkg.sv rtl/dbu_sram.sv rtl/dbu_ecc_enc.sv \
+ARM_EQ_RTL    := rtl/dbu_pkg.sv rtl/dbu_sync.sv rtl/dbu_clock_gate.sv rtl/dbu_hash.sv rtl/dbu_arm_order.sv
+BANK_EQ_RTL   := rtl/dbu_pkg.sv rtl/dbu_slot_pkg.sv rtl/dbu_clock_gate.sv rtl/dbu_sram.sv rtl/dbu_ecc_enc.sv \
                  rtl/dbu_ecc_dec.sv rtl/dbu_req_fifo.sv rtl/dbu_bank.sv
 EQ_MUTANT      = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
                  LIBS="$(SS_LIBS) $(SRAM_LIB)" LIB_LIST="$(LIB_LIST)" \
