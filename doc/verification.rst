@@ -636,19 +636,34 @@ invariant below. The mutant copy is made from the RTL at each run by
 of the draw. The RTL is read as the sign-off reads it, without the
 design's assertions.
 
-The proofs are k-inductions of depth 2, run by SymbiYosys with Yices. Each
-asserts that the outputs of both copies are equal in every cycle. For the
-induction to close, it also asserts that every register of the two copies
-is equal except the ones that the mutant may change, and the invariant on
-which the argument rests. A proof passes only when its base case and its
-induction both pass. An error, a time-out after 300 s or an undecided
-induction fails it.
+The proofs are k-inductions, run by SymbiYosys with Yices, of depth 2
+except ``spine_sources`` at depth 3. Each asserts that the outputs of both
+copies are equal in every cycle. For the induction to close, it also
+asserts that every register of the two copies is equal except the ones
+that the mutant may change, and the invariant on which the argument
+rests. A proof passes only when its base case and its induction both
+pass. An error, a time-out or an undecided induction fails it. The
+time-out is 900 s for ``arm_order`` and 300 s for the others.
+
+Release 1.4 clocks its payload registers through clock gates, so the
+proofs run with ``multiclock on``. Every step of the model is then a half
+period at most, and the clock is a free input. The clock gate cell is
+modelled in ``tests/proofs/macros.sv`` as a latch that is open while the
+clock is low, followed by an AND, as the cell is built. A gated register
+therefore loads at exactly the edges that the cell passes. The base case
+of depth 2 covers less than two clock edges under this model, which
+reaches no launch in ``spine_sources_bad``, so that proof takes depth 3.
+The bank's test enable is held low, since in scan shift every gated
+register loads from its data pin and the request FIFO's held entries
+take the idle bus. The arm order's test enable is free.
 
 The project's equivalence checker was tried on the same mutants first (the
-tools notes, section 5). ``make mutant-equiv`` proves the mutant of
-survivor 2 equal to ``dbu_arm_order`` from reset with every input of the
-block free, which needs no port register and no invariant, and the read of
-kind 2 of survivor 20 equal to ``dbu_bank``; ``make mutant-equiv-selftest``
+tools notes, section 5). On release 1.3's RTL ``make mutant-equiv`` proved
+the mutant of survivor 2 equal to ``dbu_arm_order`` from reset with every
+input of the block free, which needs no port register and no invariant.
+On release 1.4's RTL, with the test enable held low, that run ends with no
+answer (exit 2 after 559 s of its 600 s budget), so the target fails. It
+proves the read of kind 2 of survivor 20 equal to ``dbu_bank``; ``make mutant-equiv-selftest``
 fails on the bad mutants of section 6.4 as it must. The reads of kinds 0,
 1 and 3 are equal only behind the spine's lookup sources. On the bank alone
 the checker finds them different. With the bank behind a wrapper that
@@ -738,6 +753,9 @@ below.
 The spine's proof holds for any contents of the queues. It rests on the
 source classes that the top wires to each queue, on the single grant of
 each arbiter and on the arm port's operation, which is never a lookup.
+The launch register's payload is gated by the launch, but ``req_valid``
+loads in every cycle, so a valid request always carries the payload of
+its own launch.
 
 The bank's proof asserts that ``mt_fires`` is equal in both copies
 whenever ``mt_lookup`` is set, and that every entry held in the request
@@ -781,8 +799,10 @@ kept in ``build/proofs``.
      - Four runs that must each end in a counterexample, listed in the
        second table below
 
-The results of ``make mutant-proofs`` on commit 65264d3 are listed below.
-The target took 2 min 13 s of wall time.
+The results of ``make mutant-proofs`` on release 1.4's RTL, run on the
+commit that brought the proofs to it, are listed below. The target took
+8 min 29 s of wall time, against 2 min 13 s on release 1.3's RTL without
+the clock gate model.
 
 .. list-table:: Proof results
    :header-rows: 1
@@ -792,22 +812,22 @@ The target took 2 min 13 s of wall time.
      - Wall time
    * - ``arm_order``
      - pass
-     - 11 s
+     - 348 s
    * - ``spine_sources``
      - pass
      - 2 s
    * - ``bank_kind0``
      - pass
-     - 32 s
+     - 45 s
    * - ``bank_kind1``
      - pass
-     - 24 s
+     - 40 s
    * - ``bank_kind2``
      - pass
-     - 32 s
+     - 38 s
    * - ``bank_kind3``
      - pass
-     - 32 s
+     - 36 s
 
 The self-test runs of ``make mutant-proofs-selftest`` on the same commit
 are listed below. Each ended with a counterexample at step 1.
