@@ -1180,11 +1180,13 @@ taking of a snapshot, that check runs one cycle behind on delayed copies.
 9.1 Checks
 ----------
 
-Three rules are checked. An SRAM is enabled only in a cycle with a read
+Four rules are checked. An SRAM is enabled only in a cycle with a read
 or a write, and is enabled and written in each of the 256 cycles of the
 reset sweep. A payload register keeps its value across an edge at which
 its load was low. A clock gate's enable is low in a cycle in which its
-group would not change. The checks are listed below with the condition
+group would not change. ``scan_en`` stays put while the bench runs after
+reset, which backs the layout mode of the slice's constraints, since that
+mode leaves out setup from ``scan_en`` to the gates' test enables. The checks are listed below with the condition
 under which each group may change. The sweep is counted by the checker
 from the reset, and the FIFO and queue pointers are kept by the checker
 from the push and pop pins, apart from the design's own registers.
@@ -1235,6 +1237,35 @@ from the push and pop pins, apart from the design's own registers.
      - ``dbu_counters``
      - Counter snapshot and records, in reset and in the cycle in which
        a snapshot is taken (its acknowledge rises at the next edge)
+   * - ``arb_payload_hold``, ``arb_launch_gate``
+     - ``dbu_bank_arb``
+     - Launch register payload (``req_op`` to ``req_flip``), in the cycle
+       of a launch (``req_valid`` rises at the next edge)
+   * - ``counter_hold``, ``counter_gate``
+     - ``dbu_counters``
+     - Each of the 8 counts, in reset and with a non-zero increment. The
+       gate is judged from a change of the count a cycle later.
+   * - ``record_hold``, ``record_gate``
+     - ``dbu_counters``
+     - Double-error record, in reset and with a double-error event
+   * - ``corrected_hold``, ``corrected_gate``
+     - ``dbu_counters``
+     - Corrected-error record, in reset and with a single-error event
+   * - ``arm_slot_gate``
+     - ``dbu_arm_order``
+     - Waiting arm slot, in a cycle after which ``issue_valid`` is set
+   * - ``arm_rsp_gate``
+     - ``dbu_arm_order``
+     - Response context and status, in a cycle after which
+       ``arm_rsp_valid`` is set
+   * - ``arm_withheld_gate``
+     - ``dbu_arm_order``
+     - Withheld mask, in reset, two cycles after an acceptance and in a
+       cycle after which ``arm_rsp_valid`` is set
+   * - ``scan_enable_static``
+     - ``dbu_clock_gate``
+     - Test enable of every gate, known and never changed once the
+       reset has acted
 
 In a cycle with the bank's reset asserted the sweep count is held at 0,
 so each SRAM is enabled and written at row 0. Those cycles are not
@@ -1300,6 +1331,9 @@ figures were those of the bench alone (28 of 30 and 20 of 20 caught,
 survivors 2 and 20 as in section 6). The power checks therefore run only
 through ``make power-checks``.
 
-The spine's request payload, counter, arm order and ready map gates of
-release 1.4 are not yet checked. Only the port queue entries and the
-counter snapshot, which were gated before, are.
+The ready map's gates are not checked. The withheld mask of the arm
+order has no hold check, because with its gate open and no acceptance or
+response it loads its own value, so no mutant could show a change. A
+counter clocked freely also adds zero, so the mutant of ``counter_hold``
+clocks counter 1 freely and adds one to it in every cycle, which the
+bench can see as well.

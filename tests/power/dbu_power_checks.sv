@@ -1,5 +1,5 @@
 // ============================================================================
-// dbu_power_checks.sv : clock gate and SRAM enable checks
+// dbu_power_checks.sv : clock gate, SRAM enable and scan enable checks
 // ============================================================================
 
 // Every check is sampled at the core clock's rising edge, from the values
@@ -373,6 +373,200 @@ module dbu_counters_power_checks
 endmodule
 
 // ----------------------------------------------------------------------------
+// Bank arbiter
+// ----------------------------------------------------------------------------
+
+// A launch shows on req_valid one edge later, so these checks run one cycle
+// behind, on delayed copies.
+module dbu_bank_arb_power_checks
+  import dbu_pkg::*;
+#(
+  localparam int PAYLOAD_W = 2 + 3 + 2 + SET_W + TAG_W + CTX_W + 2
+) (
+  input logic                 clk,
+  input logic                 rst_n,
+  input logic                 req_valid,
+  input logic                 launch_enable,
+  input logic [PAYLOAD_W-1:0] payload
+);
+
+  logic                 last_rst_n = 1'b0;
+  logic                 last_enable;
+  logic [PAYLOAD_W-1:0] last_payload;
+
+  always @(posedge clk) begin
+    last_rst_n   <= rst_n;
+    last_enable  <= launch_enable;
+    last_payload <= payload;
+  end
+
+  dbu_power_hold #(.CHECK("arb_payload_hold"), .WIDTH(PAYLOAD_W)) u_hold (
+    .clk (clk), .active (last_rst_n), .load (req_valid), .value (last_payload)
+  );
+
+  dbu_power_gate #(.CHECK("arb_launch_gate")) u_gate (
+    .clk (clk), .active (last_rst_n), .update (req_valid), .enable (last_enable)
+  );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Counters and error records
+// ----------------------------------------------------------------------------
+
+// A counter gate is judged one cycle behind, from the change of its count,
+// because every increment changes it. The records may load an equal value,
+// so their gates are judged from the error events.
+module dbu_counters_gate_checks
+  import dbu_pkg::*;
+#(
+  parameter  int COUNTERS = 8,
+  localparam int RECORD_W = 1 + 3 + SET_W
+) (
+  input logic                         clk,
+  input logic                         rst_n,
+  input logic [COUNTERS-1:0][3:0]     increment,
+  input logic                         double_error,
+  input logic                         single_error,
+  input logic                         record_enable,
+  input logic                         corrected_enable,
+  input logic [RECORD_W-1:0]          record,
+  input logic [RECORD_W-1:0]          corrected
+);
+
+  logic [COUNTERS-1:0]        count_enable;
+  logic [COUNTERS-1:0][31:0]  count;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_count_tap
+    assign count_enable[i] = gen_count[i].u_clock_gate.enable;
+    assign count[i]        = gen_count[i].count_q;
+  end
+
+  logic                       last_rst_n = 1'b0;
+  logic [COUNTERS-1:0]        last_count_enable;
+  logic [COUNTERS-1:0][31:0]  last_count;
+
+  always @(posedge clk) begin
+    last_rst_n        <= rst_n;
+    last_count_enable <= count_enable;
+    last_count        <= count;
+  end
+
+  // Counts
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_count_check
+    dbu_power_hold #(.CHECK("counter_hold"), .WIDTH(32)) u_hold (
+      .clk (clk), .active (rst_n), .load (increment[i] != 4'd0), .value (count[i])
+    );
+
+    dbu_power_gate #(.CHECK("counter_gate")) u_gate (
+      .clk    (clk),
+      .active (1'b1),
+      .update (!last_rst_n || count[i] != last_count[i]),
+      .enable (last_count_enable[i])
+    );
+  end
+
+  // Double-error record
+  dbu_power_hold #(.CHECK("record_hold"), .WIDTH(RECORD_W)) u_record_hold (
+    .clk (clk), .active (rst_n), .load (double_error), .value (record)
+  );
+
+  dbu_power_gate #(.CHECK("record_gate")) u_record_gate (
+    .clk (clk), .active (1'b1), .update (!rst_n || double_error), .enable (record_enable)
+  );
+
+  // Corrected-error record
+  dbu_power_hold #(.CHECK("corrected_hold"), .WIDTH(RECORD_W)) u_corrected_hold (
+    .clk (clk), .active (rst_n), .load (single_error), .value (corrected)
+  );
+
+  dbu_power_gate #(.CHECK("corrected_gate")) u_corrected_gate (
+    .clk (clk), .active (1'b1), .update (!rst_n || single_error), .enable (corrected_enable)
+  );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Arm ordering
+// ----------------------------------------------------------------------------
+
+// The slot and response loads show on issue_valid and arm_rsp_valid one
+// edge later, and an acceptance reaches the withheld mask two edges later,
+// so these checks run on delayed copies of the enables.
+module dbu_arm_order_power_checks
+  import dbu_pkg::*;
+(
+  input logic             clk,
+  input logic             rst_n,
+  input logic             accept,
+  input logic [NBANK-1:0] issue_valid,
+  input logic             arm_rsp_valid,
+  input logic             slot_enable,
+  input logic             rsp_enable,
+  input logic             withheld_enable
+);
+
+  logic last_rst_n = 1'b0;
+  logic last_accept;
+  logic second_accept;
+  logic last_slot_enable;
+  logic last_rsp_enable;
+  logic last_withheld_enable;
+
+  always @(posedge clk) begin
+    last_rst_n           <= rst_n;
+    last_accept          <= accept;
+    second_accept        <= last_accept;
+    last_slot_enable     <= slot_enable;
+    last_rsp_enable      <= rsp_enable;
+    last_withheld_enable <= withheld_enable;
+  end
+
+  dbu_power_gate #(.CHECK("arm_slot_gate")) u_slot_gate (
+    .clk (clk), .active (last_rst_n), .update (issue_valid != '0), .enable (last_slot_enable)
+  );
+
+  dbu_power_gate #(.CHECK("arm_rsp_gate")) u_rsp_gate (
+    .clk (clk), .active (last_rst_n), .update (arm_rsp_valid), .enable (last_rsp_enable)
+  );
+
+  dbu_power_gate #(.CHECK("arm_withheld_gate")) u_withheld_gate (
+    .clk    (clk),
+    .active (1'b1),
+    .update (!last_rst_n || second_accept || arm_rsp_valid),
+    .enable (last_withheld_enable)
+  );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Scan enable
+// ----------------------------------------------------------------------------
+
+// The slice's layout mode does not time scan_en to the gates' test enables,
+// which holds only while scan_en stays put in functional operation. Every
+// gate therefore checks that its test enable is known and never changes.
+module dbu_clock_gate_power_checks (
+  input logic clk,
+  input logic test_enable
+);
+
+  logic started = 1'b0;
+  logic last_test_enable;
+
+  always @(posedge clk) begin
+    if (started) begin
+      scan_static: assert (!$isunknown(test_enable) && test_enable === last_test_enable)
+        else $error("power check scan_enable_static: %m test enable went from %b to %b",
+                    last_test_enable, test_enable);
+    end
+    started          <= 1'b1;
+    last_test_enable <= test_enable;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binding
 // ----------------------------------------------------------------------------
 
@@ -426,4 +620,40 @@ bind dbu_counters dbu_counters_power_checks u_power_checks (
   .snapshot_enable (u_snap_clock_gate.enable),
   .snapshot        ({snap_count_q, snap_record_valid_q, snap_record_bank_q, snap_record_set_q,
                      snap_record_corrected_valid_q, snap_record_corrected_bank_q, snap_record_corrected_set_q})
+);
+
+bind dbu_bank_arb dbu_bank_arb_power_checks u_power_checks (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .req_valid     (req_valid),
+  .launch_enable (u_launch_clock_gate.enable),
+  .payload       ({req_op_q, req_src_q, req_kind_q, req_set_q, req_tag_q, req_ctx_q, req_flip_q})
+);
+
+bind dbu_counters dbu_counters_gate_checks #(.COUNTERS (COUNTERS)) u_gate_checks (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .increment        (increment),
+  .double_error     (|ecc_double_q),
+  .single_error     (|ecc_single_q),
+  .record_enable    (u_record_clock_gate.enable),
+  .corrected_enable (u_corrected_clock_gate.enable),
+  .record           ({record_valid_q, record_bank_q, record_set_q}),
+  .corrected        ({corrected_valid_q, corrected_bank_q, corrected_set_q})
+);
+
+bind dbu_arm_order dbu_arm_order_power_checks u_power_checks (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .accept          (accept),
+  .issue_valid     (issue_valid),
+  .arm_rsp_valid   (arm_rsp_valid),
+  .slot_enable     (u_slot_clock_gate.enable),
+  .rsp_enable      (u_rsp_clock_gate.enable),
+  .withheld_enable (u_withheld_clock_gate.enable)
+);
+
+bind dbu_clock_gate dbu_clock_gate_power_checks u_power_checks (
+  .clk         (clk),
+  .test_enable (test_enable)
 );

@@ -13,6 +13,7 @@ def fail(message):
     sys.exit(1)
 
 
+# A text or replacement may span lines, written with \n.
 def read_table(path):
     rows = {}
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
@@ -22,6 +23,7 @@ def read_table(path):
         if len(fields) != 5:
             fail(f"{path}:{number} has {len(fields)} fields, expected 5")
         name, file, text, replacement, check = fields
+        text, replacement = (field.replace("\\n", "\n") for field in (text, replacement))
         rows[name] = (file, text, replacement, check)
     return rows
 
