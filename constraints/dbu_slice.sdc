@@ -106,8 +106,16 @@ set port_min     [set port_min_$grade]
 # Flat timing reads a slice input 15 to 25 ps later than the slice does
 # alone, because it gives no reconvergence credit over the top's tree and
 # the top's wire brings a slower edge. In the 1.2 GHz grade's layout mode
-# the inputs therefore keep 25 ps more in hand.
-set input_allowance [expr {$mode eq "layout" && $grade == 1200 ? 25.0 : 0.0}]
+# the inputs therefore keep 25 ps more in hand. The gated slice of the
+# 1.125 GHz grade read rst_n 2.7 ps over its budget flat, so that grade's
+# layout mode keeps 10 ps.
+if {$mode ne "layout"} {
+    set input_allowance 0.0
+} elseif {$grade == 1200} {
+    set input_allowance 25.0
+} else {
+    set input_allowance 10.0
+}
 
 # The outputs of the gated slice read about 4 ps later flat than alone at
 # 1.2 GHz (scan_out 145.6 ps inside against 141.7), so the grade's layout

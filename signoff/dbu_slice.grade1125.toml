@@ -8,10 +8,12 @@
 name       = "wake_vec*"
 output_pct = [0.0, 83.1]
 
-# scan chains, 40% of the period outside, from a change at the clock
+# scan chains, 40% of the period outside. An input may hold the slice to a
+# change no earlier than 2.5% of the period after the clock, which the
+# grade takes for scan_in.
 [[timing.port]]
 name       = "scan_*"
-input_pct  = [0.0, 40.0]
+input_pct  = [2.5, 40.0]
 output_pct = [0.0, 40.0]
 
 # requests, configuration, reset and test: the spine's launch register

@@ -124,6 +124,11 @@ export GATE_CLONE_MIN_LOADS   = 4
 export TOP_CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L
 export TOP_CLOCK_SLICE_TOLERANCE = 10
 
+# The routed slices' registers came 9 to 10 ps earlier against the spine's
+# than the tree builder's estimate had them (run 053), so the pins are
+# aimed that much later.
+export TOP_CLOCK_SLICE_LATE      = 10
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOKS)/top_cts_repair.tcl
 

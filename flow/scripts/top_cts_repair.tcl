@@ -65,7 +65,7 @@ set dbu       [$block getDbUnitsPerMicron]
 set root      [$block findInst clock_spine_buffer]
 set hub       [[$root findITerm A] getNet]
 set slices    {u_slice0 u_slice1 u_slice2 u_slice3}
-set target    [expr {[mean_clock_arrival clk slow] - $insertion}]
+set target    [expr {[mean_clock_arrival clk slow] - $insertion + $::env(TOP_CLOCK_SLICE_LATE)}]
 puts [format "top_cts_repair: slice tree %.1f ps, slice pins aimed at %.1f ps" $insertion $target]
 
 foreach slice $slices {
