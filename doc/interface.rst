@@ -28,6 +28,12 @@ releases 1.0.1 and 1.1. Revision B adds the corrected-error record
 core reset interrupts with an ERROR response (5.1). Everything not marked
 with a revision holds for both.
 
+Release 1.4 is revision B with clock gates and changes nothing at the
+ports. Every transfer is the same, in the same cycle, as in release 1.3.
+A payload output carries meaning only while its valid is high, and its
+value in other cycles is not specified. ``arm_rsp_ctx`` and
+``arm_rsp_status`` are unknown after a reset until the first response.
+
 2 Top-level ports
 =================
 
