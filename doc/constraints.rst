@@ -376,6 +376,12 @@ buffer need. Three measures close the grade instead.
   sign-off configuration allows up to 2.5% of the period there, and the
   flat check fails where an input with such a figure changes earlier.
 
+From release 1.4 the slice's ``layout`` mode of this grade also keeps
+10 ps in hand on every output group. Flat timing of the first top with the
+gated slice read ``scan_out`` 145.6 ps inside the slice against its
+budget of 141.7 ps, about 4 ps later than the slice alone. The sign-off
+modes use the budgets as listed.
+
 The sixth layout (commit 5777734) kept every group of every slice inside
 its budget in both modes at SS and FF, and so did the seventh (commit
 df432cd), which holds the slice to release 1.0.1's outline (run 039).
@@ -412,15 +418,23 @@ is the measured outside part plus the 50 ps margin.
 
 S is the slice's clock tree at SS with the SDC's derates, from the late
 arrival at the slice's ``clk`` pin to the late arrival at its reference
-register, as measured on the grade's routed slice. The budget file holds
-143.7 ps for the 1.125 GHz grade and 130.0 ps for the 1.2 GHz grade. Up to
-release 1.2 the 1.2 GHz grade typed 145.0 ps, read from the slice's timing
-view, whose ``max_clock_tree_path`` is the latest sink's insertion delay
-and not the reference register's.
+register, as measured on the grade's routed top. Release 1.4's gated slice
+has a deeper tree, and the budget file holds 185.3 ps for the 1.125 GHz
+grade and 199.8 ps for the 1.2 GHz grade. On the first routed tops with
+the gated slice the tree measured 185.9 and 200.3 ps. Release 1.3 typed
+143.7 and 130.0 ps. Up to release 1.2 the 1.2 GHz grade typed 145.0 ps,
+read from the slice's timing view, whose ``max_clock_tree_path`` is the
+latest sink's insertion delay and not the reference register's.
+
+From release 1.4 the top's clock script also aims each slice clock pin by
+S, in place of the view's insertion, which lies 10 to 20 ps above the
+gated slice's mean register arrival. The slices' registers then come level
+with the spine's (Multihull-DBU Integration Notes, section 5.3).
 
 ``make slice-tree-estimate`` measures the tree on the final layouts of
 either grade and fails when any slice lies more than 5 ps from the typed
 figure (Multihull-DBU Verification Plan, section 7.1). Its figures on
+release 1.4's layouts are those of run records 054 and 055. Its figures on
 release 1.3's layouts (run 049) are listed below, in ps.
 
 =========== ======= ================ ================ ================ ========
@@ -459,7 +473,27 @@ max delay 888.8 ps from the injection setting        read only after its request
 no hold on the same paths                            held still while read                          all
 false path from ``scan_en`` and ``test_mode`` to     static while the clocks run, timed on ``clk``  layout
 ``hclk``
+no setup from ``scan_en`` to the ``SE`` pins of the  held by case analysis in both sign-off modes,  slice layout
+slice's clock gates                                  static in every run (power check
+                                                     ``scan_enable_static``)
 ==================================================== ============================================== =============
+
+The slice's ``layout`` mode leaves ``scan_en`` free so that the layout
+repairs hold on the scan paths. A clock gate is clocked one gate delay
+ahead of its flip-flops, so the setup from ``scan_en`` to the gate's test
+enable would be repaired against the functional period, at which
+``scan_en`` never changes. Before the exception it failed by up to 13.5 ps
+at 1.125 GHz and 38 ps at 1.2 GHz, and repair chased it. Neither sign-off
+mode leaves ``scan_en`` free. The exception leaves hold on those
+pins timed, and the power check ``scan_enable_static`` asserts that
+``scan_en`` does not change from the end of reset to the end of every
+bench run (Multihull-DBU Verification Plan, section 9).
+
+No exception covers a clock gate's enable. The gate cell's setup and hold
+at its enable pin are timed against the gate's clock like a register's,
+in the layout mode and by sign-off in both ``func`` and ``shift``. In
+``shift`` the gate passes the clock with its test enable held at 1, so the
+gated flip-flops stay timed as well.
 
 The first stage of a synchronizer is found as the data pin of a register
 named ``meta_q`` that the capturing clock reaches. The bound names the
