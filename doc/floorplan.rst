@@ -379,6 +379,7 @@ which are no ``DFFHQN``. After a first placement the flip-flops of each
 clock are ordered along a serpentine of 10 um bands and cut into chains of
 equal length. Each chain holds flip-flops of one clock only, found by
 tracing the clock pin back to its port through buffers and clock gates.
+From release 1.4 each chain ends on the ungated flip-flop nearest its end.
 
 ``SDFH`` has only QN, so each stage inverts. A chain of odd length ends in
 an inverter in front of its ``scan_out``, so that every chain shifts its
@@ -438,6 +439,14 @@ edge, and the group flags of the ready bitmap (-53 ps). All 48 failing
 endpoints of func mode lie in the ready bitmap and the wake outputs. The
 slice meets its period at placement, and its worst paths are its
 ``wake_vec`` outputs (+26 ps).
+
+From release 1.4 the clock gates of both levels are placed among the
+flip-flops that they clock. Before the clock tree, each gate is copied
+once for every cluster of its flip-flops that lies more than 20 um from
+the others, and the gate and each copy stand at the mean place of their
+own cluster. The slice's 40 gates became 96 in this way on the layout of
+the Multihull-DBU Implementation Plan, section 5.1, which gives the rules
+and figures. The SRAM clock pins hang on ungated leaves.
 
 6 Checks
 ========
