@@ -12,7 +12,8 @@ Multihull-DBU Design Review Record
 The implementation plan was reviewed before design work by reviewers who
 had no part in it and had only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show.
-A second review of the plan and the requirements added four cases. Edges
+A second review of the plan and the requirements added four cases.
+Revision B and release 1.4 were reviewed later (sections 3 and 4). Edges
 are counted from the acceptance edge 0. Testbench runs are named as in the
 Multihull-DBU Verification Plan.
 
@@ -294,3 +295,92 @@ The top's sign-off of run 049 ended in FAIL in both grades, on its levels
 check alone: the slice's sign-off report in those working clones was made
 before revision B's RTL files changed, although the slice itself is
 unchanged. Every other check of the top's sign-off passed.
+
+4 Review of release 1.4
+=======================
+
+The plan of release 1.4, which lowers the unit's power by clock gating
+(Multihull-DBU Implementation Plan, section 8), was reviewed by one
+reviewer who had only the requirements and the plan. The five findings
+below were all taken, and the plan was changed as each fix says.
+
+.. list-table:: Release 1.4 review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Context 3 arms line L into set s, way 0, and a core reset is
+       applied alone. An SRAM enabled only for lookups, arms and reads is
+       never enabled by the sweep, so row s keeps the slot. A snoop to L
+       in the first cycle after the ready outputs rise hits and wakes
+       context 3, although a core reset clears every monitor. A disarm's
+       write-back has the same gap.
+     - serious
+     - An SRAM is enabled in every cycle in which the pipeline reads or
+       writes it, the reset sweep, disarms and write-backs included, and
+       in no other cycle (Implementation Plan, section 5.4).
+     - the bench's ``core_reset`` run (a core reset in mid-traffic, then
+       an armed line looked up in the first cycle after reset) and its
+       ``disarm`` run, on the RTL and both netlists, and the power check
+       ``bank_sram_sweep``
+   * - P2
+     - The slices are clocked about 40 ps before the spine, which gives
+       every slice-to-spine path that much more flat slack than its
+       budget. Balanced to within 10 ps with the budgets unchanged, a
+       boundary path that signs off in the slice at +19.5 ps times at
+       about +10 to +30 ps flat, against the bar of +26.5 ps, and no
+       repair target holds the slice's internal paths to the flat bar.
+     - serious
+     - Each grade's slice is repaired until its internal paths meet that
+       grade's flat bar. The offset is chosen from the flat boundary
+       paths, balanced where they allow it, else kept at a stated figure
+       that the top's SDC types and an own check holds to within 5 ps.
+       Release 1.4 balances it, since the boundary paths keep more than
+       60 ps.
+     - flat timing of both grades, with the offset and the boundary
+       paths' slack in run records 054 and 055, the slice ECO's internal
+       margin, and ``slice-tree-estimate``
+   * - P3
+     - A mutant ties an SRAM enable to 1, a payload register's valid
+       qualifier to 1, or a gate's enable to 1 on a group whose D input
+       already holds its next state. Every port shows the same
+       transfers, so every run of the locked bench passes, the mutant
+       survives, and the bench cannot gain a test.
+     - serious
+     - A bench file of its own, beside the locked ones, asserts each
+       enable that serves power alone. A mutant that no port can show is
+       caught there or proved equivalent. The lock stays, so that a power
+       change cannot alter the bench it is judged by.
+     - the power checks and their self-test, in which each check fails
+       on its own mutant (Verification Plan, section 9)
+   * - P4
+     - Inside the slice ``rst_n`` is an input pin. A gate open during
+       reset would take its enable from that pin, which the enable rule
+       forbids, so every register that carries the reset stays ungated.
+       If the spill entries carry the reset, about 5,000 flip-flops, the
+       largest group that holds in most cycles, stay clocked and the 15%
+       target is at risk.
+     - minor
+     - Only control state carries the reset. Payload registers are not
+       reset and are gated, and a gate of a reset group takes its reset
+       from a register inside its level (Implementation Plan, section
+       5.2).
+     - the spill keys, unreset and gated, the four-state run
+       (``xcheck-final``, no control output unknown after reset) and the
+       bench's core reset runs
+   * - P5
+     - The plan named 9 cycles as the latency to keep, which reads as a
+       limit with room below it. A designer who gets a gate's enable a
+       cycle early by adding a stage moves ``wake_valid`` and fails the
+       locked runs.
+     - minor
+     - The latency is release 1.3's measured 9 edges from acceptance for
+       every port and bank, with no spare cycle (Implementation Plan,
+       section 8).
+     - the bench's ``latency`` run, ``wake_latency_max`` and
+       ``wake_latency_min`` of 9 and 9
