@@ -1283,3 +1283,83 @@ through ``make power-checks``.
 The spine's request payload, counter, arm order and ready map gates of
 release 1.4 are not yet checked. Only the port queue entries and the
 counter snapshot, which were gated before, are.
+
+10 Release 1.4
+==============
+
+Release 1.4 keeps revision B's function and lowers its power with clock
+gates (Multihull-DBU Implementation Plan, sections 5.2 to 5.4 and 8). The
+bench is release 1.3's and stays locked, so its twelve runs must pass
+unchanged. The plan's items and bars and what covers each are listed
+below. Results of the release itself are those of run records 054 and
+055, and the results named here were seen on the RTL in development.
+
+.. list-table:: Coverage of release 1.4
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Covered by
+     - Result in development
+   * - Function, every transfer in the same cycle
+     - the locked bench on the RTL and, through the sign-off's gate-level
+       runs, on the synthesized and final netlists of both levels in both
+       grades; the ports' transfer trace (``+trace``) compared with
+       release 1.3's
+     - RTL: all 12 runs pass. Trace identical to release 1.3's. Netlists:
+       run records 054 and 055
+   * - The same, release against release
+     - the equivalence checker on release 1.4's slice against release
+       1.3's at the slice's ports, from reset (Tools, section 5.1)
+     - undecided, so not a pass. The top was not compared
+   * - Gate enables, SRAM enables and payload holds
+     - the power checks of section 9 and their self-test
+     - the checks and mutants listed in section 9. The spine's gates of
+       release 1.4 are checked only as far as section 9 lists them
+   * - Mutants
+     - the sign-off's mutant draw of the top's RTL, with survivors 2 and
+       20 proved in section 6
+     - 28 of 30, 20 of 20 in control, survivors 2 and 20 as before
+   * - Coverage
+     - the sign-off's line and branch coverage of the RTL
+     - run records 054 and 055
+   * - Payload registers without reset
+     - the four-state run of the final netlists (``xcheck-final``), no
+       control output unknown after reset, and the bench's core reset
+       cases
+     - run records 054 and 055
+   * - Gated flip-flops in the scan chains
+     - scan shift of every chain of the final netlists (``scan-sim``),
+       with each gate's test enable on ``scan_en``
+     - run records 054 and 055
+   * - Netlists against the RTL
+     - synthesis against the RTL (``make equiv-slice`` and ``make
+       equiv-top-rtl``, both in CI), and the routed netlists against
+       synthesis, with
+       each gate copy taken as its gate (``top-equiv``, Tools, sections 4
+       and 6)
+     - run records 054 and 055
+   * - Latency and throughput
+     - the bench's ``latency`` and ``workload`` runs
+     - run records 054 and 055
+   * - Timing bars, gate enable checks included
+     - the sign-off of both levels in ``func`` and ``shift``, and flat
+       timing (``flat-timing``) with the slice budget check
+     - run 053: flat func setup +28.0 ps at 1.125 GHz and +18.0 ps at
+       1.2 GHz. Release: run records 054 and 055
+   * - Clock offset and slice tree
+     - ``clock-tree``, ``slice-tree-estimate`` and the boundary paths'
+       slack in flat timing
+     - run records 054 and 055
+   * - Logic power
+     - ``make logic-power`` on the release databases against the target
+       of 40.417 or 43.509 mW
+     - run 053: slice logic power 4.70 mW at 1.125 GHz against 8.75 mW
+       (run 052). Release: run records 054 and 055
+   * - SLVT share, IR drop, chains
+     - ``vt-share-final``, the sign-off's drop analysis, ``scan-sim``
+     - run records 054 and 055
+
+No check reads the netlist for the rule that an enable comes only from
+registers of its level. An enable taken from a pin or an SRAM output
+would be seen only if its enable check then failed in timing.
