@@ -178,7 +178,9 @@ The scan groups are measured in ``shift`` as well as in ``func``. In
 ``func`` and ``shift``, ``scan_en`` and ``test_mode`` are held by case
 analysis, so the ``layout`` mode, which leaves them free, times
 ``scan_en``. ``test_mode`` reaches nothing inside the slice and has no
-timed path.
+timed path. From release 1.4 the ``layout`` mode times only the hold of
+``scan_en`` (section 7), and the ``scan_en`` budgets stand as measured
+before.
 
 6.3 Margin
 ----------
@@ -222,7 +224,10 @@ A pair gives the latest that the SDC's ``-min`` delay may be and the
 least that its ``-max`` delay may be. The 1.2 GHz grade lets ``scan_in``
 hold the slice to a change up to 2.5% of the period after the clock
 (section 6.6). The 1.125 GHz grade's budgets were made with the 83.1%
-floor and its inputs may change at the clock.
+floor and its inputs could change at the clock until release 1.4, whose
+SDC sets ``-min 20`` on ``scan_in`` in this grade too (section 6.6). The
+grade's sign-off file still gives 0 as the latest ``-min`` at
+``scan_in``.
 
 6.4 Budgets
 -----------
@@ -375,6 +380,9 @@ buffer need. Three measures close the grade instead.
   the reference at FF, so the grade's SDC sets ``-min 20`` on it, the
   sign-off configuration allows up to 2.5% of the period there, and the
   flat check fails where an input with such a figure changes earlier.
+  From release 1.4 the 1.125 GHz grade sets the same 20 ps, because with
+  the gated slice the hold buffers behind ``scan_in`` took the input to
+  254.6 ps inside the slice against its 243.8 ps in flat timing.
 
 From release 1.4 the slice's ``layout`` mode of this grade also keeps
 10 ps in hand on every output group. Flat timing of the first top with the
@@ -420,9 +428,11 @@ S is the slice's clock tree at SS with the SDC's derates, from the late
 arrival at the slice's ``clk`` pin to the late arrival at its reference
 register, as measured on the grade's routed top. Release 1.4's gated slice
 has a deeper tree, and the budget file holds 185.3 ps for the 1.125 GHz
-grade and 199.8 ps for the 1.2 GHz grade. On the first routed tops with
-the gated slice the tree measured 185.9 and 200.3 ps. Release 1.3 typed
-143.7 and 130.0 ps. Up to release 1.2 the 1.2 GHz grade typed 145.0 ps,
+grade and 175.0 ps for the 1.2 GHz grade. On the first routed tops with
+the gated slice the tree measured 185.9 ps at 1.125 GHz and 200.3 ps at
+1.2 GHz. The 1.2 GHz figure is the one measured on the top laid out
+again without setup from ``scan_en`` and ``test_mode`` in the layout mode
+(section 7). Release 1.3 typed 143.7 and 130.0 ps. Up to release 1.2 the 1.2 GHz grade typed 145.0 ps,
 read from the slice's timing view, whose ``max_clock_tree_path`` is the
 latest sink's insertion delay and not the reference register's.
 
@@ -473,21 +483,24 @@ max delay 888.8 ps from the injection setting        read only after its request
 no hold on the same paths                            held still while read                          all
 false path from ``scan_en`` and ``test_mode`` to     static while the clocks run, timed on ``clk``  layout
 ``hclk``
-no setup from ``scan_en`` to the ``SE`` pins of the  held by case analysis in both sign-off modes,  slice layout
-slice's clock gates                                  static in every run (power check
+no setup from ``scan_en`` and ``test_mode``          held by case analysis in both sign-off modes,  layout
+                                                     static in every run (power check
                                                      ``scan_enable_static``)
 ==================================================== ============================================== =============
 
-The slice's ``layout`` mode leaves ``scan_en`` free so that the layout
-repairs hold on the scan paths. A clock gate is clocked one gate delay
-ahead of its flip-flops, so the setup from ``scan_en`` to the gate's test
-enable would be repaired against the functional period, at which
-``scan_en`` never changes. Before the exception it failed by up to 13.5 ps
-at 1.125 GHz and 38 ps at 1.2 GHz, and repair chased it. Neither sign-off
-mode leaves ``scan_en`` free. The exception leaves hold on those
-pins timed, and the power check ``scan_enable_static`` asserts that
-``scan_en`` does not change from the end of reset to the end of every
-bench run (Multihull-DBU Verification Plan, section 9).
+From release 1.4 the ``layout`` mode of both levels times no setup from
+``scan_en`` and ``test_mode``. The mode leaves them free only so that the
+layout repairs hold on the scan paths, and neither sign-off mode lets them
+change. Their setup at the functional period would only draw repair away
+from the functional paths. In the slice, a clock gate is clocked one gate
+delay ahead of its flip-flops, and the path from ``scan_en`` to the gates'
+test enables failed by up to 13.5 ps at 1.125 GHz and 38 ps at 1.2 GHz. At
+the top of the 1.2 GHz grade the paths into the slices' ``scan_en`` pins
+failed by 260 to 290 ps, led the repair, and the top came out at -41 ps in
+flat timing. Hold from both ports stays timed. The power check
+``scan_enable_static`` asserts that ``scan_en`` does not change from the
+end of reset to the end of every bench run (Multihull-DBU Verification
+Plan, section 9).
 
 No exception covers a clock gate's enable. The gate cell's setup and hold
 at its enable pin are timed against the gate's clock like a register's,

@@ -909,6 +909,15 @@ grade's build folder. The checks are listed below.
        against the synthesis of the RTL, register by register with
        ``scan_en`` held at 0 and the slices compared at their pins
      - both
+   * - ``power-checks``, ``power-checks-selftest``
+     - The power checks of section 9 on the RTL with the bench's twelve
+       runs, and their self-test
+     - both
+
+From release 1.4 ``make signoff`` also checks the unit's logic power
+against the grade's target once the top is signed off, since the figure
+needs the power of both levels, and records it as ``logic-power`` with the
+own checks.
 
 ``make top-equiv-selftest`` must see the proof fail on a copy of the
 routed netlist with one NAND2 in front of a register made an AND2.
@@ -1313,9 +1322,11 @@ below. Results of the release itself are those of run records 054 and
        1.3's at the slice's ports, from reset (Tools, section 5.1)
      - undecided, so not a pass. The top was not compared
    * - Gate enables, SRAM enables and payload holds
-     - the power checks of section 9 and their self-test
+     - the power checks of section 9 and their self-test, own checks of
+       the release run
      - the checks and mutants listed in section 9. The spine's gates of
-       release 1.4 are checked only as far as section 9 lists them
+       release 1.4 are checked only as far as section 9 lists them.
+       Release: run records 054 and 055
    * - Mutants
      - the sign-off's mutant draw of the top's RTL, with survivors 2 and
        20 proved in section 6
@@ -1352,8 +1363,8 @@ below. Results of the release itself are those of run records 054 and
        slack in flat timing
      - run records 054 and 055
    * - Logic power
-     - ``make logic-power`` on the release databases against the target
-       of 40.417 or 43.509 mW
+     - ``logic-power`` in the release run, after the top's sign-off,
+       against the target of 40.417 or 43.509 mW
      - run 053: slice logic power 4.70 mW at 1.125 GHz against 8.75 mW
        (run 052). Release: run records 054 and 055
    * - SLVT share, IR drop, chains
