@@ -1340,7 +1340,7 @@ figures were those of the bench alone (28 of 30 and 20 of 20 caught,
 survivors 2 and 20 as in section 6). The power checks therefore run only
 through ``make power-checks``.
 
-The ready map's gates are not checked. The withheld mask of the arm
+The ready map is not gated, so it has no check. The withheld mask of the arm
 order has no hold check, because with its gate open and no acceptance or
 response it loads its own value, so no mutant could show a change. A
 counter clocked freely also adds zero, so the mutant of ``counter_hold``
@@ -1378,8 +1378,8 @@ below. Results of the release itself are those of run records 054 and
    * - Gate enables, SRAM enables and payload holds
      - the power checks of section 9 and their self-test, own checks of
        the release run
-     - the checks and mutants listed in section 9, the ready map's gates
-       aside. Release: run records 054 and 055
+     - the checks and mutants listed in section 9. Release: run records
+       054 and 055
    * - Mutants
      - the sign-off's mutant draw of the top's RTL, with survivors 2 and
        20 proved in section 6
