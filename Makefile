@@ -79,12 +79,12 @@ early-top: synth-top
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Three lanes side by side: the bench and its mutants, synthesis of both
-# levels and the slice's layout through global placement with everything
-# that reads them, and the same start of the 1.2 GHz grade. A target that
+# Three lanes side by side: the bench, its mutants and the power checks,
+# synthesis of both levels and the slice's layout through global placement
+# with everything that reads them, and the same start of the 1.2 GHz grade. A target that
 # reads a synthesis netlist stays in the lane that builds it, because two
 # lanes would otherwise write the same netlist at once.
-CI_STEPS ?= function-top function-slice :: \
+CI_STEPS ?= function-top function-slice power-checks :: \
             synth-slice synth-top slice-gp equiv-placed early-slice early-top \
             equiv-top-rtl equiv-top-rtl-selftest \
             check-floorplan-slice check-floorplan-selftest vt-share vt-share-selftest \
