@@ -118,6 +118,10 @@ Grade    Commit    func setup / hold  shift setup / hold Budgets, tree
 1.2      d4c59e2   -41.2 / +6.0       -41.2 / +6.0       --
 1.125    7af6cd5   +27.9 / +9.7       +77.9 / +9.7       scan_in 254.6 over 243.8
 1.2      7af6cd5   +20.4 / +7.5       +63.3 / +7.5       pass, 175.0 (199.8 typed)
+1.125    1309241   +27.5 / +9.0       +70.3 / +9.0       rst_n 269.6 over 266.3
+1.2      1309241   +20.4 / +7.5       +91.4 / +7.5       pass, 175.1
+1.125    332c8e5   +33.4 / +9.9       +88.9 / +9.9       pass, 180.8
+1.2      332c8e5   +20.4 / +7.5       +91.4 / +7.5       pass, 175.1
 ======== ========= ================== ================== ==================
 
 At 1.2 GHz the top's path from ``scan_en`` into the slices' ``scan_en``
@@ -126,4 +130,31 @@ spine's ready map and device-write port paths, which failed by up to
 -41 ps. With scan enable setup out of the layout mode the grade closed.
 At 1.125 GHz the hold buffers behind ``scan_in`` took it past its budget
 in flat timing, so ``scan_in`` gets the 20 ps earliest change that the
-1.2 GHz grade already had (commit 1309241).
+1.2 GHz grade already had (commit 1309241). The 1.125 GHz grade's
+``rst_n`` then came 2.7 to 3.3 ps over its budget flat, and its layout
+mode now keeps 10 ps in hand on inputs, as the 1.2 GHz grade keeps 25
+(commit 332c8e5). That commit's layouts are the release's.
+
+6 Offset of the release layouts
+===============================
+
+The top's clock script delays the spine's root by whole buffers until
+no slice pin comes late, then adds delay buffers in front of a pin only
+while it is more than 10 ps early. The release layouts came out as
+below (``make clock-tree``, mean register arrival at SS, ps).
+
+======== ============= ============= ============== ===============
+Grade    Slices        Spine         Slices ahead   Pins at CTS
+======== ============= ============= ============== ===============
+1.125    348.1         364.8         16.7           5.6 ps early
+1.2      341.0         355.5         14.5           4.0 ps early
+======== ============= ============= ============== ===============
+
+Neither grade is balanced to within 10 ps, although the boundary paths
+would allow it. The pins stood within the script's tolerance at the
+tree builder's estimate, and the routed slices came about 10 ps further
+ahead. The aim 10 ps late of commit 332c8e5 did not move any pin,
+because it stayed inside the same tolerance. A tighter tolerance (3 ps,
+aimed 13 ps late) was started but not finished before the release runs
+had to begin, so the offset stays open at the figures above.
+
