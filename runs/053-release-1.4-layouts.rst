@@ -153,8 +153,11 @@ Grade    Slices        Spine         Slices ahead   Pins at CTS
 Neither grade is balanced to within 10 ps, although the boundary paths
 would allow it. The pins stood within the script's tolerance at the
 tree builder's estimate, and the routed slices came about 10 ps further
-ahead. The aim 10 ps late of commit 332c8e5 did not move any pin,
-because it stayed inside the same tolerance. A tighter tolerance (3 ps,
+ahead. The aim 10 ps late of commit 332c8e5 moved no pin at 1.2 GHz,
+which stayed inside the same tolerance. At 1.125 GHz it added a fourth
+buffer at the spine's root, so the spine came later and the offset grew
+from 0.5 ps (commit d4c59e2, before the slice's input fixes) to 16.7 ps.
+A tighter tolerance (3 ps,
 aimed 13 ps late) was started but not finished before the release runs
 had to begin, so the offset stays open at the figures above.
 
