@@ -35,6 +35,18 @@ to     = ["u_ahb_regs.u_core_alive.meta_q", "u_ahb_regs.u_core_alive.sync_q", "u
 modes  = ["func"]
 reason = "asynchronous assertion, release through two flip-flops of each clock"
 
+# Synthesis writes the test mode bypass of the core reset synchronizer
+# with a consensus term, which keeps rst_n structurally on the D input of
+# the core reset register. With test_mode 0 that input equals the
+# synchronizer's output, so the raw reset reaches the register only through
+# the two stages above.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["core_rst_n_q"]
+modes  = ["func"]
+reason = "the bypass multiplexer's redundant term; with test_mode 0 the register takes the synchronizer's output, released through its two flip-flops"
+
 # The injection setting is written by the fabric before it raises the
 # request and is held until the acknowledge returns.
 [[crossing]]
