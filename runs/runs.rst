@@ -535,6 +535,28 @@ figure that the stage does not give.
      - --
      - --
      - --
+   * - 053
+     - 2026-12-23
+     - e12344e to 332c8e5
+     - slice and top, both grades
+     - layouts of the gated RTL: SRAM clocks off gated leaves, chain ends, the slice ECO's internal margin, the slice tree and offset, scan enable setup out of the layout mode (record 053); last layouts flat func +33.4 and +20.4 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 054
+     - 2026-12-23
+     - ec86ce0, 03a27a4
+     - slice and top, both grades
+     - release 1.4's record runs (slices SIGNOFF PASS, tops FAIL on one crossing, since listed; logic power 29.313 and 32.137 mW) and release runs (slices SIGNOFF PASS under the release bars, tops not finished) (record 054)
+     - +39.7 / +48.6
+     - 0
+     - +9.8 / +10.1
+     - 0
+     - 0
+     - 5,187 / 5,418
 
 2 Releases
 ==========
@@ -604,3 +626,10 @@ The releases are listed below.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - applied at both levels, own checks pass
+   * - 1.4 (clock gating, both grades)
+     - 03a27a4 (not released)
+     - 03a27a4
+     - 054 (record runs on ec86ce0)
+     - SIGNOFF PASS in the release runs
+     - not finished
+     - release runs stopped before the tops' sign-off

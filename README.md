@@ -8,135 +8,133 @@ seen on the CXL.cache snoop channel and on four device-write ports is looked up
 against 8,192 monitors held in 16 SRAMs, and a hit wakes its context through a
 ready bitmap that hands one context per cycle to the engine scheduler. The unit
 is four hardened slices (`dbu_slice`, two banks of two SRAMs each and a spill
-buffer) around a north-south spine (`dbu_top`). Release 1.3 is revision B in
-the RTL: it records the bank and set of the last corrected single-bit error
-in `ECC_CORRECTED` and answers a core-side read during a core reset with
-ERROR. Release 1.2 made the same change as a functional ECO on the routed
-tops; release 1.3 lays out the top of both grades again from the RTL, on
-the unchanged slices.
+buffer) around a north-south spine (`dbu_top`). Release 1.4 keeps revision
+B's function and lowers the unit's power with clock gates: the slice's spill
+entries, wake vector, pipeline payloads and input queues and the spine's
+launch registers, counters and arm order now load only when they change,
+and both levels of both grades are laid out again from that RTL.
 
-![Release 1.3's top at 1.125 GHz from its merged GDS: SRAMs in blue, the spine between the slices](doc/images/dbu_top_layout.png)
+![Release 1.4's top at 1.125 GHz from its merged GDS: SRAMs in blue, the spine between the slices](doc/images/dbu_top_layout.png)
 
 ## Targets and results
 
-Every figure of release 1.3 comes from its release runs, one `make signoff`
-and one `make signoff GRADE=1200`, each in a fresh clone of commit 9758d60
-(runs 050 and 051, record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)).
-Release 1.2's figures come from runs 047 and 048 (commit f62385a). Slack is
-in ps, at SS for setup and at FF for hold, and each limit is the
-specification's. The release's own bars against release 1.2 stand in the
-second column where they are tighter than the specification's.
+Release 1.4's figures come from its record runs, `make signoff-record`
+and the same with `GRADE=1200`, each in a fresh clone of commit ec86ce0,
+and from the own checks run on the same databases afterwards (run 054,
+record [runs/054-release-1.4-record.rst](runs/054-release-1.4-record.rst)).
+The release runs on commit 03a27a4 had passed both slices' sign-off when
+work stopped, and had not finished the tops. Release 1.3's figures come
+from runs 050 and 051 (commit 9758d60). Logic power is the top's workload
+power at TT less four times the slice's SRAM power, both from the same
+sign-off run (run 052 gives release 1.3's). Slack is in ps, at SS for
+setup and at FF for hold.
 
-| Target | Limit | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz | 1.2 at 1.125 GHz | 1.2 at 1.2 GHz |
+| Target | Limit | 1.4 at 1.125 GHz | 1.4 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
-| Setup, slice / top / flat | WNS >= 0 at 888.8 or 833.3 ps; flat func >= +26.5 / +15.1 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 | +19.5 / +36.8 / +29.5 | +15.2 / +17.8 / +18.1 |
-| Hold, slice / top / flat | WNS >= 0; flat >= +8.2 / +6.0 in both modes | +9.9 / +10.5 / +10.2 | +9.1 / +9.5 / +9.4 | +9.9 / +9.85 / +10.2 | +9.1 / +9.5 / +8.0 |
-| Shift mode, flat setup / hold | WNS >= 0; hold as above | +99.6 / +10.2 | +44.9 / +9.4 | +104.6 / +10.2 | +80.9 / +8.0 |
-| Sustained lookups, workload run | >= 4,500 per 1,000 cycles | 4,883 | 4,883 | 4,883 | 4,883 |
-| Lookup accepted to wake offered | <= 9 cycles, spread 0 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 |
-| Outline, top and slice | release's | 236.9 x 355.3 um, 95.85 x 174.42 um | the same | the same | the same |
-| Slice DEF | byte-equal to 1.0.1 / 1.1 | 581e4511... | 8f17ecb4... | 581e4511... | 8f17ecb4... |
-| Spine cells, routed (synthesis) | recorded | 35,882 (20,394) | 36,810 (20,852) | 35,812 by ECO (revision A 35,615) | 35,211 by ECO (revision A 34,992) |
-| Spine core chains | lengths differ by at most 1, same parity, every chain shifts | 4 x 1,663, all 21 chains shift | 4 x 1,663, all 21 chains shift | 4 x 1,663 | 4 x 1,663 |
-| Slice tree, typed / measured | within 5 ps | 143.7 / 143.7 | 130.0 / 133.2 | -- | 145.0 / 130.0 (open) |
-| SLVT share, slice / whole unit | <= 35%; unit at most +1 point | 9.6% / 10.8% | 15.2% / 16.0% (+0.7) | 9.6% / 10.9% | 15.2% / 15.3% |
-| Static IR drop, top VDD / VSS | 2% of 0.7 V (slice 1%); at most +0.05 points | 1.16% / 1.24% (+0.035 VDD) | 1.20% / 1.18% | 1.12% / 1.33% | 1.31% / 1.46% |
-| Workload power at TT | at most +1% | 146.22 mW (+0.29%) | 153.00 mW (+0.02%) | 145.80 mW | 152.97 mW |
-| Mutants of the top's RTL | at least 85%, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Coverage, lines / branches | at least 90% | 100% / 99.2% | 100% / 99.2% | 100% / 99.2% | 100% / 99.2% |
-| Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 | 24 of 24 | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | 23 of 23, `signoff/pending` empty | 23 of 23, `signoff/pending` empty | 22 of 22 | 23 of 24, `slice-tree-estimate` open |
+| Sign-off, release bars | SIGNOFF PASS at every level | record: slice PASS, top FAIL on crossings (mended); release: slice PASS, top not finished | record: slice PASS, top FAIL on crossings (mended); release: slice PASS, top not finished | slice PASS, top PASS | slice PASS, top PASS |
+| Logic power, workload at TT | at least 15% below release 1.3 | 29.313 mW (-38.4%) | 32.137 mW (-37.2%) | 47.550 mW | 51.188 mW |
+| Workload power, whole unit | reported | 127.98 mW | 133.95 mW | 146.22 mW | 153.00 mW |
+| Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +36.9 / +39.7 / +33.4 | +24.9 / +48.6 / +20.4 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
+| Hold, slice / top / flat func | WNS >= 0; flat >= +8.2 / +6.0 in both modes | +11.4 / +9.8 / +9.9 | +1.1 / +10.1 / +7.5 | +9.9 / +10.5 / +10.2 | +9.1 / +9.5 / +9.4 |
+| Flat shift setup / hold | WNS >= 0; hold as above | +88.9 / +9.9 | +91.4 / +7.5 | +99.6 / +10.2 | +44.9 / +9.4 |
+| Sustained lookups, workload run | 4,883 per 1,000 cycles, as release 1.3 | 4,883 | 4,883 | 4,883 | 4,883 |
+| Lookup accepted to wake offered | 9 and 9, as release 1.3 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 |
+| Static IR drop, slice VDD / VSS | no higher than release 1.3 | 0.545% / 0.433% (VDD +0.034 points, **not met**) | 0.321% / 0.307% | 0.511% / 0.652% | 0.618% / 0.614% |
+| Static IR drop, top VDD / VSS | no higher than release 1.3 | 0.879% / 0.884% | 1.221% / 1.179% (VDD +0.017 points, **not met**) | 1.155% / 1.236% | 1.205% / 1.179% |
+| SLVT share of the unit | <= 11.8% / <= 17.0% | 10.9% (slice 9.8%) | 14.0% (slice 12.4%) | 10.8% | 16.0% |
+| Clock gates, flip-flops behind a gate | recorded | slice 93 gates, 89.6%; top 115 gates, 71.6% | slice 88 gates, 89.6%; top 120 gates, 71.6% | top 81 gates, 55.5% of its flip-flops; slice none | the same |
+| Slice clock tree, typed / measured | within 5 ps | 185.3 / 180.8 | 175.0 / 175.1 | 143.7 / 143.7 | 130.0 / 133.2 |
+| Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | slices 16.7 ps ahead (**not met**) | slices 14.5 ps ahead (**not met**) | 40.5 ps (kept) | 5.7 ps |
+| Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; shift not run | the same; shift not run | all 21 shift | all 21 shift |
+| Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.2% (bench of the top, RTL run) | 100% / 99.2% | 100% / 99.2% |
+| Gate-level runs | all pass | 24 of 24 at each level (record runs) | 24 of 24 at each level (record runs) | 24 of 24 at each level | 24 of 24 |
+| Own checks | pass, `signoff/pending` empty | not run in a release; flat timing, slice budgets, tree, SLVT and clock gating pass | the same | 23 of 23 | 23 of 23 |
 
-The top's two mutant survivors of the default draw (2 and 20) are proved
-equivalent by `make mutant-proofs` (the verification plan, section 6). The
-second draw (`--seed 2`) now catches all 30 and 20, survivor 15 included,
-by the bench's check of the core reset's release edge (the interface
-specification, section 5.1).
+The top's two mutant survivors of the default draw (2 and 20) are the
+same as release 1.3's, and `make mutant-proofs` proves both equivalent
+again on the gated RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.3 is **signed off** in both grades: each release run ends in
-SIGNOFF PASS at both levels under the release bars, every own check
-passes, `signoff/pending` is empty, and every bar against release 1.2 is
-met (runs 050 and 051, commit 9758d60, 45 min 40 s and 46 min 19 s side by
-side, both exit 0). The slices' DEF files equal releases 1.0.1 and 1.1
-byte for byte, and the tops' equal those of run 049.
+Release 1.4 is **not signed off**. Its function, timing, power and
+chain figures are met at both levels of both grades in the record runs
+(run 054), and the release runs' slices passed the whole sign-off under
+the release bars, but the work stopped before the release runs had
+finished the tops' sign-off, the own checks and the hand-off. The tops
+of the record runs failed only the crossings check, on an entry that the
+configuration now lists (commit 03a27a4). A CI dry run in a fresh clone
+of commit 03a27a4 with an empty `HOME` printed `ci: 18 passed, 0 failed`
+in 16 min 49 s, beside the two release runs.
 
-A CI dry run in a fresh clone of commit 9758d60 with an empty `HOME`
-printed `ci: 17 passed, 0 failed` in 7 min 8 s.
-
-Closed in release 1.3:
-- `rtl/` and `tb/` hold revision B: revision A with release 1.2's two
-  patches applied, and nothing else in the RTL (`diff -r` against release
-  1.2's patched copy is empty). The bench keeps its twelve runs and adds
-  the core reset's release edge. The ECO stage, its patches,
-  configurations and CI lanes left the tree (commit 4feefbd).
-- Both grades' tops laid out again from revision B's netlist with the
-  grade's unchanged slices, whose DEF files equal releases 1.0.1
-  (581e4511...) and 1.1 (8f17ecb4...) byte for byte.
-- The slice budget table is one file, `constraints/slice_budgets.tcl`,
-  which both SDCs source. Each grade's top layout holds the slice pins to
-  that grade's budgets, with the slice clock tree measured on the grade's
-  routed slice (143.7 and 130.0 ps). `slice-tree-estimate` passes in both
-  grades.
-- The equivalence checker proves each grade's routed top netlist equal to
-  revision B's synthesis (`make top-equiv`), and CI proves the top's
-  synthesis netlist equal to revision B's RTL (`make equiv-top-rtl`).
-- The slice's timing views for `func` and `shift` at SS, TT and FF, each
-  in a session of its own, with their SDC, are in the hand-off with a
-  checksum each in its manifest.
-- The kit offers one set of extraction rules
-  (`platforms/asap7/rcx_patterns.rules`, one corner), so the three SPEF
-  corners of both levels use that one set.
-- Survivor 15 of the second mutant draw is caught.
-- Everything closed in releases 1.0.1, 1.1 and 1.2.
+Closed in release 1.4:
+- Release 1.3's power by level and by register group, with logic power
+  as the baseline (run 052, `make power-breakdown`, `make register-activity`).
+- Clock gates in both levels' RTL (plan, sections 5.2 to 5.4): the slice's
+  spill keys, search results, wake vector, match and write-back payloads,
+  sweep count and input FIFO entries (40 gates), and the spine's launch
+  registers, counters, error records and arm order (21 more). Every gate
+  takes its enable from registers and `scan_en` as its test enable, and
+  payload registers are unreset. The locked bench passes its twelve runs
+  on the RTL and, in the record runs, on both netlists of both levels.
+- The power checks (`tests/power/dbu_power_checks.sv`, `make power-checks`)
+  assert the SRAM enables, the payload holds and each gate's enable; each
+  of their 30 self-test mutants fails its own check (verification plan,
+  section 9).
+- Gates are copied per cluster of their flip-flops, SRAM clocks hang only
+  on ungated leaves, chains end on ungated flip-flops, and the slice ECO
+  holds internal paths above the grade's flat bar (run 053).
+- The slice's timing views keep the data ports' driving cells, the
+  1.125 GHz view session's hold reads +10.2 ps, and the `func` view has
+  no `scan_in` check (integration notes, section 10).
+- Logic power is checked after the top's sign-off in the release run
+  (`make logic-power`, against 40.417 and 43.509 mW).
 
 Open, and known weaknesses:
-- The slices' registers are clocked before the spine's at SS by 40.5 ps
-  at 1.125 GHz and 5.7 ps at 1.2 GHz (the mean of each). The top's clock
-  script, unchanged, aims each slice pin at the spine's mean less the
-  largest insertion in the slice's view and adds delay buffers only while
-  a pin is early, so the 1.2 GHz pins overshot by about 20 ps. The offset
-  is kept, and flat timing and the budget check pass with it (the
-  integration notes, section 5.2).
-- At 1.2 GHz the delay buffers slow the slice clock pins' edge to 32 to
-  34 ps, which lengthens the slice's tree to 133.2 ps against the typed
-  130.0 ps, inside the check's 5 ps.
-- The top's own setup at 1.125 GHz (+19.3 ps) sits on a port path with a
-  fixed budget, 17.5 ps below release 1.2's; flat timing, which the bars
-  name, gives up nothing.
-- A `rst_n` pulse shorter than two `clk` edges can leave a ready output
-  high in the cycle after the release while the port is still in reset,
-  and a request taken then is lost. The interface specification requires
-  the two-edge minimum, and the design does not enforce it.
-- The bench does not release `rst_n` inside the synchronizer's recovery
-  time, and checks `CORE_READY`'s timing only loosely (the verification
-  plan, section 5).
-- The CI proof of the top's synthesis runs with the glitch check off,
-  which was undecided with two clocks.
-- The flat shift setup at 1.2 GHz fell from +80.9 to +44.9 ps, on the
-  path from `rst_n` through the ready gate to `dw2_ready`, which is bound
-  to one functional period in every mode. No bar covers it, and its
-  placement was not looked into.
-- The slice budgets of each grade rest on two routed tops of its first
-  release, and the 1.2 GHz grade's `scan_in` group on an earliest change
-  of 20 ps that the flat check, not the top's flow, holds.
-- The slice's mode views leave out the scan flip-flops' checks on the data
-  pin that the mode does not select, which the mode SDC files and sign-off
-  still time (Integration Notes, section 10.1).
-- The top's timing views are still written without any driving cell.
-- The design rule deck of the sign-off checks a sample of windows (36 of 180
-  on the slice, 173 of 864 on the top).
-- The SRAM's timing (typical view, derated 10%) and power (3 mW) are
-  estimates.
-- The floorplan check's utilization item was changed to the specification's
-  definition (netlist cells and SRAMs) in release 1.0.
-- The `ecc_slots` run corrupts slots only while the unit is idle and injects
-  no error of three or more bits.
-- Two steps of the proof of the top's survivor 20 are argued, not proved, and
-  the proofs cover no cycle before reset (the verification plan, section
-  6.5). The equivalence checker gave no answer on the reads of kinds 1 and 3.
+- The release runs did not finish, so neither top is signed off under
+  the release bars, and the own checks were not run as a release.
+- Static IR drop is higher than release 1.3's on two rails: the
+  1.125 GHz slice's VDD (0.545% against 0.511%) and the 1.2 GHz top's VDD
+  (1.221% against 1.205%). Not repaired.
+- The slices' registers are clocked ahead of the spine's by 16.7 ps at
+  1.125 GHz and 14.5 ps at 1.2 GHz, not within the 10 ps the plan asks
+  where the boundary paths allow it. The top's clock script aims the slice
+  pins by the typed slice tree, but its 10 ps tolerance and whole root
+  buffers leave the routed pins early (run 053, section 6).
+- `mutant-equiv` is pending: the equivalence checker gives no answer on
+  survivor 2 since the withheld mask was gated. The sby proof of
+  `mutant-proofs` proves it.
+- The proof of release 1.4's slice against release 1.3's at the ports was
+  undecided (tools/README.rst, section 5.1), and the top was not tried;
+  the locked bench and a trace comparison of every port stand as the
+  evidence.
+- The 1.125 GHz slice tree measures 180.8 ps against the typed 185.3, 0.5
+  ps inside the check's limit.
+- The slice's input FIFO entries load at the write pointer in every cycle,
+  because their valid is an input pin that no gate enable may use; the
+  spine holds the bus between requests. The ready map (512 flip-flops) and
+  the ports' skid registers stay ungated for the same reason.
+- The crossing from `rst_n` into `core_rst_n_q` is listed as `other`,
+  which the sign-off takes on its reason alone.
+- The layout mode of both levels leaves out setup from `scan_en` and
+  `test_mode`, which neither sign-off mode times; the power check
+  `scan_enable_static` backs it.
+- No check reads the netlist for the rule that gate enables come only
+  from registers; three gate conditions in the power checks are read
+  from the design's own signals.
+- The 1.2 GHz slice's own hold is +1.1 ps at SS (sign-off passes; flat
+  hold +7.5 ps against the bar of +6.0).
+- `make register-activity` needs the Python package `pywellen`, which CI
+  does not install.
+- Releases up to 1.2 carry an earlier bench, so a rebuild of them today
+  fails the sign-off's lock item on the bench alone. They were signed off
+  under the locks of their time.
+- Still open from earlier releases: a `rst_n` pulse shorter than two edges
+  can lose a request; the CI top proof runs with the glitch check off; the
+  mode views keep the scan flip-flops' checks in the mode SDC files; the
+  top's views have no driving cell; the sampled DRC windows; the SRAM
+  estimates; the `ecc_slots` limits; the argued steps of the survivor-20
+  proof and the undecided kinds 1 and 3.
 
 ## Releases
 
@@ -155,11 +153,15 @@ folder or a link to one. The releases are listed below, and in
 | 1.2 (revision B by ECO, 1.2 GHz) | f62385a | `make signoff GRADE=1200` | 048 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, one own check open |
 | 1.3 (revision B in the RTL, 1.125 GHz) | 9758d60 | `make signoff` | 050 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
+| 1.4 (clock gating, both grades) | 03a27a4 (not released) | `make signoff`, `make signoff GRADE=1200` | 054 (record runs on ec86ce0) | SIGNOFF PASS in the release runs | not finished | release runs stopped before the tops |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). From release
 1.3 on, the tree holds no ECO stage: release 1.2 and earlier are rebuilt
-from their own commits by the commands above.
+from their own commits by the commands above. Releases up to 1.2 carry
+an earlier bench, so a rebuild of them today fails the sign-off's lock
+item on the bench alone; they were signed off under the locks of their
+time.
 
 ## Building
 
@@ -169,12 +171,16 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench and mutants, synthesis, slice placement, the proofs of the slice's placed netlist and of the top's synthesis netlist against the RTL, early sign-off, floorplan checks, and the 1.2 GHz grade's slice placement with its early sign-off |
+| `make ci` | what CI runs: bench and mutants, the power checks, synthesis, slice placement, the proofs of the slice's placed netlist and of the top's synthesis netlist against the RTL, early sign-off, floorplan checks, and the 1.2 GHz grade's slice placement with its early sign-off |
 | `make sim` | every testbench run in the simulator |
 | `make model` | the two protocol models (outside CI) |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make slice-final slice-views slice-mode-views top-final` | both levels to GDS, with the slice's timing views of the layout mode and of each sign-off mode |
 | `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, the typed slice clock tree, the equivalence checker's proof of the routed top (`top-equiv`), and the proofs of the top's two mutants that no port test can show, each with its self-test |
+| `make power-checks power-checks-selftest` | the power checks bound to the RTL in all twelve runs, in the simulator and in Verilator, and their 30 mutants |
+| `make power-breakdown logic-power` | a sign-off run's power by level and the unit's logic power against its limit |
+| `make register-activity` | each register group's load share in the workload run (needs `pywellen`) |
+| `make clock-gating` | gates, the share of flip-flops behind them and their clock arrival against the ungated ones |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
 | `make signoff` | the release from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, and the hand-off |
 | `make signoff-record` | the slice's and the top's whole sign-off writing `runs/signoff.csv`, which a release run only compares with, as the sign-off requires |
@@ -197,7 +203,7 @@ only at the thread count that built it. A release is therefore rebuilt by
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification with its pipeline, floorplan and clocking, revision B's ECO (section 6) and release 1.3 (section 7)
+- [doc/plan.rst](doc/plan.rst): the specification with its pipeline, floorplan and clocking, the clock gates (sections 5.1 to 5.4), revision B's ECO (section 6), release 1.3 (section 7) and release 1.4 (section 8)
 - [doc/interface.rst](doc/interface.rst): ports, registers and ordering rules
 - [doc/integration.rst](doc/integration.rst): what chip integration needs to place and connect the unit
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
