@@ -244,14 +244,21 @@ scan-sim: $(TOP_FINAL)/dbu_top.v $(SLICE_LIB_SLOW)
 	$(SYNTHESIS_SHELL) -q -p "$(foreach lib,$(call top_cell_libs,SS),read_liberty -overwrite -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_DIR)/cells.v" \
 	    > $(SCAN_DIR)/cells.log 2>&1 || { tail -n 20 $(SCAN_DIR)/cells.log; exit 1; }
 	rm -rf $(SCAN_DIR)/obj
+	for vt in L SL; do \
+	    sed 's/ICGx1_ASAP7_75t_R\b/ICGx1_ASAP7_75t_'$$vt'/g' sim/ICGx1_ASAP7_75t_R.sv > $(SCAN_DIR)/ICGx1_ASAP7_75t_$$vt.sv; \
+	done
 	$(SIMULATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
 	    --top-module scan_shift_tb --Mdir $(SCAN_DIR)/obj --build-jobs $(FLOW_CORES) -O1 \
-	    $(SCAN_DIR)/cells.v sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv \
+	    $(SCAN_DIR)/cells.v sim/ICGx1_ASAP7_75t_R.sv $(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv \
+	    $(SCAN_DIR)/ICGx1_ASAP7_75t_SL.sv sim/fakeram_256x128.sv \
 	    $(SCAN_SLICE_V) $(SCAN_TOP_V) scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(SCAN_DIR)/build.log; exit 1; }
 	$(SCAN_DIR)/obj/Vscan_shift_tb +verilator+rand+reset+2 > $(SCAN_DIR)/run.log 2>&1; \
 	    status=$$?; grep -E '^(CHAIN|SCAN)' $(SCAN_DIR)/run.log; test $$status -eq 0
 	tclsh scripts/scan_lengths.tcl $(SCAN_DIR)/run.log $(SCAN_TOP_RPT) $(SCAN_SLICE_RPT)
+
+# The repair may swap a clock gate to another threshold voltage, so the
+# gate's model is given under each cell name.
 
 # A netlist with one scan input cut in chain 17 must fail.
 scan-sim-selftest: $(TOP_FINAL)/dbu_top.v $(SLICE_LIB_SLOW)
