@@ -313,8 +313,11 @@ TOP_EQ_RTL       ?= $(TOP_RTL)
 TOP_EQ_DIR       ?= $(BUILD)/eqcheck/dbu_top
 TOP_EQ_WALL      ?= 1800
 
-# $(1) job folder, $(2) layout netlist, $(3) expected exit. The folder is
-# written afresh. The time of the run goes into its answer line.
+# $(1) job folder, $(2) layout netlist, $(3) expected exit, or fail for any
+# exit but 0. The folder is written afresh. The time of the run goes into
+# its answer line. With cloned clock gates eqcheck ends a job on a bad
+# netlist with exit 2 and names the differing point in its diagnosis, so
+# the self-test takes any failing exit with that diagnosis.
 define top_equiv_job
 	@rm -rf $(1) && mkdir -p $(1)/in $(1)/boxes
 	@test -s $(2) && test -s $(TOP_EQ_REFERENCE) || { echo "top-equiv: missing netlist $(2) or $(TOP_EQ_REFERENCE)"; exit 1; }
@@ -330,7 +333,8 @@ define top_equiv_job
 	@cd $$(realpath $(1)) && start=$$(date +%s) && $(EQCHECK) --config layout.yaml > layout.out 2>&1; \
 	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	    echo "$$(grep 'Verdict' layout.out | tail -n 1) (exit $$status, $$seconds s)" | tee answer.txt; \
-	    if [ $$status -ne $(3) ]; then echo "top-equiv: $(2) ended with exit $$status, not $(3)"; exit 1; fi
+	    if [ "$(3)" = fail ] && [ $$status -eq 0 ]; then echo "top-equiv: $(2) passed"; exit 1; fi; \
+	    if [ "$(3)" != fail ] && [ $$status -ne $(3) ]; then echo "top-equiv: $(2) ended with exit $$status, not $(3)"; exit 1; fi
 endef
 
 .PHONY: top-equiv top-equiv-selftest
@@ -344,8 +348,8 @@ top-equiv:
 top-equiv-selftest:
 	@mkdir -p $(TOP_EQ_DIR)_selftest
 	python3 scripts/swap_gate.py $(TOP_EQ_LAYOUT) $(TOP_EQ_DIR)_selftest/swapped.v
-	$(call top_equiv_job,$(TOP_EQ_DIR)_selftest/job,$(TOP_EQ_DIR)_selftest/swapped.v,1)
-	@grep -q 'NOT-EQUIVALENT' $(TOP_EQ_DIR)_selftest/job/layout.out
+	$(call top_equiv_job,$(TOP_EQ_DIR)_selftest/job,$(TOP_EQ_DIR)_selftest/swapped.v,fail)
+	@grep -q 'NOT-EQUIVALENT\|points that differ' $(TOP_EQ_DIR)_selftest/job/layout.out
 	@echo "top-equiv-selftest: the job failed on the swapped gate"
 
 # ----------------------------------------------------------------------------
