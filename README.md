@@ -45,11 +45,11 @@ setup and at FF for hold.
 | Clock gates, flip-flops behind a gate | recorded | slice 93 gates, 89.6%; top 115 gates, 71.6% | slice 88 gates, 89.6%; top 120 gates, 71.6% | top 81 gates, 55.5% of its flip-flops; slice none | the same |
 | Slice clock tree, typed / measured | within 5 ps | 185.3 / 180.8 | 175.0 / 175.1 | 143.7 / 143.7 | 130.0 / 133.2 |
 | Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | slices 16.7 ps ahead (**not met**) | slices 14.5 ps ahead (**not met**) | 40.5 ps (kept) | 5.7 ps |
-| Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; shift not run | the same; shift not run | all 21 shift | all 21 shift |
+| Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; all 21 shift (record run's top, commit 3c83967) | the same; all 21 shift (release run) | all 21 shift | all 21 shift |
 | Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.2% (bench of the top, RTL run) | 100% / 99.2% | 100% / 99.2% |
 | Gate-level runs | all pass | 24 of 24 at each level (record runs) | 24 of 24 at each level (record runs) | 24 of 24 at each level | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | not run in a release; flat timing, slice budgets, tree, SLVT and clock gating pass | the same | 23 of 23 | 23 of 23 |
+| Own checks | pass, `signoff/pending` empty | release run: 21 of the 25 that ran pass, `scan-sim` with its self-test and `top-equiv-selftest` failed (mended), `mutant-equiv` pending; power checks not reached | release run: 23 of the 25 that ran pass, `top-equiv-selftest` failed (mended), `mutant-equiv` pending | 23 of 23 | 23 of 23 |
 
 The top's two mutant survivors of the default draw (2 and 20) are the
 same as release 1.3's, and `make mutant-proofs` proves both equivalent
@@ -59,11 +59,16 @@ again on the gated RTL (the verification plan, section 6).
 
 Release 1.4 is **not signed off**. Its function, timing, power and
 chain figures are met at both levels of both grades in the record runs
-(run 054), and the release runs' slices passed the whole sign-off under
-the release bars, but the work stopped before the release runs had
-finished the tops' sign-off, the own checks and the hand-off. The tops
-of the record runs failed only the crossings check, on an entry that the
-configuration now lists (commit 03a27a4). A CI dry run in a fresh clone
+(run 054), and the release runs on commit 03a27a4 passed both slices'
+whole sign-off under the release bars. The tops of the record runs failed
+only the crossings check, on an entry that the configuration now lists.
+In the release runs two own checks then failed on their own scripts,
+`scan-sim` at 1.125 GHz (no model of a clock gate swapped to SLVT) and
+`top-equiv-selftest` in both grades (the checker's exit with cloned
+gates); both are mended (commits 3c83967 and c1c1e8a) and pass on the
+record runs' databases. The work stopped before the tops' sign-off, the
+power checks and the hand-off of the release runs, so the release runs
+must be made again on the current commit. A CI dry run in a fresh clone
 of commit 03a27a4 with an empty `HOME` printed `ci: 18 passed, 0 failed`
 in 16 min 49 s, beside the two release runs.
 
@@ -153,7 +158,7 @@ folder or a link to one. The releases are listed below, and in
 | 1.2 (revision B by ECO, 1.2 GHz) | f62385a | `make signoff GRADE=1200` | 048 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, one own check open |
 | 1.3 (revision B in the RTL, 1.125 GHz) | 9758d60 | `make signoff` | 050 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
-| 1.4 (clock gating, both grades) | 03a27a4 (not released) | `make signoff`, `make signoff GRADE=1200` | 054 (record runs on ec86ce0) | SIGNOFF PASS in the release runs | not finished | release runs stopped before the tops |
+| 1.4 (clock gating, both grades) | not released (release runs on 03a27a4) | `make signoff`, `make signoff GRADE=1200` | 054 (record runs on ec86ce0) | SIGNOFF PASS in the release runs | not run | two own checks failed on their scripts (since mended); stopped before the tops |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). From release
