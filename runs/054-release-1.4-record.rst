@@ -128,6 +128,11 @@ Two drop figures lie above release 1.3's: the 1.125 GHz slice's VDD at
 rails' other figures and both levels' other rail are lower. These two are
 misses of the release's drop bar and were not repaired.
 
+The path that sets 1.2 GHz shift setup is still ``rst_n`` through the
+ready gate to ``dw2_ready``, which the SDC bounds to one functional
+period (833.3 ps) in every mode: +91.4 ps, against +44.9 ps in release
+1.3. Its placement was not looked into.
+
 The slice-to-spine offset is 16.7 ps at 1.125 GHz and 14.5 ps at
 1.2 GHz, slices ahead (run 053, section 6), which misses the plan's 10 ps.
 
