@@ -492,8 +492,10 @@ figures of sections 3.5 to 3.8 come from run 026 (sign-off drop analysis
 on commit 0ecfc03, and on the grid of commit 90985cf for the figures
 before).
 
-The placed slice is shown below, with the four SRAMs, the channel, the
-strip and the pins on the east edge.
+The placed pictures below are of release 1.4 at 1.125 GHz, drawn by
+``make flow-images`` from the placed databases of its release run (run
+055, commit 832e7d0). The placed slice is shown first, with the four
+SRAMs, the channel, the strip and the pins on the east edge.
 
 .. image:: images/dbu_slice_placed.png
    :width: 40%
@@ -504,10 +506,11 @@ The placed top is shown below, with the four slices and the spine.
    :width: 60%
 
 The scan figures of section 4 come from the scan reports of release 1.3's
-layouts of both grades (run 049). The routed tops of release 1.3 are
+layouts of both grades (run 049). The routed tops of release 1.4 are
 shown below, drawn by ``make layout-image`` (``GRADE=1200`` for the
-second) from the merged top GDS of run 049, with the SRAMs in blue and
-nothing above M3. The 1.125 GHz top is shown first and the 1.2 GHz top
+second) from the merged top GDS of the record runs of commit ec86ce0
+(run 054), whose layout inputs the release runs of run 055 share, with
+the SRAMs in blue and nothing above M3. The 1.125 GHz top is shown first and the 1.2 GHz top
 second.
 
 .. image:: images/dbu_top_layout.png
