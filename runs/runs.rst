@@ -557,6 +557,28 @@ figure that the stage does not give.
      - 0
      - 0
      - 5,187 / 5,418
+   * - 055
+     - 2026-12-24
+     - 832e7d0
+     - slice and top, both grades
+     - release 1.4's release runs, ``make signoff`` and ``make signoff GRADE=1200`` in fresh clones: SIGNOFF PASS at both levels of both grades under the release bars, own checks pass but for ``mutant-equiv`` (pending); figures equal to run 054's (record 055)
+     - +39.7 / +48.6
+     - 0
+     - +9.8 / +10.1
+     - 0
+     - 0
+     - 5,187 / 5,418
+   * - 056
+     - 2026-12-24
+     - 832e7d0 and four trials
+     - slice and top, both grades
+     - layout trials against the drop and offset misses: M5 pairs at row ends and the late aim kept met the drop and offset bars, but no trial met every bar in both grades; none is in the tree (record 056)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2 Releases
 ==========
@@ -626,10 +648,12 @@ The releases are listed below.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - applied at both levels, own checks pass
-   * - 1.4 (clock gating, both grades)
-     - 03a27a4 (not released)
-     - 03a27a4
-     - 054 (record runs on ec86ce0)
-     - SIGNOFF PASS in the release runs
-     - not finished
-     - release runs stopped before the tops' sign-off
+   * - 1.4 (clock gating, both grades, ``make signoff`` and ``make signoff GRADE=1200``)
+     - 832e7d0
+     - 832e7d0
+     - 055 (record runs 054 on ec86ce0, same layout inputs)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels; own checks pass but ``mutant-equiv``,
+       pending with a 'tool:' reason; the drop bar is missed on two
+       rails and the offset bar in both grades (README)
