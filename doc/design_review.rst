@@ -340,10 +340,12 @@ below were all taken, and the plan was changed as each fix says.
        grade's flat bar. The offset is chosen from the flat boundary
        paths, balanced where they allow it, else kept at a stated figure
        that the top's SDC types and an own check holds to within 5 ps.
-       Release 1.4 balances it, since the boundary paths keep more than
-       60 ps.
+       Release 1.4 aims to balance it, since the boundary paths keep more
+       than 60 ps, but its layouts leave the slices 16.7 ps (1.125 GHz)
+       and 14.5 ps (1.2 GHz) ahead, which misses the 10 ps (open).
      - flat timing of both grades, with the offset and the boundary
-       paths' slack in run records 054 and 055, the slice ECO's internal
+       paths' slack in run records 053 to 055, the cause of the offset
+       and the trials against it in run 056, the slice ECO's internal
        margin, and ``slice-tree-estimate``
    * - P3
      - A mutant ties an SRAM enable to 1, a payload register's valid

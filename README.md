@@ -18,20 +18,19 @@ and both levels of both grades are laid out again from that RTL.
 
 ## Targets and results
 
-Release 1.4's figures come from its record runs, `make signoff-record`
-and the same with `GRADE=1200`, each in a fresh clone of commit ec86ce0,
-and from the own checks run on the same databases afterwards (run 054,
-record [runs/054-release-1.4-record.rst](runs/054-release-1.4-record.rst)).
-The release runs on commit 03a27a4 had passed both slices' sign-off when
-work stopped, and had not finished the tops. Release 1.3's figures come
-from runs 050 and 051 (commit 9758d60). Logic power is the top's workload
+Release 1.4 is commit 832e7d0. Its figures come from its release runs,
+`make signoff` and `make signoff GRADE=1200`, each in a fresh clone of that
+commit (run 055, record [runs/055-release-1.4.rst](runs/055-release-1.4.rst)),
+whose sign-off figures equal those of the record runs of commit ec86ce0
+with the same layout inputs (run 054). Release 1.3's figures come from
+runs 050 and 051 (commit 9758d60). Logic power is the top's workload
 power at TT less four times the slice's SRAM power, both from the same
 sign-off run (run 052 gives release 1.3's). Slack is in ps, at SS for
 setup and at FF for hold.
 
 | Target | Limit | 1.4 at 1.125 GHz | 1.4 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS at every level | record: slice PASS, top FAIL on crossings (mended); release: slice PASS, top not finished | record: slice PASS, top FAIL on crossings (mended); release: slice PASS, top not finished | slice PASS, top PASS | slice PASS, top PASS |
+| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
 | Logic power, workload at TT | at least 15% below release 1.3 | 29.313 mW (-38.4%) | 32.137 mW (-37.2%) | 47.550 mW | 51.188 mW |
 | Workload power, whole unit | reported | 127.98 mW | 133.95 mW | 146.22 mW | 153.00 mW |
 | Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +36.9 / +39.7 / +33.4 | +24.9 / +48.6 / +20.4 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
@@ -39,17 +38,17 @@ setup and at FF for hold.
 | Flat shift setup / hold | WNS >= 0; hold as above | +88.9 / +9.9 | +91.4 / +7.5 | +99.6 / +10.2 | +44.9 / +9.4 |
 | Sustained lookups, workload run | 4,883 per 1,000 cycles, as release 1.3 | 4,883 | 4,883 | 4,883 | 4,883 |
 | Lookup accepted to wake offered | 9 and 9, as release 1.3 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 |
-| Static IR drop, slice VDD / VSS | no higher than release 1.3 | 0.545% / 0.433% (VDD +0.034 points, **not met**) | 0.321% / 0.307% | 0.511% / 0.652% | 0.618% / 0.614% |
-| Static IR drop, top VDD / VSS | no higher than release 1.3 | 0.879% / 0.884% | 1.221% / 1.179% (VDD +0.017 points, **not met**) | 1.155% / 1.236% | 1.205% / 1.179% |
+| Static IR drop, slice VDD / VSS | no higher than release 1.3 | 0.545% / 0.433% (VDD +0.034 points, **not met**; cause in run 056) | 0.321% / 0.307% | 0.511% / 0.652% | 0.618% / 0.614% |
+| Static IR drop, top VDD / VSS | no higher than release 1.3 | 0.879% / 0.884% | 1.221% / 1.179% (VDD +0.017 points, **not met**; cause in run 056) | 1.155% / 1.236% | 1.205% / 1.179% |
 | SLVT share of the unit | <= 11.8% / <= 17.0% | 10.9% (slice 9.8%) | 14.0% (slice 12.4%) | 10.8% | 16.0% |
 | Clock gates, flip-flops behind a gate | recorded | slice 93 gates, 89.6%; top 115 gates, 71.6% | slice 88 gates, 89.6%; top 120 gates, 71.6% | top 81 gates, 55.5% of its flip-flops; slice none | the same |
 | Slice clock tree, typed / measured | within 5 ps | 185.3 / 180.8 | 175.0 / 175.1 | 143.7 / 143.7 | 130.0 / 133.2 |
 | Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | slices 16.7 ps ahead (**not met**) | slices 14.5 ps ahead (**not met**) | 40.5 ps (kept) | 5.7 ps |
-| Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; all 21 shift (record run's top, commit 3c83967) | the same; all 21 shift (release run) | all 21 shift | all 21 shift |
+| Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; all 21 shift | the same; all 21 shift | all 21 shift | all 21 shift |
 | Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.2% (bench of the top, RTL run) | 100% / 99.2% | 100% / 99.2% |
-| Gate-level runs | all pass | 24 of 24 at each level (record runs) | 24 of 24 at each level (record runs) | 24 of 24 at each level | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | release run: 21 of the 25 that ran pass, `scan-sim` with its self-test and `top-equiv-selftest` failed (mended), `mutant-equiv` pending; power checks not reached | release run: 23 of the 25 that ran pass, `top-equiv-selftest` failed (mended), `mutant-equiv` pending | 23 of 23 | 23 of 23 |
+| Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
+| Own checks | pass, `signoff/pending` empty | 27 of 28 pass; `mutant-equiv` pending (**not met**) | 27 of 28 pass; `mutant-equiv` pending (**not met**) | 23 of 23 | 23 of 23 |
 
 The top's two mutant survivors of the default draw (2 and 20) are the
 same as release 1.3's, and `make mutant-proofs` proves both equivalent
@@ -57,20 +56,30 @@ again on the gated RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.4 is **not signed off**. Its function, timing, power and
-chain figures are met at both levels of both grades in the record runs
-(run 054), and the release runs on commit 03a27a4 passed both slices'
-whole sign-off under the release bars. The tops of the record runs failed
-only the crossings check, on an entry that the configuration now lists.
-In the release runs two own checks then failed on their own scripts,
-`scan-sim` at 1.125 GHz (no model of a clock gate swapped to SLVT) and
-`top-equiv-selftest` in both grades (the checker's exit with cloned
-gates); both are mended (commits 3c83967 and c1c1e8a) and pass on the
-record runs' databases. The work stopped before the tops' sign-off, the
-power checks and the hand-off of the release runs, so the release runs
-must be made again on the current commit. A CI dry run in a fresh clone
-of commit 03a27a4 with an empty `HOME` printed `ci: 18 passed, 0 failed`
-in 16 min 49 s, beside the two release runs.
+Release 1.4 (commit 832e7d0) is signed off by the sign-off at both levels
+of both grades: its release runs printed SIGNOFF PASS for `dbu_slice`,
+`dbu_top`, `dbu_slice-1200` and `dbu_top-1200` under the release bars,
+with every record item equal to the record runs', and ended with exit 0
+(run 055). Its logic power is 38.4% and 37.2% below release 1.3's. It
+does **not** meet three of the release's own bars, which stay open:
+
+- `signoff/pending` is not empty: `mutant-equiv` stays there with a
+  'tool:' reason, since the equivalence checker gives no answer on
+  survivor 2 of the arm order (tried again in run 055 with three job
+  settings); `mutant-proofs` proves that survivor.
+- Static IR drop is above release 1.3's on two rails, the 1.125 GHz
+  slice's VDD and the 1.2 GHz top's VDD.
+- The slices are clocked 16.7 ps (1.125 GHz) and 14.5 ps (1.2 GHz) ahead
+  of the spine, not within 10 ps.
+
+Run 056 found the causes of the last two (M5 straps missing at the slice's
+east edge and over SRAM-facing and slice-facing row ends; the top's clock
+script dropping its late aim once it delays the spine root) and tried
+layouts that meet both bars, but each trial missed another bar in one
+grade, so none is in the tree. The figures above are from run 055 on
+commit 832e7d0; the commits after it add only records and documents. A
+CI dry run in a fresh clone of commit cf2f71d with an empty `HOME` is
+reported in run 055's record.
 
 Closed in release 1.4:
 - Release 1.3's power by level and by register group, with logic power
@@ -96,19 +105,26 @@ Closed in release 1.4:
   (`make logic-power`, against 40.417 and 43.509 mW).
 
 Open, and known weaknesses:
-- The release runs did not finish, so neither top is signed off under
-  the release bars, and the own checks were not run as a release.
 - Static IR drop is higher than release 1.3's on two rails: the
-  1.125 GHz slice's VDD (0.545% against 0.511%) and the 1.2 GHz top's VDD
-  (1.221% against 1.205%). Not repaired.
+  1.125 GHz slice's VDD (0.545% against 0.511%), at the clock root by the
+  slice's east edge, where the last VDD strap on M5 falls outside the core,
+  and the 1.2 GHz top's VDD (1.221% against 1.205%), at a slice clock
+  driver at a spine row end, whose nearest M5 pair lies over the slice.
+  M5 pairs at those row ends brought every rail to 0.70% or less in run
+  056's trial B, but that layout missed the 1.2 GHz slice budget check.
 - The slices' registers are clocked ahead of the spine's by 16.7 ps at
   1.125 GHz and 14.5 ps at 1.2 GHz, not within the 10 ps the plan asks
-  where the boundary paths allow it. The top's clock script aims the slice
-  pins by the typed slice tree, but its 10 ps tolerance and whole root
-  buffers leave the routed pins early (run 053, section 6).
+  where the boundary paths allow it. The top's clock script drops its
+  10 ps late aim once it delays the spine root, and its delay step (one
+  BUFx2, about 22 ps) is coarser than the window (run 056, section 2).
 - `mutant-equiv` is pending: the equivalence checker gives no answer on
-  survivor 2 since the withheld mask was gated. The sby proof of
-  `mutant-proofs` proves it.
+  survivor 2 since the withheld mask was gated, also with the gates read
+  as enables and with either other power-up rule (run 055, section 5).
+  The sby proof of `mutant-proofs` proves it.
+- In run 056's trial B, the slice budget check of flat timing read
+  `scan_in`'s inside part 35 ps longer than the slice's own timing of the
+  same path; the cause was not found, and release 1.4's slices do not
+  show it.
 - The proof of release 1.4's slice against release 1.3's at the ports was
   undecided (tools/README.rst, section 5.1), and the top was not tried;
   the locked bench and a trace comparison of every port stand as the
@@ -158,10 +174,13 @@ folder or a link to one. The releases are listed below, and in
 | 1.2 (revision B by ECO, 1.2 GHz) | f62385a | `make signoff GRADE=1200` | 048 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, one own check open |
 | 1.3 (revision B in the RTL, 1.125 GHz) | 9758d60 | `make signoff` | 050 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
-| 1.4 (clock gating, both grades) | not released (release runs on 03a27a4) | `make signoff`, `make signoff GRADE=1200` | 054 (record runs on ec86ce0) | SIGNOFF PASS in the release runs | not run | two own checks failed on their scripts (since mended); stopped before the tops |
+| 1.4 (clock gating, both grades) | 832e7d0 | `make signoff`, `make signoff GRADE=1200` | 055 (record runs 054 on ec86ce0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending); drop bar missed on two rails and offset bar in both grades |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
-(record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). From release
+(record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). Release
+1.4's release runs took 2 h 12 min each, side by side and beside other
+runs on 15 cores (run 055); its own checks now include the power checks
+and the mutant proofs. From release
 1.3 on, the tree holds no ECO stage: release 1.2 and earlier are rebuilt
 from their own commits by the commands above. Releases up to 1.2 carry
 an earlier bench, so a rebuild of them today fails the sign-off's lock
