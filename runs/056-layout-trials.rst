@@ -130,9 +130,18 @@ of +15.1.
 - The top ECO stopped after one round at +28.0 ps at 1.125 GHz because
   that round put a buffer back on ``arm_valid`` after its repair. A round
   that follows repaired it (+30.7 ps).
-- The slice budget check's inside part of ``scan_in`` differs from the
-  slice's own timing of the same path by some 35 ps in trial B's 1.2 GHz
-  slice and not in release 1.4's; the cause was not found.
+- The slice budget check's inside part of ``scan_in`` is 184.6 ps in
+  trial B's 1.2 GHz top, where the slice's own timing gives the same path
+  +32.1 ps against the same budget. A flat session on that top (run by
+  hand with the timing script, at the 1.125 GHz period, which changes no
+  delay) shows the path from ``u_slice3/scan_in[2]`` through the slice's
+  input buffer ``input220``, a BUFx2 at RVT with 63.4 ps to the first
+  flip-flop of its chain, where release 1.4's slice has a BUFx3 at SLVT
+  with 32.4 ps. The reference register's arrival at SS spreads 55 ps
+  between early and late (342.5 to 397.4 ps), and the check counts the
+  inside part from its late arrival against the capturing flip-flop's
+  early clock. Which of the two the slice's own timing credits was not
+  worked out.
 
 6 Outcome
 =========

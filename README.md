@@ -122,9 +122,11 @@ Open, and known weaknesses:
   as enables and with either other power-up rule (run 055, section 5).
   The sby proof of `mutant-proofs` proves it.
 - In run 056's trial B, the slice budget check of flat timing read
-  `scan_in`'s inside part 35 ps longer than the slice's own timing of the
-  same path; the cause was not found, and release 1.4's slices do not
-  show it.
+  `scan_in`'s inside part about 35 ps longer than the slice's own timing
+  of the same path: that slice's input buffer was a BUFx2 with 63 ps, and
+  the check counts from the reference register's late arrival against
+  the capture's early clock. Release 1.4's slices keep 20 ps in hand
+  there, and the difference between the two measures is not explained.
 - The proof of release 1.4's slice against release 1.3's at the ports was
   undecided (tools/README.rst, section 5.1), and the top was not tried;
   the locked bench and a trace comparison of every port stand as the
