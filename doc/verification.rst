@@ -662,7 +662,12 @@ tools notes, section 5). On release 1.3's RTL ``make mutant-equiv`` proved
 the mutant of survivor 2 equal to ``dbu_arm_order`` from reset with every
 input of the block free, which needs no port register and no invariant.
 On release 1.4's RTL, with the test enable held low, that run ends with no
-answer (exit 2 after 559 s of its 600 s budget), so the target fails. It
+answer (exit 2 after 559 s of its 600 s budget), so the target fails.
+Tried again with the clock gates read as load enables and with either
+other power-up rule of unreset registers, at 1,800 s, it ended the same
+way after 1,000 to 1,131 s, and the checker's account of the open goals
+names the answered and status bits of entry 7, which the invariant of
+section 6.2 ties to the entry's valid bit (run 055). It
 proves the read of kind 2 of survivor 20 equal to ``dbu_bank``; ``make mutant-equiv-selftest``
 fails on the bad mutants of section 6.4 as it must. The reads of kinds 0,
 1 and 3 are equal only behind the spine's lookup sources. On the bank alone
