@@ -169,7 +169,17 @@ bits of entry 7, which the sby proof's invariant ties to the entry's
 valid bit. ``mutant-equiv`` stays pending, and ``mutant-proofs`` proves
 survivor 2 in both release runs.
 
-6 Not done
+6 CI dry run
+============
+
+``.ci/run`` ran in a fresh clone of commit cf2f71d (the release commit
+with its placed pictures and tools notes), started with an empty
+environment and a ``HOME`` that does not exist, on the otherwise idle
+machine. It printed ``ci: 18 passed, 0 failed`` and ended with exit 0
+after 916 s (15 min 16 s); its longest steps were ``power-checks``
+(489 s) and ``function-top`` (350 s).
+
+7 Not done
 ==========
 
 - ``mutant-equiv`` is pending, so the release bar of an empty

@@ -78,8 +78,9 @@ script dropping its late aim once it delays the spine root) and tried
 layouts that meet both bars, but each trial missed another bar in one
 grade, so none is in the tree. The figures above are from run 055 on
 commit 832e7d0; the commits after it add only records and documents. A
-CI dry run in a fresh clone of commit cf2f71d with an empty `HOME` is
-reported in run 055's record.
+CI dry run of `.ci/run` in a fresh clone of commit cf2f71d, started with
+an empty environment and no `HOME`, printed `ci: 18 passed, 0 failed` in
+15 min 16 s (run 055).
 
 Closed in release 1.4:
 - Release 1.3's power by level and by register group, with logic power
