@@ -174,8 +174,8 @@ survivor 2 in both release runs.
 
 ``.ci/run`` ran in a fresh clone of commit cf2f71d (the release commit
 with its placed pictures and tools notes), started with an empty
-environment and a ``HOME`` that does not exist, on the otherwise idle
-machine. It printed ``ci: 18 passed, 0 failed`` and ended with exit 0
+environment and a ``HOME`` that does not exist, with little else running
+on the machine. It printed ``ci: 18 passed, 0 failed`` and ended with exit 0
 after 916 s (15 min 16 s); its longest steps were ``power-checks``
 (489 s) and ``function-top`` (350 s).
 

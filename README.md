@@ -91,7 +91,8 @@ Closed in release 1.4:
   registers, counters, error records and arm order (21 more). Every gate
   takes its enable from registers and `scan_en` as its test enable, and
   payload registers are unreset. The locked bench passes its twelve runs
-  on the RTL and, in the record runs, on both netlists of both levels.
+  on the RTL and, in the record and release runs, on both netlists of
+  both levels.
 - The power checks (`tests/power/dbu_power_checks.sv`, `make power-checks`)
   assert the SRAM enables, the payload holds and each gate's enable; each
   of their 30 self-test mutants fails its own check (verification plan,
@@ -104,6 +105,11 @@ Closed in release 1.4:
   no `scan_in` check (integration notes, section 10).
 - Logic power is checked after the top's sign-off in the release run
   (`make logic-power`, against 40.417 and 43.509 mW).
+- The path that sets 1.2 GHz shift setup (`rst_n` through the ready gate
+  to `dw2_ready`, +91.4 ps) runs the die's whole height down the spine
+  between the north and south pin groups (run 055, section 4).
+- The pictures of both grades' tops and of the routed and placed
+  1.125 GHz levels are of release 1.4's layouts (floorplan, section 7).
 
 Open, and known weaknesses:
 - Static IR drop is higher than release 1.3's on two rails: the
