@@ -74,5 +74,5 @@ set port_min_1200 {scan_in 20.0}
 # registers, as measured on each grade's routed slice with the SDC's
 # derates (make slice-tree-estimate). The top's layout mode counts the
 # slice's reference register this far behind the slice's clock pin.
-set slice_tree_1125 185.3
-set slice_tree_1200 175.0
+set slice_tree_1125 197.7
+set slice_tree_1200 194.7
