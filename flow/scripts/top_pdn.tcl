@@ -102,6 +102,36 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {2.0 * $m9_i
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {2.0 * $m9_outer - $m9_width}] \
   -pitch $m9_pitch -offset [expr {$west_centre - $m9_outer - $core_lx}] -starts_with POWER
 
+# The spine's rows begin 2.05 um from the slices, and the regular M5 pair
+# nearest a row end lies over the slice, where no rail meets it. The slice
+# clock drivers stand at those ends, and at 1.2 GHz one of them had the
+# top's worst VDD drop (1.221%, run 054). A pair is therefore added just
+# inside each row end that faces a slice, as in the slice's grid, at the
+# ends read from the rows.
+set pdn_lx    [expr {[$core xMin] / double($dbu)}]
+set pdn_ux    [expr {[$core xMax] / double($dbu)}]
+set pdn_dbu   $dbu
+set pdn_block $block
+set pdn_edges {}
+foreach row [$pdn_block getRows] {
+  set box   [$row getBBox]
+  set start [expr {[$box xMin] / double($pdn_dbu)}]
+  set end   [expr {[$box xMax] / double($pdn_dbu)}]
+  # VSS then VDD, the first centre 0.15 um inside the row end
+  if {$start > $pdn_lx + 1.0} {
+    lappend pdn_edges [format %.3f [expr {$start + 0.15}]]
+  }
+  if {$end < $pdn_ux - 1.0} {
+    lappend pdn_edges [format %.3f [expr {$end - 0.15 - 0.192}]]
+  }
+}
+foreach first [lsort -real -unique $pdn_edges] {
+  set offset [expr {round(($first - $pdn_lx) / 0.004) * 0.004}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset $offset -number_of_straps 1 -starts_with GROUND
+  puts [format "top_pdn: M5 pair at %.3f um beside a slice" [expr {$pdn_lx + $offset}]]
+}
+
 # Vias from M6 to M7 and from M8 to M9 are spaced out, because the default
 # arrays break the cut spacing rules of those layers.
 add_pdn_connect -grid core -layers {M1 M2}
