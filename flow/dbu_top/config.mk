@@ -122,7 +122,7 @@ export GATE_CLONE_MIN_LOADS   = 4
 # Buffers that delay a slice clock pin, and how near its registers must come
 # to the spine's (ps)
 export TOP_CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L
-export TOP_CLOCK_SLICE_TOLERANCE = 10
+export TOP_CLOCK_SLICE_TOLERANCE = 3
 
 # The routed slices' registers came 9 to 10 ps earlier against the spine's
 # than the tree builder's estimate had them (run 053), so the pins are

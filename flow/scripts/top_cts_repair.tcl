@@ -102,7 +102,7 @@ while {$added < 8} {
   set_dont_touch $buffer
   set_dont_touch [list [$root getName] [$feed getName]]
   estimate_parasitics -placement
-  set target [expr {[mean_clock_arrival clk slow] - $insertion}]
+  set target [expr {[mean_clock_arrival clk slow] - $insertion + $::env(TOP_CLOCK_SLICE_LATE)}]
 }
 puts [format "top_cts_repair: spine root delayed by %d buffers, slice pins aimed at %.1f ps" $added $target]
 
