@@ -124,7 +124,10 @@ extract_wires $scratch.spef
 report_round before
 remove_fillers
 
-# Rounds go on while setup or hold fails at either corner, three at most.
+# Rounds go on while setup misses its margin or hold fails at either
+# corner, three at most. A round can end below the setup margin when it
+# puts a buffer back on a bare port after its repair, as on arm_valid at
+# 1.125 GHz (run 055), and the next round repairs that path.
 for {set round 1} {$round <= 3} {incr round} {
   repair_round $block $scratch
   report_round "round $round"
@@ -132,7 +135,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach value [list [worst max slow] [worst min slow] [worst min fast]] {
     lappend slacks [expr {$value eq "none" ? 1e9 : $value}]
   }
-  if {[tcl::mathfunc::min {*}$slacks] >= 0} {
+  if {[lindex $slacks 0] >= $::env(FLOW_SETUP_MARGIN) && [tcl::mathfunc::min {*}$slacks] >= 0} {
     break
   }
 }
