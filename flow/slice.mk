@@ -86,7 +86,7 @@ $(SLICE_ECO_DB): $(SLICE_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/slice_eco.tcl
 	FLOW_SLOW_LIBS="$(call slice_libs,SS)" FLOW_FAST_LIBS="$(call slice_libs,FF)" \
 	FLOW_OUT=$@ FLOW_REPORTS=$(SLICE_REPORTS) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_HOLD_MARGIN=5 FLOW_SETUP_SWAP=$(SLICE_SETUP_SWAP) \
-	FLOW_INTERNAL_MARGIN=$(SLICE_INTERNAL_MARGIN) \
+	FLOW_INTERNAL_MARGIN=$(SLICE_INTERNAL_MARGIN) FLOW_INPUT_MARGIN=$(SLICE_INPUT_MARGIN) \
 	    $(call slice_session,$<,slice_eco.tcl) > $(SLICE_REPORTS)/6_2_eco.log 2>&1 \
 	    || { tail -n 30 $(SLICE_REPORTS)/6_2_eco.log; exit 1; }
 	grep -E '^slice_eco' $(SLICE_REPORTS)/6_2_eco.log
@@ -99,6 +99,16 @@ ifeq ($(GRADE),1200)
 SLICE_INTERNAL_MARGIN = 20.1
 else
 SLICE_INTERNAL_MARGIN = 27.5
+endif
+
+# Input paths are held this far over their layout-mode budget. Flat
+# timing read the 1.2 GHz slice's scan_in 35 ps later than the slice alone
+# (run 057), where the grade's layout mode allows 25; the 1.125 GHz grade's
+# inputs met their flat share with 16.8 ps or more to spare, so it keeps 0.
+ifeq ($(GRADE),1200)
+SLICE_INPUT_MARGIN = 15
+else
+SLICE_INPUT_MARGIN = 0
 endif
 
 # Both grades take the round, in which failing setup paths and internal

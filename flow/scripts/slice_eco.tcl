@@ -56,18 +56,37 @@ foreach inst [$block getInsts] {
 # Paths between the slice's own registers and SRAMs are held to
 # FLOW_INTERNAL_MARGIN instead of zero, because flat timing judges them
 # against the grade's flat bar, which no port budget covers.
+#
+# Paths from input ports are held to FLOW_INPUT_MARGIN over their
+# layout-mode budget, which already keeps the grade's input allowance
+# (constraints/dbu_slice.sdc). Flat timing reads an input's inside part
+# later than the slice alone by the early and late spread over the top's
+# clock tree, and by the slower edge that the top's wire brings to the
+# pin; at 1.2 GHz that came to 35 ps on scan_in (run 057), 10 ps more
+# than the allowance.
 proc func_setup_paths {} {
   set internal_margin [expr {[info exists ::env(FLOW_INTERNAL_MARGIN)] ? $::env(FLOW_INTERNAL_MARGIN) : 0.0}]
+  set input_margin    [expr {[info exists ::env(FLOW_INPUT_MARGIN)] ? $::env(FLOW_INPUT_MARGIN) : 0.0}]
   set found {}
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                  -slack_max [expr {max(0.0, $internal_margin)}]] {
+                  -slack_max [expr {max(0.0, $internal_margin, $input_margin)}]] {
     set start [get_full_name [[[$path path] start_path] pin]]
     set end   [get_full_name [$path pin]]
     if {$start in {scan_en test_mode} || [string match */SE $end]} {
       continue
     }
     set internal [expr {[string first / $start] >= 0 && [string first / $end] >= 0}]
-    if {[$path slack] >= 0.0 && !$internal} {
+    set input    [expr {[string first / $start] < 0}]
+    # The path's slack is in seconds, the margins in ps.
+    set slack [expr {[$path slack] * 1e12}]
+    if {$internal} {
+      set limit $internal_margin
+    } elseif {$input} {
+      set limit $input_margin
+    } else {
+      set limit 0.0
+    }
+    if {$slack >= $limit} {
       continue
     }
     lappend found $path
