@@ -101,10 +101,12 @@ else
 SLICE_INTERNAL_MARGIN = 27.5
 endif
 
-# Input paths are held this far over their layout-mode budget. Flat
-# timing read the 1.2 GHz slice's scan_in 35 ps later than the slice alone
-# (run 057), where the grade's layout mode allows 25; the 1.125 GHz grade's
-# inputs met their flat share with 16.8 ps or more to spare, so it keeps 0.
+# Input paths are held this far over their layout-mode budget, and the
+# ECO's hold repair keeps every path's setup this far in hand. Flat timing
+# read the 1.2 GHz slice's scan_in 35 ps later than the slice alone (run
+# 057), where the grade's layout mode allows 25, after hold repair had
+# slowed its input buffer; the 1.125 GHz grade's inputs met their flat
+# share with 16 ps or more to spare, so it keeps 0 and its ECO is as before.
 ifeq ($(GRADE),1200)
 SLICE_INPUT_MARGIN = 15
 else

@@ -162,7 +162,16 @@ if {[info exists ::env(FLOW_SETUP_SWAP)] && $::env(FLOW_SETUP_SWAP)} {
   report_worst_slack -max -digits 1
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+# With FLOW_INPUT_MARGIN set, hold repair keeps every path's setup at
+# least that far in hand. At 1.2 GHz it had cured a 0.4 ps hold miss by
+# slowing scan_in's input buffer from a BUFx3 at SLVT to a BUFx2 at RVT,
+# which left that path 2.6 ps of setup in the layout mode, and flat timing
+# read its inside part 2.8 ps over the budget's share (run 057).
+set hold_options {}
+if {[info exists ::env(FLOW_INPUT_MARGIN)] && $::env(FLOW_INPUT_MARGIN) > 0} {
+  set hold_options [list -setup_margin $::env(FLOW_INPUT_MARGIN)]
+}
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) {*}$hold_options -verbose
 
 # New and resized cells are legalized around the others, which are locked.
 set changed {}
