@@ -87,6 +87,7 @@ $(SLICE_ECO_DB): $(SLICE_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/slice_eco.tcl
 	FLOW_OUT=$@ FLOW_REPORTS=$(SLICE_REPORTS) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_HOLD_MARGIN=5 FLOW_SETUP_SWAP=$(SLICE_SETUP_SWAP) \
 	FLOW_INTERNAL_MARGIN=$(SLICE_INTERNAL_MARGIN) FLOW_INPUT_MARGIN=$(SLICE_INPUT_MARGIN) \
+	FLOW_VT_RECOVER_SLACK=$(SLICE_VT_RECOVER_SLACK) \
 	    $(call slice_session,$<,slice_eco.tcl) > $(SLICE_REPORTS)/6_2_eco.log 2>&1 \
 	    || { tail -n 30 $(SLICE_REPORTS)/6_2_eco.log; exit 1; }
 	grep -E '^slice_eco' $(SLICE_REPORTS)/6_2_eco.log
@@ -111,6 +112,17 @@ ifeq ($(GRADE),1200)
 SLICE_INPUT_MARGIN = 15
 else
 SLICE_INPUT_MARGIN = 0
+endif
+
+# SLVT cells on paths with more than 60 ps of setup slack go back to LVT
+# in the 1.125 GHz grade, whose unit came to 11.9% SLVT with the slices of
+# the new grids against its bar of 11.8% (run 057); 1,733 of the slice's
+# SLVT cells had that much room. The 1.2 GHz grade's unit stood at 15.5%
+# against 17.0%, and its slice is left as it is.
+ifeq ($(GRADE),1200)
+SLICE_VT_RECOVER_SLACK =
+else
+SLICE_VT_RECOVER_SLACK = 60
 endif
 
 # Both grades take the round, in which failing setup paths and internal

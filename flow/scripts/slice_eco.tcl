@@ -94,6 +94,60 @@ proc func_setup_paths {} {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Threshold voltage back where paths have room
+# ----------------------------------------------------------------------------
+
+# With FLOW_VT_RECOVER_SLACK set, every SLVT cell whose pins all lie on
+# paths with more than that much setup slack in the layout mode is swapped
+# for its LVT twin, which has the same layout. Such paths need no SLVT, and
+# the swap pass below takes a path back to SLVT if it then falls under its
+# margin. Clock tree cells have no finite setup slack and stay as they are.
+set recovered 0
+if {[info exists ::env(FLOW_VT_RECOVER_SLACK)] && $::env(FLOW_VT_RECOVER_SLACK) ne ""} {
+  set recover_slack $::env(FLOW_VT_RECOVER_SLACK)
+  set recover {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+      continue
+    }
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        continue
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "" || $worst <= $recover_slack} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$twin ne "NULL"} {
+      lappend recover [list $inst $twin]
+    }
+  }
+  foreach pair $recover {
+    lassign $pair inst twin
+    $inst swapMaster $twin
+    incr recovered
+  }
+  # The wires stay, so the extracted parasitics still hold.
+  puts "slice_eco: $recovered SLVT cells with more than $recover_slack ps of setup slack swapped to LVT"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # The swap judges func mode, with scan_en and test_mode held off as sign-off
 # holds them. In the layout mode their paths to the scan enables fill the
 # list of failing ends and hide the functional ones.
