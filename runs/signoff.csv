@@ -2,67 +2,67 @@ name,figure,value
 dbu_slice,bench_lookups_per_kcycle,4883
 dbu_slice,bench_wake_latency_max,9
 dbu_slice,bench_wake_latency_min,9
-dbu_slice,cell_area_um2,3758.3
+dbu_slice,cell_area_um2,3756.52
 dbu_slice,core_area_um2,12669.4
 dbu_slice,die_area_um2,16473.3
 dbu_slice,excepted_endpoints,0
 dbu_slice,exceptions,4
-dbu_slice,hold_slack_ns,0.011362
+dbu_slice,hold_slack_ns,0.009314
 dbu_slice,period_ns,0.8888
-dbu_slice,power_mw,29.2155
-dbu_slice,setup_slack_ns,0.036877
+dbu_slice,power_mw,29.1951
+dbu_slice,setup_slack_ns,0.021909
 dbu_slice,synth_cells,22442
 dbu_slice,timed_endpoints,13508
-dbu_slice,wire_length_um,270464
+dbu_slice,wire_length_um,276625
 dbu_slice-1200,bench_lookups_per_kcycle,4883
 dbu_slice-1200,bench_wake_latency_max,9
 dbu_slice-1200,bench_wake_latency_min,9
-dbu_slice-1200,cell_area_um2,3795.31
+dbu_slice-1200,cell_area_um2,3849.47
 dbu_slice-1200,core_area_um2,12911.2
 dbu_slice-1200,die_area_um2,16718.2
 dbu_slice-1200,excepted_endpoints,0
 dbu_slice-1200,exceptions,4
-dbu_slice-1200,hold_slack_ns,0.001126
+dbu_slice-1200,hold_slack_ns,0.00145
 dbu_slice-1200,period_ns,0.8333
-dbu_slice-1200,power_mw,30.419
-dbu_slice-1200,setup_slack_ns,0.02487
+dbu_slice-1200,power_mw,30.5019
+dbu_slice-1200,setup_slack_ns,0.032199
 dbu_slice-1200,synth_cells,23044
-dbu_slice-1200,timed_endpoints,13498
-dbu_slice-1200,wire_length_um,278048
+dbu_slice-1200,timed_endpoints,13496
+dbu_slice-1200,wire_length_um,278922
 dbu_top,bench_lookups_per_kcycle,4883
 dbu_top,bench_wake_latency_max,9
 dbu_top,bench_wake_latency_min,9
-dbu_top,cell_area_um2,5186.53
+dbu_top,cell_area_um2,5152.73
 dbu_top,core_area_um2,14741.6
 dbu_top,die_area_um2,84174.6
 dbu_top,excepted_endpoints,254
 dbu_top,exceptions,14
-dbu_top,hold_slack_ns,0.009777
+dbu_top,hold_slack_ns,0.00948
 dbu_top,max_delays_ns,0.8888
 dbu_top,period_ns,0.8888
-dbu_top,power_mw,127.979
-dbu_top,setup_slack_ns,0.0397
+dbu_top,power_mw,127.833
+dbu_top,setup_slack_ns,0.034059
 dbu_top,synth_cells,20249
 dbu_top,timed_endpoints,28322
 dbu_top,wake_latency_spread,0
-dbu_top,wire_length_um,414078
+dbu_top,wire_length_um,417868
 dbu_top-1200,bench_lookups_per_kcycle,4883
 dbu_top-1200,bench_wake_latency_max,9
 dbu_top-1200,bench_wake_latency_min,9
-dbu_top-1200,cell_area_um2,5417.94
+dbu_top-1200,cell_area_um2,5290.99
 dbu_top-1200,core_area_um2,13749.9
 dbu_top-1200,die_area_um2,84174.6
 dbu_top-1200,excepted_endpoints,254
 dbu_top-1200,exceptions,14
-dbu_top-1200,hold_slack_ns,0.010069
+dbu_top-1200,hold_slack_ns,0.009839
 dbu_top-1200,max_delays_ns,0.8333
 dbu_top-1200,period_ns,0.8333
-dbu_top-1200,power_mw,133.95
-dbu_top-1200,setup_slack_ns,0.048635
+dbu_top-1200,power_mw,134.177
+dbu_top-1200,setup_slack_ns,0.016525
 dbu_top-1200,synth_cells,20383
-dbu_top-1200,timed_endpoints,28332
+dbu_top-1200,timed_endpoints,28334
 dbu_top-1200,wake_latency_spread,0
-dbu_top-1200,wire_length_um,425727
+dbu_top-1200,wire_length_um,420276
 dbu_top-revb,bench_lookups_per_kcycle,4883
 dbu_top-revb,bench_wake_latency_max,9
 dbu_top-revb,bench_wake_latency_min,9
