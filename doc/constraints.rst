@@ -427,8 +427,11 @@ is the measured outside part plus the 50 ps margin.
 S is the slice's clock tree at SS with the SDC's derates, from the late
 arrival at the slice's ``clk`` pin to the late arrival at its reference
 register, as measured on the grade's routed top. Release 1.4's gated slice
-has a deeper tree, and the budget file holds 185.3 ps for the 1.125 GHz
-grade and 175.0 ps for the 1.2 GHz grade. On the first routed tops with
+has a deeper tree. Release 1.4.1's slices, with the new M5 pairs, measured
+197.7 ps at 1.125 GHz and 194.7 ps at 1.2 GHz in run 056's trial B, and
+the budget file holds those figures; on release 1.4.1's layouts they
+measure 195.9 and 194.9 ps (run 057). Release 1.4 typed 185.3 ps for the
+1.125 GHz grade and 175.0 ps for the 1.2 GHz grade. On the first routed tops with
 the gated slice the tree measured 185.9 ps at 1.125 GHz and 200.3 ps at
 1.2 GHz. The 1.2 GHz figure is the one measured on the top laid out
 again without setup from ``scan_en`` and ``test_mode`` in the layout mode

@@ -341,12 +341,13 @@ below were all taken, and the plan was changed as each fix says.
        paths, balanced where they allow it, else kept at a stated figure
        that the top's SDC types and an own check holds to within 5 ps.
        Release 1.4 aims to balance it, since the boundary paths keep more
-       than 60 ps, but its layouts leave the slices 16.7 ps (1.125 GHz)
-       and 14.5 ps (1.2 GHz) ahead, which misses the 10 ps (open).
+       than 60 ps, but its layouts left the slices 16.7 ps (1.125 GHz)
+       and 14.5 ps (1.2 GHz) ahead. Release 1.4.1's layouts have them
+       8.1 ps and 3.8 ps behind the spine, within the 10 ps.
      - flat timing of both grades, with the offset and the boundary
-       paths' slack in run records 053 to 055, the cause of the offset
-       and the trials against it in run 056, the slice ECO's internal
-       margin, and ``slice-tree-estimate``
+       paths' slack in run records 053 to 055, 057 and 058, the cause of
+       release 1.4's offset in run 056, the slice ECO's internal and
+       input margins, and ``slice-tree-estimate``
    * - P3
      - A mutant ties an SRAM enable to 1, a payload register's valid
        qualifier to 1, or a gate's enable to 1 on a group whose D input

@@ -129,7 +129,7 @@ Layer  Width (um)   Pitch (um)   Offset (um)  Role
 ====== ============ ============ ============ ===============================
 M1     0.018        0.54         0            rails along the rows
 M2     0.018        0.54         0            rails along the rows
-M5     0.120        5.4          0.300        north-south straps, also over
+M5     0.120        5.4          0.150        north-south straps, also over
                                               the SRAMs, meeting their M4
                                               rails
 M6     0.544        5.4          0.513        east-west straps, supply pins
@@ -141,6 +141,16 @@ the widest that the layer's width table allows, because a west SRAM draws
 its current along M6 from the nearest strap of the top's M7 (run 006). Each
 net has 32 straps, VDD at y = 2.233 + 5.4k um and VSS at y = 1.593 + 5.4k um
 in the slice frame, each running from x = 1.08 to 94.77 um.
+
+From release 1.4.1 the M5 pairs (VSS, then VDD 0.192 um further) start
+0.15 um inside the core, so that the last pair fits whole at the east
+edge; at the earlier 0.3 um the last VDD strap fell outside the core and
+was left off, and the clock root buffer by the clock pin had the slice's
+worst VDD drop (0.545% at 1.125 GHz, run 054). The rows beside an SRAM
+begin 2 um from its edge, where the regular pair nearest the row end lies
+over the SRAM and meets no rail, so one more M5 pair stands just inside
+each row end that faces an SRAM (run 056, section 2). The grid script
+places these from the SRAMs' positions and prints each one.
 
 2.6 Routing layers
 ------------------
@@ -231,6 +241,11 @@ M7     0.544        10.8, pairs    nine VDD-VSS pairs over each slice column,
 M8     1.92         10.8 a rail    east-west rows over the whole core
 M9     1.92         69.444, pairs  two pairs of each column, supply pins
 ====== ============ ============== ===========================================
+
+From release 1.4.1 one more M5 pair stands just inside each spine row end
+that faces a slice, read from the rows, because the nearest regular pair
+lies over the slice there and the slice clock drivers stand at those ends
+(the 1.2 GHz top's worst VDD drop, 1.221%, was at one of them in run 054).
 
 The two straps of an M7 pair stand 0.35 um either side of the pair's
 centre, 0.156 um apart. One pair lies on the centre column of each slice
@@ -506,11 +521,14 @@ The placed top is shown below, with the four slices and the spine.
    :width: 60%
 
 The scan figures of section 4 come from the scan reports of release 1.3's
-layouts of both grades (run 049). The routed tops of release 1.4 are
+layouts of both grades (run 049). The routed tops of release 1.4.1 are
 shown below, drawn by ``make layout-image`` (``GRADE=1200`` for the
-second) from the merged top GDS of the record runs of commit ec86ce0
-(run 054), whose layout inputs the release runs of run 055 share, with
-the SRAMs in blue and nothing above M3. The 1.125 GHz top is shown first and the 1.2 GHz top
+second) from the merged top GDS of the record runs' layouts (run 058:
+commit 0ed15fc at 1.125 GHz and d52f8a8 at 1.2 GHz), which the release
+runs of commit 5d346c9 rebuild, with the SRAMs in blue and nothing above
+M3. ``make slice-image top-image`` drew the routed 1.125 GHz slice and
+top (``doc/images/dbu_slice_routed.png`` and ``dbu_top_routed.png``)
+from the same layouts. The 1.125 GHz top is shown first and the 1.2 GHz top
 second.
 
 .. image:: images/dbu_top_layout.png

@@ -579,6 +579,17 @@ figure that the stage does not give.
      - --
      - --
      - --
+   * - 057
+     - 2026-12-24
+     - 5cfd33f, d52f8a8, 0ed15fc
+     - slice and top, both grades
+     - release 1.4.1's layouts: trial B in the tree, the 1.2 GHz ``scan_in`` budget miss traced to the slice ECO's hold repair and mended, the 1.125 GHz SLVT share brought back under its bar; flat func +27.7 and +16.5 ps, offset +8.1 and +3.8 ps (record 057)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2 Releases
 ==========
