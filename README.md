@@ -12,43 +12,54 @@ buffer) around a north-south spine (`dbu_top`). Release 1.4 keeps revision
 B's function and lowers the unit's power with clock gates: the slice's spill
 entries, wake vector, pipeline payloads and input queues and the spine's
 launch registers, counters and arm order now load only when they change,
-and both levels of both grades are laid out again from that RTL.
+and both levels of both grades are laid out again from that RTL. Release
+1.4.1 lays both grades out again from the same RTL with mended power grids,
+a slice clock aim that balances slices and spine, and a slice ECO that
+keeps the flat budgets and the SLVT share.
 
-![Release 1.4's top at 1.125 GHz from its merged GDS: SRAMs in blue, the spine between the slices](doc/images/dbu_top_layout.png)
+![Release 1.4.1's top at 1.125 GHz from its merged GDS: SRAMs in blue, the spine between the slices](doc/images/dbu_top_layout.png)
 
 ## Targets and results
 
-Release 1.4 is commit 832e7d0. Its figures come from its release runs,
-`make signoff` and `make signoff GRADE=1200`, each in a fresh clone of that
-commit (run 055, record [runs/055-release-1.4.rst](runs/055-release-1.4.rst)),
-whose sign-off figures equal those of the record runs of commit ec86ce0
-with the same layout inputs (run 054). Release 1.3's figures come from
-runs 050 and 051 (commit 9758d60). Logic power is the top's workload
-power at TT less four times the slice's SRAM power, both from the same
-sign-off run (run 052 gives release 1.3's). Slack is in ps, at SS for
-setup and at FF for hold.
+Release 1.4.1 is commit 5d346c9. Its figures come from its record runs,
+`make signoff-record` and `make signoff-record GRADE=1200` on the layouts
+of commits 0ed15fc and d52f8a8 (runs 057 and 058), which its release runs,
+`make signoff` and `make signoff GRADE=1200` in fresh clones of 5d346c9,
+compare with (run 058, record [runs/058-release-1.4.1.rst](runs/058-release-1.4.1.rst)).
+Release 1.3's figures come from runs 050 and 051 (commit 9758d60), and
+release 1.4's (commit 832e7d0) from run 055. Logic power is the top's
+workload power at TT less four times the slice's SRAM power, both from the
+same sign-off run (run 052 gives release 1.3's). Slack is in ps, at SS for
+setup and at FF for hold; the offset is the slices' mean register arrival
+at SS less the spine's.
 
-| Target | Limit | 1.4 at 1.125 GHz | 1.4 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
+| Target | Limit | 1.4.1 at 1.125 GHz | 1.4.1 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
-| Logic power, workload at TT | at least 15% below release 1.3 | 29.313 mW (-38.4%) | 32.137 mW (-37.2%) | 47.550 mW | 51.188 mW |
-| Workload power, whole unit | reported | 127.98 mW | 133.95 mW | 146.22 mW | 153.00 mW |
-| Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +36.9 / +39.7 / +33.4 | +24.9 / +48.6 / +20.4 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
-| Hold, slice / top / flat func | WNS >= 0; flat >= +8.2 / +6.0 in both modes | +11.4 / +9.8 / +9.9 | +1.1 / +10.1 / +7.5 | +9.9 / +10.5 / +10.2 | +9.1 / +9.5 / +9.4 |
-| Flat shift setup / hold | WNS >= 0; hold as above | +88.9 / +9.9 | +91.4 / +7.5 | +99.6 / +10.2 | +44.9 / +9.4 |
+| Sign-off, release bars | SIGNOFF PASS at every level | record run: slice PASS, top PASS; release run running | record run: slice PASS, top PASS; release run running | slice PASS, top PASS | slice PASS, top PASS |
+| Logic power, workload at TT | at least 15% below release 1.3 | 29.167 mW (-38.7%) | 32.361 mW (-36.8%) | 47.550 mW | 51.188 mW |
+| Workload power, whole unit | reported | 127.83 mW | 134.18 mW | 146.22 mW | 153.00 mW |
+| Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +21.9 / +34.1 / +27.7 | +32.2 / +16.5 / +16.5 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
+| Hold, slice / top / flat func | WNS >= 0; flat >= +8.2 / +6.0 in both modes | +9.3 / +9.5 / +9.6 | +1.5 / +9.8 / +8.5 | +9.9 / +10.5 / +10.2 | +9.1 / +9.5 / +9.4 |
+| Flat shift setup / hold | WNS >= 0; hold as above | +59.1 / +9.6 | +59.2 / +8.5 | +99.6 / +10.2 | +44.9 / +9.4 |
 | Sustained lookups, workload run | 4,883 per 1,000 cycles, as release 1.3 | 4,883 | 4,883 | 4,883 | 4,883 |
 | Lookup accepted to wake offered | 9 and 9, as release 1.3 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 |
-| Static IR drop, slice VDD / VSS | no higher than release 1.3 | 0.545% / 0.433% (VDD +0.034 points, **not met**; cause in run 056) | 0.321% / 0.307% | 0.511% / 0.652% | 0.618% / 0.614% |
-| Static IR drop, top VDD / VSS | no higher than release 1.3 | 0.879% / 0.884% | 1.221% / 1.179% (VDD +0.017 points, **not met**; cause in run 056) | 1.155% / 1.236% | 1.205% / 1.179% |
-| SLVT share of the unit | <= 11.8% / <= 17.0% | 10.9% (slice 9.8%) | 14.0% (slice 12.4%) | 10.8% | 16.0% |
-| Clock gates, flip-flops behind a gate | recorded | slice 93 gates, 89.6%; top 115 gates, 71.6% | slice 88 gates, 89.6%; top 120 gates, 71.6% | top 81 gates, 55.5% of its flip-flops; slice none | the same |
-| Slice clock tree, typed / measured | within 5 ps | 185.3 / 180.8 | 175.0 / 175.1 | 143.7 / 143.7 | 130.0 / 133.2 |
-| Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | slices 16.7 ps ahead (**not met**) | slices 14.5 ps ahead (**not met**) | 40.5 ps (kept) | 5.7 ps |
+| Static IR drop, slice VDD / VSS | no higher than release 1.3 | 0.268% / 0.245% | 0.240% / 0.239% | 0.511% / 0.652% | 0.618% / 0.614% |
+| Static IR drop, top VDD / VSS | no higher than release 1.3 | 0.737% / 0.784% | 0.775% / 0.848% | 1.155% / 1.236% | 1.205% / 1.179% |
+| SLVT share of the unit | <= 11.8% / <= 17.0% | 9.7% (slice 8.2%) | 15.5% (slice 14.7%) | 10.8% | 16.0% |
+| Clock gates, flip-flops behind a gate | recorded | slice 93 gates, 89.6%; top 115 gates, 71.6%; gated less ungated at SS -2.7 / +0.1 ps | slice 87 gates, 89.6%; top 121 gates, 71.6%; gated less ungated at SS -2.1 / +2.1 ps | top 81 gates, 55.5% of its flip-flops; slice none | the same |
+| Slice clock tree, typed / measured | within 5 ps | 197.7 / 195.9 | 194.7 / 194.9 | 143.7 / 143.7 | 130.0 / 133.2 |
+| Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | +8.1 ps (374.0 against 365.9) | +3.8 ps (377.8 against 374.0) | 40.5 ps (kept) | 5.7 ps |
 | Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; all 21 shift | the same; all 21 shift | all 21 shift | all 21 shift |
 | Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.2% (bench of the top, RTL run) | 100% / 99.2% | 100% / 99.2% |
-| Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | 27 of 28 pass; `mutant-equiv` pending (**not met**) | 27 of 28 pass; `mutant-equiv` pending (**not met**) | 23 of 23 | 23 of 23 |
+| Gate-level runs | all pass | 24 of 24 at each level (record run) | 24 of 24 at each level (record run) | 24 of 24 at each level | 24 of 24 |
+| Own checks | pass, `signoff/pending` empty | release run running; on the record layout `top-equiv`, `scan-sim`, `xcheck-final`, `check-floorplan-final`, `flat-timing`, `clock-tree`, `slice-tree-estimate`, `vt-share-final`, `utilization`, `handoff` and `logic-power` pass; `mutant-equiv` pending (**not met**) | release run running; on the record layout the same pass but `handoff`, not run there; `mutant-equiv` pending (**not met**) | 23 of 23 | 23 of 23 |
+
+Release 1.4 (commit 832e7d0, run 055) had logic power of 29.313 and
+32.137 mW, flat func setup of +33.4 and +20.4 ps and SLVT shares of
+10.9% and 14.0%, but missed the drop bar on the 1.125 GHz slice's VDD
+(0.545%) and the 1.2 GHz top's VDD (1.221%), and clocked the slices
+16.7 and 14.5 ps ahead of the spine.
 
 The top's two mutant survivors of the default draw (2 and 20) are the
 same as release 1.3's, and `make mutant-proofs` proves both equivalent
@@ -56,33 +67,50 @@ again on the gated RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.4 (commit 832e7d0) is signed off by the sign-off at both levels
-of both grades: its release runs printed SIGNOFF PASS for `dbu_slice`,
-`dbu_top`, `dbu_slice-1200` and `dbu_top-1200` under the release bars,
-with every record item equal to the record runs', and ended with exit 0
-(run 055). Its logic power is 38.4% and 37.2% below release 1.3's. It
-does **not** meet three of the release's own bars, which stay open:
+Release 1.4.1 is commit 5d346c9. Its record runs passed the whole
+sign-off at both levels of both grades (SIGNOFF PASS for `dbu_slice`,
+`dbu_top`, `dbu_slice-1200` and `dbu_top-1200`, run 058), and its release
+runs, in fresh clones of that commit, are running; until they end,
+release 1.4 (commit 832e7d0, run 055) is the signed-off release.
+
+The layouts of release 1.4.1 meet the bars that release 1.4 missed: every
+rail's static IR drop is below release 1.3's at both levels of both grades
+(0.85% or less), and the slices are clocked 8.1 ps (1.125 GHz) and 3.8 ps
+(1.2 GHz) after the spine, within the 10 ps (run 057). One bar stays
+open:
 
 - `signoff/pending` is not empty: `mutant-equiv` stays there with a
   'tool:' reason, since the equivalence checker gives no answer on
-  survivor 2 of the arm order (tried again in run 055 with three job
-  settings); `mutant-proofs` proves that survivor.
-- Static IR drop is above release 1.3's on two rails, the 1.125 GHz
-  slice's VDD and the 1.2 GHz top's VDD.
-- The slices are clocked 16.7 ps (1.125 GHz) and 14.5 ps (1.2 GHz) ahead
-  of the spine, not within 10 ps.
+  survivor 2 of the arm order. It was tried again in this session: the
+  hint statements were read off the checker's own answers, but no form
+  was found that names a design's storage cell, so the invariant it lacks
+  could not be given (tools/README.rst, section 5). `mutant-proofs`
+  proves that survivor.
 
-Run 056 found the causes of the last two (M5 straps missing at the slice's
-east edge and over SRAM-facing and slice-facing row ends; the top's clock
-script dropping its late aim once it delays the spine root) and tried
-layouts that meet both bars, but each trial missed another bar in one
-grade, so none is in the tree. The figures above are from run 055 on
-commit 832e7d0; the commits after it add only records and documents. A
-CI dry run of `.ci/run` in a fresh clone of commit cf2f71d, started with
-an empty environment and no `HOME`, printed `ci: 18 passed, 0 failed` in
-15 min 16 s (run 055).
+A CI dry run of `.ci/run` on commit 5d346c9 with an empty environment
+and no `HOME` is running beside the release runs.
 
-Closed in release 1.4:
+Closed in release 1.4.1 (runs 056 to 058):
+- The slice's M5 pairs start 0.15 um inside the core, so the last VDD
+  strap fits at the east edge, and M5 pairs stand at every slice row end
+  that faces an SRAM and every spine row end that faces a slice
+  (floorplan, sections 2.5 and 3.5). The worst slice drop fell from
+  0.545% to 0.268% at 1.125 GHz, and the 1.2 GHz top's from 1.221% to
+  0.775%.
+- The top's clock script keeps its 10 ps late aim after it delays the
+  spine root and holds each slice pin within 3 ps of it, and the slice
+  trees are typed as the slices with the new grids measure them (197.7
+  and 194.7 ps). The offset is +8.1 and +3.8 ps.
+- The top ECO repairs again while setup misses its margin.
+- The 1.2 GHz slice ECO's hold repair keeps every path's setup 15 ps in
+  hand: it had slowed `scan_in`'s input buffer, and the flat budget check
+  then read that port's inside part 2.8 ps over its share (run 057,
+  section 3).
+- The 1.125 GHz slice ECO swaps SLVT cells on paths with more than 60 ps
+  of setup slack back to LVT, which took the unit's SLVT share from 11.9%
+  to 9.7% (run 057, section 4).
+
+Closed in release 1.4 (run 055), and kept in 1.4.1:
 - Release 1.3's power by level and by register group, with logic power
   as the baseline (run 052, `make power-breakdown`, `make register-activity`).
 - Clock gates in both levels' RTL (plan, sections 5.2 to 5.4): the slice's
@@ -100,46 +128,44 @@ Closed in release 1.4:
 - Gates are copied per cluster of their flip-flops, SRAM clocks hang only
   on ungated leaves, chains end on ungated flip-flops, and the slice ECO
   holds internal paths above the grade's flat bar (run 053).
-- The slice's timing views keep the data ports' driving cells, the
-  1.125 GHz view session's hold reads +10.2 ps, and the `func` view has
+- The slice's timing views keep the data ports' driving cells, each
+  corner's view is written in a session of its own, the 1.125 GHz view
+  session's hold reads +10.2 ps in release 1.4, and the `func` view has
   no `scan_in` check (integration notes, section 10).
 - Logic power is checked after the top's sign-off in the release run
   (`make logic-power`, against 40.417 and 43.509 mW).
-- The path that sets 1.2 GHz shift setup (`rst_n` through the ready gate
-  to `dw2_ready`, +91.4 ps) runs the die's whole height down the spine
-  between the north and south pin groups (run 055, section 4).
-- The pictures of both grades' tops and of the routed and placed
-  1.125 GHz levels are of release 1.4's layouts (floorplan, section 7).
+- The path that sets shift setup in both grades is `rst_n` through the
+  ready gate to a `dw*_ready` output, a port-to-port path that runs the
+  die's height down the spine (run 055, section 4): +59.1 ps to
+  `dw0_ready` at 1.125 GHz and +59.2 ps to `dw2_ready` at 1.2 GHz in
+  release 1.4.1.
 
 Open, and known weaknesses:
-- Static IR drop is higher than release 1.3's on two rails: the
-  1.125 GHz slice's VDD (0.545% against 0.511%), at the clock root by the
-  slice's east edge, where the last VDD strap on M5 falls outside the core,
-  and the 1.2 GHz top's VDD (1.221% against 1.205%), at a slice clock
-  driver at a spine row end, whose nearest M5 pair lies over the slice.
-  M5 pairs at those row ends brought every rail to 0.70% or less in run
-  056's trial B, but that layout missed the 1.2 GHz slice budget check.
-- The slices' registers are clocked ahead of the spine's by 16.7 ps at
-  1.125 GHz and 14.5 ps at 1.2 GHz, not within the 10 ps the plan asks
-  where the boundary paths allow it. The top's clock script drops its
-  10 ps late aim once it delays the spine root, and its delay step (one
-  BUFx2, about 22 ps) is coarser than the window (run 056, section 2).
-- `mutant-equiv` is pending: the equivalence checker gives no answer on
-  survivor 2 since the withheld mask was gated, also with the gates read
-  as enables and with either other power-up rule (run 055, section 5).
-  The sby proof of `mutant-proofs` proves it.
-- In run 056's trial B, the slice budget check of flat timing read
-  `scan_in`'s inside part about 35 ps longer than the slice's own timing
-  of the same path: that slice's input buffer was a BUFx2 with 63 ps, and
-  the check counts from the reference register's late arrival against
-  the capture's early clock. Release 1.4's slices keep 20 ps in hand
-  there, and the difference between the two measures is not explained.
+- `mutant-equiv` is pending, as above.
+- The 1.2 GHz flat func setup is +16.5 ps against the bar of +15.1, set by
+  the device-write address ports into their port registers
+  (`dw2_addr[30]` to `gen_dw[2].u_port_dw.main_data_q[30]`), which the
+  top's fixed port budget times; the top ECO's own timing read the top at
+  +26.3 ps, and the difference was not looked into.
+- Flat shift setup fell from +88.9 and +91.4 ps (release 1.4) to +59.1
+  and +59.2 ps on the `rst_n` to `dw*_ready` paths; no bar covers it, and
+  the cause was not looked into.
+- The 1.2 GHz slice's own hold is +1.5 ps at SS, at the first flip-flop
+  of a scan chain from `scan_in`, whose earliest change the SDC types as
+  20 ps; flat timing has that port change 48.8 ps or more after the
+  reference, and flat hold is +8.5 ps against the bar of +6.0.
+- Flat timing reads a slice input up to 35 ps later than the slice alone,
+  from the early and late spread over the top's clock tree and the slower
+  edge at the pin; the 1.2 GHz layout mode allows 25 ps and the ECO holds
+  15 ps more, and the flat budget check judges the rest.
+- In the 1.125 GHz slice ECO the SLVT recovery swapped 1,913 cells to LVT
+  and the swap pass took 1,077 cells back to SLVT on paths that fell
+  under their margins; the net change is set by the order of the two
+  passes, not by an optimization.
 - The proof of release 1.4's slice against release 1.3's at the ports was
   undecided (tools/README.rst, section 5.1), and the top was not tried;
   the locked bench and a trace comparison of every port stand as the
   evidence.
-- The 1.125 GHz slice tree measures 180.8 ps against the typed 185.3, 0.5
-  ps inside the check's limit.
 - The slice's input FIFO entries load at the write pointer in every cycle,
   because their valid is an input pin that no gate enable may use; the
   spine holds the bus between requests. The ready map (512 flip-flops) and
@@ -152,10 +178,10 @@ Open, and known weaknesses:
 - No check reads the netlist for the rule that gate enables come only
   from registers; three gate conditions in the power checks are read
   from the design's own signals.
-- The 1.2 GHz slice's own hold is +1.1 ps at SS (sign-off passes; flat
-  hold +7.5 ps against the bar of +6.0).
 - `make register-activity` needs the Python package `pywellen`, which CI
   does not install.
+- The placed pictures are of release 1.4's 1.125 GHz layouts; the routed
+  pictures are redrawn for release 1.4.1.
 - Releases up to 1.2 carry an earlier bench, so a rebuild of them today
   fails the sign-off's lock item on the bench alone. They were signed off
   under the locks of their time.
@@ -184,6 +210,7 @@ folder or a link to one. The releases are listed below, and in
 | 1.3 (revision B in the RTL, 1.125 GHz) | 9758d60 | `make signoff` | 050 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.4 (clock gating, both grades) | 832e7d0 | `make signoff`, `make signoff GRADE=1200` | 055 (record runs 054 on ec86ce0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending); drop bar missed on two rails and offset bar in both grades |
+| 1.4.1 (release 1.4 laid out again, both grades) | 5d346c9 | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057) | record runs SIGNOFF PASS | record runs SIGNOFF PASS | release runs running |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). Release
