@@ -667,7 +667,11 @@ Tried again with the clock gates read as load enables and with either
 other power-up rule of unreset registers, at 1,800 s, it ended the same
 way after 1,000 to 1,131 s, and the checker's account of the open goals
 names the answered and status bits of entry 7, which the invariant of
-section 6.2 ties to the entry's valid bit (run 055). It
+section 6.2 ties to the entry's valid bit (run 055). Tried once more for
+release 1.4.1, the hint statements that would state that invariant were
+read off the checker's own answers, but no form was found that names a
+storage cell of either design, so the invariant could not be given
+(tools/README.rst, section 5); the target stays pending. It
 proves the read of kind 2 of survivor 20 equal to ``dbu_bank``; ``make mutant-equiv-selftest``
 fails on the bad mutants of section 6.4 as it must. The reads of kinds 0,
 1 and 3 are equal only behind the spine's lookup sources. On the bank alone
