@@ -343,12 +343,32 @@ slice-tree-estimate-selftest:
 	grep -q 'FAIL' $(TREE_TEST)/high.rpt && grep -q 'FAIL' $(TREE_TEST)/low.rpt && grep -q 'FAIL u_slice2' $(TREE_TEST)/shifted_check.rpt
 	@echo "slice-tree-estimate-selftest: the check passed on the measured figure and failed on all four bad inputs"
 
-# SLVT share of the final netlists
-.PHONY: vt-share-final
+# SLVT share of the final netlists, against the sign-off's limit at each
+# level, and of the whole unit (the top and four slices) against the
+# release's bar of the grade: 11.8% at 1.125 GHz and 17.0% at 1.2 GHz
+# (Implementation Plan, section 8). The layouts of run 057 came to 11.9%
+# at 1.125 GHz before the slice ECO's recovery, which only a reading by
+# eye had found.
+SLVT_UNIT_BAR = $(if $(filter 1200,$(GRADE)),17.0,11.8)
+VT_UNIT_NETLISTS = $(TOP_FINAL)/dbu_top.v $(foreach n,1 2 3 4,$(SLICE_FINAL)/dbu_slice.v)
+
+.PHONY: vt-share-final vt-share-bar-selftest
 vt-share-final:
 	mkdir -p $(OWN_DIR)
 	set -o pipefail; $(MAKE) --no-print-directory vt-share VT_SLICE_NETLIST=$(SLICE_FINAL)/dbu_slice.v \
 	    VT_TOP_NETLIST=$(TOP_FINAL)/dbu_top.v | tee $(OWN_DIR)/vt_share.rpt
+	set -o pipefail; tclsh scripts/vt_share.tcl $(SLVT_UNIT_BAR) $(VT_UNIT_NETLISTS) | tee -a $(OWN_DIR)/vt_share.rpt
+
+# The unit check must fail where a tenth of the slice's RVT cells, every
+# tenth line that names one, are made SLVT, which lifts the unit's share
+# by 4 to 5 points.
+vt-share-bar-selftest:
+	mkdir -p $(BUILD)/selftest
+	awk '/_ASAP7_75t_R / && ++n % 10 == 0 { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' \
+	    $(SLICE_FINAL)/dbu_slice.v > $(BUILD)/selftest/tenth_slvt.v
+	! tclsh scripts/vt_share.tcl $(SLVT_UNIT_BAR) $(TOP_FINAL)/dbu_top.v \
+	    $(foreach n,1 2 3 4,$(BUILD)/selftest/tenth_slvt.v)
+	@echo "vt-share-bar-selftest: the unit check failed on the slice with a tenth of its RVT cells at SLVT"
 
 # Four-state check of the final netlists. The synthesis netlist's
 # self-test cuts an input pin that the port buffer of the final netlist
@@ -410,7 +430,7 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 # treats its own pending rows, and fails nothing. The SLVT
 # share and its self-test read the final netlists.
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
-             vt-share-final vt-share-selftest utilization utilization-selftest \
+             vt-share-final vt-share-selftest vt-share-bar-selftest utilization utilization-selftest \
              clock-tree clock-tree-selftest clock-gating clock-gating-selftest \
              xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
