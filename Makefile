@@ -507,6 +507,9 @@ signoff: slice-final slice-views slice-mode-views
 	$(MAKE) --no-print-directory power-breakdown logic-power power-breakdown-selftest \
 	    && echo "logic-power PASS" >> $(OWN_DIR)/results.txt \
 	    || { echo "logic-power FAIL" >> $(OWN_DIR)/results.txt; echo logic-power >> $(OWN_DIR)/failed; }
+	$(MAKE) --no-print-directory ir-bar ir-bar-selftest \
+	    && echo "ir-bar PASS" >> $(OWN_DIR)/results.txt \
+	    || { echo "ir-bar FAIL" >> $(OWN_DIR)/results.txt; echo ir-bar >> $(OWN_DIR)/failed; }
 	$(MAKE) --no-print-directory handoff handoff-selftest
 	@test -s $(OWN_DIR)/results.txt && test ! -e $(OWN_DIR)/failed \
 	    || { echo "signoff: own checks failed: $$(tr '\n' ' ' < $(OWN_DIR)/failed)"; exit 1; }

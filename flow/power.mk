@@ -74,3 +74,37 @@ register-activity: $(ACTIVITY_TRACE) $(TOP_NETLIST) $(SLICE_NETLIST)
 
 register-activity-selftest:
 	SELFTEST_DIR=$(BUILD)/selftest/register_activity bash scripts/register_activity_selftest.sh
+
+# ----------------------------------------------------------------------------
+# Static IR drop against release 1.3's
+# ----------------------------------------------------------------------------
+
+# Each rail of each level may drop no more than in release 1.3's sign-off
+# (runs 050 and 051): slice VDD and VSS, then top VDD and VSS, in percent.
+IR_BAR_SLICE_1125 := 0.511 0.652
+IR_BAR_TOP_1125   := 1.155 1.236
+IR_BAR_SLICE_1200 := 0.618 0.614
+IR_BAR_TOP_1200   := 1.205 1.179
+IR_BAR_DIR         = $(BUILD)/selftest/ir_bar
+
+.PHONY: ir-bar ir-bar-selftest
+ir-bar:
+	python3 scripts/ir_bar.py $(POWER_SIGNOFF)/slice-full/report.json $(IR_BAR_SLICE_$(GRADE))
+	python3 scripts/ir_bar.py $(POWER_SIGNOFF)/top-full/report.json $(IR_BAR_TOP_$(GRADE))
+
+# The check must fail on a report whose VSS drop is raised over the bar,
+# on one without the ir check, and on a missing report.
+ir-bar-selftest:
+	rm -rf $(IR_BAR_DIR) && mkdir -p $(IR_BAR_DIR)
+	python3 -c "import json,re,sys; r=json.load(open(sys.argv[1])); \
+	  [i.update(text=re.sub(r'^[0-9.]+ %', '9.999 %', i['text'])) for i in r['checks']['ir']['items'] if i['name']=='drop/VSS']; \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(POWER_SIGNOFF)/top-full/report.json $(IR_BAR_DIR)/raised.json
+	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['checks'].pop('ir'); \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(POWER_SIGNOFF)/top-full/report.json $(IR_BAR_DIR)/no_ir.json
+	! python3 scripts/ir_bar.py $(IR_BAR_DIR)/raised.json $(IR_BAR_TOP_$(GRADE)) > $(IR_BAR_DIR)/raised.log
+	grep -q 'FAIL.*VSS 9.999% over' $(IR_BAR_DIR)/raised.log
+	! python3 scripts/ir_bar.py $(IR_BAR_DIR)/no_ir.json $(IR_BAR_TOP_$(GRADE)) > $(IR_BAR_DIR)/no_ir.log
+	grep -q 'FAIL.*no ir check' $(IR_BAR_DIR)/no_ir.log
+	! python3 scripts/ir_bar.py $(IR_BAR_DIR)/missing.json $(IR_BAR_TOP_$(GRADE)) > $(IR_BAR_DIR)/missing.log
+	grep -q 'FAIL missing report' $(IR_BAR_DIR)/missing.log
+	@echo "ir-bar-selftest: the check failed on a raised drop, a report without the ir check and a missing report"

@@ -239,10 +239,11 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 | `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share, utilization, clock tree, four-state and floorplan checks, the typed slice clock tree, the equivalence checker's proof of the routed top (`top-equiv`), and the proofs of the top's two mutants that no port test can show, each with its self-test |
 | `make power-checks power-checks-selftest` | the power checks bound to the RTL in all twelve runs, in the simulator and in Verilator, and their 30 mutants |
 | `make power-breakdown logic-power` | a sign-off run's power by level and the unit's logic power against its limit |
+| `make ir-bar ir-bar-selftest` | each rail's static IR drop of a sign-off run at both levels against release 1.3's, with its self-test |
 | `make register-activity` | each register group's load share in the workload run (needs `pywellen`) |
 | `make clock-gating` | gates, the share of flip-flops behind them and their clock arrival against the ungated ones |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
-| `make signoff` | the release from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, and the hand-off |
+| `make signoff` | the release from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, logic power and IR drop against their bars, and the hand-off |
 | `make signoff-record` | the slice's and the top's whole sign-off writing `runs/signoff.csv`, which a release run only compares with, as the sign-off requires |
 | `make doc-tables layout-image` | the documents' generated pin and cell tables, and the picture above |
 
