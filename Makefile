@@ -215,6 +215,30 @@ clock-tree-selftest:
 	grep -q 'FAIL empty spine_flip_flops: 0 sinks' $(CLOCK_DIR)_selftest/empty.log
 	@echo "clock-tree-selftest: the check failed on both bad inputs"
 
+# The slices' mean register arrival at SS lies within 10 ps of the
+# spine's in flat timing, as the plan balances it (Design Review Record,
+# finding P2). Release 1.4's layouts had the slices 16.7 and 14.5 ps ahead,
+# which only a reading of the figures showed.
+OFFSET_LIMIT = 10.0
+
+.PHONY: offset-bar offset-bar-selftest
+offset-bar:
+	tclsh scripts/offset_bar.tcl $(CLOCK_DIR)/summary.rpt $(OFFSET_LIMIT)
+
+# The check must fail where the slices' mean lies 16.7 ps before the
+# spine's, as in release 1.4, and on a summary without the flat rows.
+offset-bar-selftest:
+	rm -rf $(CLOCK_DIR)_offset && mkdir -p $(CLOCK_DIR)_offset
+	awk 'NR == FNR { if ($$1 == "flat_SS" && $$2 == "spine_flip_flops") s = $$5; next } \
+	     $$1 == "flat_SS" && $$2 == "slice_sinks" { $$5 = sprintf("%.1f", s - 16.7) } { print }' \
+	    $(CLOCK_DIR)/summary.rpt $(CLOCK_DIR)/summary.rpt > $(CLOCK_DIR)_offset/ahead.rpt
+	! tclsh scripts/offset_bar.tcl $(CLOCK_DIR)_offset/ahead.rpt $(OFFSET_LIMIT) > $(CLOCK_DIR)_offset/ahead.log
+	grep -q 'FAIL offset -16.7 ps' $(CLOCK_DIR)_offset/ahead.log
+	grep -v '^flat_SS' $(CLOCK_DIR)/summary.rpt > $(CLOCK_DIR)_offset/no_flat.rpt
+	! tclsh scripts/offset_bar.tcl $(CLOCK_DIR)_offset/no_flat.rpt $(OFFSET_LIMIT) > $(CLOCK_DIR)_offset/no_flat.log
+	grep -q 'FAIL no flat_SS' $(CLOCK_DIR)_offset/no_flat.log
+	@echo "offset-bar-selftest: the check failed on slices 16.7 ps ahead and on a summary without the flat rows"
+
 # Clock gates of each level, the share of flip-flops behind them and the
 # clock arrival at SS of gated and ungated flip-flops. The slice is read
 # from its final database, the top from its exported netlist, each with
@@ -431,7 +455,7 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 # share and its self-test read the final netlists.
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest vt-share-bar-selftest utilization utilization-selftest \
-             clock-tree clock-tree-selftest clock-gating clock-gating-selftest \
+             clock-tree offset-bar offset-bar-selftest clock-tree-selftest clock-gating clock-gating-selftest \
              xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
              mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest \
