@@ -525,7 +525,7 @@ layouts of both grades (run 049). The routed tops of release 1.4.1 are
 shown below, drawn by ``make layout-image`` (``GRADE=1200`` for the
 second) from the merged top GDS of the record runs' layouts (run 058:
 commit 0ed15fc at 1.125 GHz and d52f8a8 at 1.2 GHz), which the release
-runs of commit 5d346c9 rebuild, with the SRAMs in blue and nothing above
+runs of commit ecd56dc rebuild, with the SRAMs in blue and nothing above
 M3. ``make slice-image top-image`` drew the routed 1.125 GHz slice and
 top (``doc/images/dbu_slice_routed.png`` and ``dbu_top_routed.png``)
 from the same layouts. The 1.125 GHz top is shown first and the 1.2 GHz top

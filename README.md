@@ -21,10 +21,10 @@ keeps the flat budgets and the SLVT share.
 
 ## Targets and results
 
-Release 1.4.1 is commit 5d346c9. Its figures come from its record runs,
+Release 1.4.1 is commit ecd56dc. Its figures come from the record runs (record commit 5d346c9),
 `make signoff-record` and `make signoff-record GRADE=1200` on the layouts
 of commits 0ed15fc and d52f8a8 (runs 057 and 058), which its release runs,
-`make signoff` and `make signoff GRADE=1200` in fresh clones of 5d346c9,
+`make signoff` and `make signoff GRADE=1200` in fresh clones of ecd56dc,
 compare with (run 058, record [runs/058-release-1.4.1.rst](runs/058-release-1.4.1.rst)).
 Release 1.3's figures come from runs 050 and 051 (commit 9758d60), and
 release 1.4's (commit 832e7d0) from run 055. Logic power is the top's
@@ -67,7 +67,7 @@ again on the gated RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.4.1 is commit 5d346c9. Its record runs passed the whole
+Release 1.4.1 is commit ecd56dc. Its record runs passed the whole
 sign-off at both levels of both grades (SIGNOFF PASS for `dbu_slice`,
 `dbu_top`, `dbu_slice-1200` and `dbu_top-1200`, run 058), and its release
 runs, in fresh clones of that commit, are running; until they end,
@@ -87,7 +87,7 @@ open:
   could not be given (tools/README.rst, section 5). `mutant-proofs`
   proves that survivor.
 
-A CI dry run of `.ci/run` on commit 5d346c9 with an empty environment
+A CI dry run of `.ci/run` on commit ecd56dc with an empty environment
 and no `HOME` is running beside the release runs.
 
 Closed in release 1.4.1 (runs 056 to 058):
@@ -210,7 +210,7 @@ folder or a link to one. The releases are listed below, and in
 | 1.3 (revision B in the RTL, 1.125 GHz) | 9758d60 | `make signoff` | 050 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.4 (clock gating, both grades) | 832e7d0 | `make signoff`, `make signoff GRADE=1200` | 055 (record runs 054 on ec86ce0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending); drop bar missed on two rails and offset bar in both grades |
-| 1.4.1 (release 1.4 laid out again, both grades) | 5d346c9 | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057) | record runs SIGNOFF PASS | record runs SIGNOFF PASS | release runs running |
+| 1.4.1 (release 1.4 laid out again, both grades) | ecd56dc | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057) | record runs SIGNOFF PASS | record runs SIGNOFF PASS | release runs running |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). Release
