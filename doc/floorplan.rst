@@ -507,9 +507,11 @@ figures of sections 3.5 to 3.8 come from run 026 (sign-off drop analysis
 on commit 0ecfc03, and on the grid of commit 90985cf for the figures
 before).
 
-The placed pictures below are of release 1.4 at 1.125 GHz, drawn by
-``make flow-images`` from the placed databases of its release run (run
-055, commit 832e7d0). The placed slice is shown first, with the four
+The placed pictures below are of release 1.4.1 at 1.125 GHz, drawn by
+``make flow-images`` from the placed databases of its record run's layout
+(run 058, commit 0ed15fc), after each level's ``3_place.odb`` had been
+written out as ``3_place.def`` by hand in the router (``read_db``,
+``write_def``), since no make rule writes that DEF. The placed slice is shown first, with the four
 SRAMs, the channel, the strip and the pins on the east edge.
 
 .. image:: images/dbu_slice_placed.png
