@@ -590,6 +590,17 @@ figure that the stage does not give.
      - --
      - --
      - --
+   * - 058
+     - 2026-12-24
+     - 0ed15fc, d52f8a8 (record), ecd56dc (release)
+     - slice and top, both grades
+     - release 1.4.1's record runs (SIGNOFF PASS at both levels of both grades; logic power 29.167 and 32.361 mW; every rail under release 1.3's drop; offset +8.1 and +3.8 ps) and release runs (record 058)
+     - +34.1 / +16.5
+     - 0
+     - +9.5 / +9.8
+     - 0
+     - 0
+     - 5,153 / 5,291
 
 2 Releases
 ==========
