@@ -113,3 +113,13 @@ commit ecd56dc, with ``build`` a link to an empty folder and no options::
 A first start on commit 5d346c9 was stopped after four minutes, when the
 three own checks above were added, so that the release run holds them.
 Their results follow here when the runs end.
+
+5 CI dry run
+============
+
+``.ci/run`` ran in a fresh clone of commit ecd56dc, started with an
+empty environment (``env -i`` with only ``PATH``) and so no ``HOME``,
+beside the two release runs. It printed ``ci: 18 passed, 0 failed`` and
+ended with exit 0 after 977 s (16 min 17 s); its longest steps were
+``power-checks`` (465 s) and ``function-top`` (419 s).
+

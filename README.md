@@ -87,8 +87,9 @@ open:
   could not be given (tools/README.rst, section 5). `mutant-proofs`
   proves that survivor.
 
-A CI dry run of `.ci/run` on commit ecd56dc with an empty environment
-and no `HOME` is running beside the release runs.
+A CI dry run of `.ci/run` in a fresh clone of commit ecd56dc, started
+with an empty environment and no `HOME`, beside both release runs,
+printed `ci: 18 passed, 0 failed` in 16 min 17 s (run 058).
 
 Closed in release 1.4.1 (runs 056 to 058):
 - The slice's M5 pairs start 0.15 um inside the core, so the last VDD
