@@ -123,3 +123,17 @@ beside the two release runs. It printed ``ci: 18 passed, 0 failed`` and
 ended with exit 0 after 977 s (16 min 17 s); its longest steps were
 ``power-checks`` (465 s) and ``function-top`` (419 s).
 
+6 The 1.2 GHz top's setup
+=========================
+
+The top's sign-off and flat timing both give +16.5 ps at 1.2 GHz, on
+``dw2_addr[30]`` to ``gen_dw[2].u_port_dw.main_data_q[30]``, where the
+top ECO had ended at +26.3 ps. The same path timed on the routed top
+(``dbu_top.odb`` with its SPEF and the slice views, func mode, by hand in
+the router) launched the port at 869.7 ps with both corners loaded, as
+the ECO loads them, and +26.3 ps of slack, and at 875.6 ps with the slow
+corner alone, +20.5 ps. Flat timing takes the input's reference from the
+slice's own register, 4 ps later again. This is the several-corner trap
+of the sign-off's closing notes: the ECO's setup figure overstates port
+paths by about 6 ps at this grade. No change was made for release 1.4.1.
+

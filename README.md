@@ -146,8 +146,12 @@ Open, and known weaknesses:
 - The 1.2 GHz flat func setup is +16.5 ps against the bar of +15.1, set by
   the device-write address ports into their port registers
   (`dw2_addr[30]` to `gen_dw[2].u_port_dw.main_data_q[30]`), which the
-  top's fixed port budget times; the top ECO's own timing read the top at
-  +26.3 ps, and the difference was not looked into.
+  top's fixed port budget times. The top ECO read that path at +26.3 ps
+  because it times with both corners loaded: a session of the routed top
+  with the slow corner alone launches the port 5.9 ps later (+20.5 ps),
+  and flat timing, with the slice's own reference register, another
+  4 ps later (+16.5 ps). The ECO's margin therefore overstates port
+  paths; timing its setup with one corner loaded is not yet done.
 - Flat shift setup fell from +88.9 and +91.4 ps (release 1.4) to +59.1
   and +59.2 ps on the `rst_n` to `dw*_ready` paths; no bar covers it, and
   the cause was not looked into.
