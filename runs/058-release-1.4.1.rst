@@ -104,15 +104,51 @@ selftest``
 4 Release runs
 ==============
 
-Each grade's release run was started at 03:12 UTC in a fresh clone of
-commit ecd56dc, with ``build`` a link to an empty folder and no options::
+Each grade's release run was made in a fresh clone of commit ecd56dc,
+with ``build`` a link to an empty folder and no options::
 
     make signoff                        # 1.125 GHz
     make signoff GRADE=1200             # 1.2 GHz
 
-A first start on commit 5d346c9 was stopped after four minutes, when the
-three own checks above were added, so that the release run holds them.
-Their results follow here when the runs end.
+Both started at 03:12 UTC and ran side by side, with the CI dry run of
+section 5 beside them for its first 16 minutes. A first start on commit
+5d346c9 was stopped after four minutes, when the three own checks of
+section 3 were added, so that the release run holds them. Commit ecd56dc
+adds to 5d346c9 only those checks and documents. The runs ended with
+exit 0 after 6,939 s (1.125 GHz) and 7,040 s (1.2 GHz)::
+
+    SIGNOFF PASS dbu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dbu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dbu_slice-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dbu_top-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record item passed at both levels (17 of 17 for the slice, 19 of 19
+for the top), so every recorded figure equals the record runs'. The
+1.2 GHz top's run, as its log gives it::
+
+    PASS  slack        42 of 42 items passed, 271 s
+    PASS  crossings    7 of 7 items passed, 280 s
+    PASS  lvs          7 of 7 items passed, 489 s
+    PASS  bench        16 of 16 items passed, 578 s
+    PASS  power        4 of 4 items passed, 724 s
+    PASS  ir           2 of 2 items passed, 861 s
+    PASS  clocks       16 of 16 items passed, 976 s
+    PASS  gatesim      24 of 24 items passed, 1007 s
+    PASS  mutants      2 of 2 items passed, 1966 s
+    PASS  drc          3 of 3 items passed, 2092 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+Own checks, in each grade (``build/own_checks/results.txt``): 31 of 32
+pass, among them ``flat-timing`` with the slice budget check,
+``scan-sim`` (all 21 chains shift), ``vt-share-final`` with the unit bar,
+``offset-bar`` (+8.1 and +3.8 ps), ``power-checks`` and its 30-mutant
+self-test, ``top-equiv``, ``mutant-proofs``, ``logic-power`` (29.167 and
+32.361 mW against 40.417 and 43.509) and ``ir-bar`` (each rail as in
+section 2), each self-test included; ``mutant-equiv`` is OPEN, the one
+row of ``signoff/pending``. The hand-off collected 53 files of both
+levels in each grade, from a clean tree of commit ecd56dc, and its
+self-test failed on its three bad inputs.
 
 5 CI dry run
 ============
@@ -136,4 +172,13 @@ corner alone, +20.5 ps. Flat timing takes the input's reference from the
 slice's own register, 4 ps later again. This is the several-corner trap
 of the sign-off's closing notes: the ECO's setup figure overstates port
 paths by about 6 ps at this grade. No change was made for release 1.4.1.
+
+7 Not done
+==========
+
+- ``mutant-equiv`` is pending, so the release bar of an empty
+  ``signoff/pending`` is not met. The checker gives no answer on
+  survivor 2, and the hint form that would state the invariant it lacks
+  was not found (tools/README.rst, section 5).
+- The top ECO's setup figure overstates port paths (section 6).
 

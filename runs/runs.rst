@@ -594,7 +594,7 @@ figure that the stage does not give.
      - 2026-12-24
      - 0ed15fc, d52f8a8 (record), ecd56dc (release)
      - slice and top, both grades
-     - release 1.4.1's record runs (SIGNOFF PASS at both levels of both grades; logic power 29.167 and 32.361 mW; every rail under release 1.3's drop; offset +8.1 and +3.8 ps) and release runs (record 058)
+     - release 1.4.1's record runs (SIGNOFF PASS at both levels of both grades; logic power 29.167 and 32.361 mW; every rail under release 1.3's drop; offset +8.1 and +3.8 ps) and release runs on ecd56dc (SIGNOFF PASS at both levels of both grades under the release bars, record items equal, own checks pass but ``mutant-equiv``, pending) (record 058)
      - +34.1 / +16.5
      - 0
      - +9.5 / +9.8
@@ -679,3 +679,12 @@ The releases are listed below.
      - applied at both levels; own checks pass but ``mutant-equiv``,
        pending with a 'tool:' reason; the drop bar is missed on two
        rails and the offset bar in both grades (README)
+   * - 1.4.1 (release 1.4 laid out again, both grades, ``make signoff`` and ``make signoff GRADE=1200``)
+     - ecd56dc
+     - ecd56dc
+     - 058 (record runs on 0ed15fc and d52f8a8, same layout inputs; layouts 057)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels; own checks pass but ``mutant-equiv``,
+       pending with a 'tool:' reason; drop, offset, SLVT, timing and
+       power bars met (README)

@@ -35,7 +35,7 @@ at SS less the spine's.
 
 | Target | Limit | 1.4.1 at 1.125 GHz | 1.4.1 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS at every level | record run: slice PASS, top PASS; release run running | record run: slice PASS, top PASS; release run running | slice PASS, top PASS | slice PASS, top PASS |
+| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
 | Logic power, workload at TT | at least 15% below release 1.3 | 29.167 mW (-38.7%) | 32.361 mW (-36.8%) | 47.550 mW | 51.188 mW |
 | Workload power, whole unit | reported | 127.83 mW | 134.18 mW | 146.22 mW | 153.00 mW |
 | Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +21.9 / +34.1 / +27.7 | +32.2 / +16.5 / +16.5 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
@@ -52,8 +52,8 @@ at SS less the spine's.
 | Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; all 21 shift | the same; all 21 shift | all 21 shift | all 21 shift |
 | Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.2% (bench of the top, RTL run) | 100% / 99.2% | 100% / 99.2% |
-| Gate-level runs | all pass | 24 of 24 at each level (record run) | 24 of 24 at each level (record run) | 24 of 24 at each level | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | release run running; on the record layout `top-equiv`, `scan-sim`, `xcheck-final`, `check-floorplan-final`, `flat-timing`, `clock-tree`, `slice-tree-estimate`, `vt-share-final`, `utilization`, `handoff` and `logic-power` pass; `mutant-equiv` pending (**not met**) | release run running; on the record layout the same pass but `handoff`, not run there; `mutant-equiv` pending (**not met**) | 23 of 23 | 23 of 23 |
+| Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
+| Own checks | pass, `signoff/pending` empty | 31 of 32 pass; `mutant-equiv` pending (**not met**) | 31 of 32 pass; `mutant-equiv` pending (**not met**) | 23 of 23 | 23 of 23 |
 
 Release 1.4 (commit 832e7d0, run 055) had logic power of 29.313 and
 32.137 mW, flat func setup of +33.4 and +20.4 ps and SLVT shares of
@@ -67,11 +67,15 @@ again on the gated RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.4.1 is commit ecd56dc. Its record runs passed the whole
-sign-off at both levels of both grades (SIGNOFF PASS for `dbu_slice`,
-`dbu_top`, `dbu_slice-1200` and `dbu_top-1200`, run 058), and its release
-runs, in fresh clones of that commit, are running; until they end,
-release 1.4 (commit 832e7d0, run 055) is the signed-off release.
+Release 1.4.1 (commit ecd56dc) is signed off by the sign-off at both
+levels of both grades: its release runs, `make signoff` and `make signoff
+GRADE=1200` in fresh clones of that commit with default options, printed
+SIGNOFF PASS for `dbu_slice`, `dbu_top`, `dbu_slice-1200` and
+`dbu_top-1200` under the release bars, with every record item equal to
+the record runs' (17 of 17 and 19 of 19), and ended with exit 0 after
+6,939 s and 7,040 s (run 058). Its own checks pass but `mutant-equiv`,
+31 of 32 in each grade, the new unit SLVT, IR drop and offset checks
+included. Its logic power is 38.7% and 36.8% below release 1.3's.
 
 The layouts of release 1.4.1 meet the bars that release 1.4 missed: every
 rail's static IR drop is below release 1.3's at both levels of both grades
@@ -217,12 +221,13 @@ folder or a link to one. The releases are listed below, and in
 | 1.3 (revision B in the RTL, 1.125 GHz) | 9758d60 | `make signoff` | 050 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.4 (clock gating, both grades) | 832e7d0 | `make signoff`, `make signoff GRADE=1200` | 055 (record runs 054 on ec86ce0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending); drop bar missed on two rails and offset bar in both grades |
-| 1.4.1 (release 1.4 laid out again, both grades) | ecd56dc | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057) | record runs SIGNOFF PASS | record runs SIGNOFF PASS | release runs running |
+| 1.4.1 (release 1.4 laid out again, both grades) | ecd56dc | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057, record runs on 0ed15fc and d52f8a8) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending) |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). Release
 1.4's release runs took 2 h 12 min each, side by side and beside other
-runs on 15 cores (run 055); its own checks now include the power checks
+runs on 15 cores (run 055), and release 1.4.1's 1 h 56 min and 1 h 57 min,
+side by side with the CI dry run (run 058); its own checks now include the power checks
 and the mutant proofs. From release
 1.3 on, the tree holds no ECO stage: release 1.2 and earlier are rebuilt
 from their own commits by the commands above. Releases up to 1.2 carry
