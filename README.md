@@ -51,7 +51,7 @@ at SS less the spine's.
 | Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | +8.1 ps (374.0 against 365.9) | +3.8 ps (377.8 against 374.0) | 40.5 ps (kept) | 5.7 ps |
 | Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; all 21 shift | the same; all 21 shift | all 21 shift | all 21 shift |
 | Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.2% (bench of the top, RTL run) | 100% / 99.2% | 100% / 99.2% |
+| Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.2% | 100% / 99.2% |
 | Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
 | Own checks | pass, `signoff/pending` empty | 31 of 32 pass; `mutant-equiv` pending (**not met**) | 31 of 32 pass; `mutant-equiv` pending (**not met**) | 23 of 23 | 23 of 23 |
 
@@ -85,7 +85,7 @@ open:
 
 - `signoff/pending` is not empty: `mutant-equiv` stays there with a
   'tool:' reason, since the equivalence checker gives no answer on
-  survivor 2 of the arm order. It was tried again in this session: the
+  survivor 2 of the arm order. It was tried again for release 1.4.1: the
   hint statements were read off the checker's own answers, but no form
   was found that names a design's storage cell, so the invariant it lacks
   could not be given (tools/README.rst, section 5). `mutant-proofs`
