@@ -509,9 +509,11 @@ before).
 
 The placed pictures below are of release 1.4.1 at 1.125 GHz, drawn by
 ``make flow-images`` from the placed databases of its record run's layout
-(run 058, commit 0ed15fc), after each level's ``3_place.odb`` had been
-written out as ``3_place.def`` by hand in the router (``read_db``,
-``write_def``), since no make rule writes that DEF. The placed slice is shown first, with the four
+(run 058, commit 0ed15fc). ``make flow-images`` writes each level's
+``3_place.def`` from its ``3_place.odb`` first; for release 1.4.1 that DEF
+had been written by hand, and the rule, added after the release, drew the
+same two pictures byte for byte from the release run's databases of
+commit ecd56dc. The placed slice is shown first, with the four
 SRAMs, the channel, the strip and the pins on the east edge.
 
 .. image:: images/dbu_slice_placed.png

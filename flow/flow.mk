@@ -202,8 +202,9 @@ define save_image
 	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_SCRIPTS)/save_image.tcl
 endef
 
+# The placed DEFs are written from the placed databases by the rule above.
 .PHONY: flow-images
-flow-images:
+flow-images: $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	mkdir -p doc/images
 	$(call save_image,dbu_slice,$(SLICE_RESULTS)/3_place.def,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,0.3)
 	$(call save_image,dbu_top,$(TOP_RESULTS)/3_place.def,$(SLICE_ABSTRACT)/dbu_slice.lef,0.45)

@@ -189,10 +189,8 @@ Open, and known weaknesses:
   from the design's own signals.
 - `make register-activity` needs the Python package `pywellen`, which CI
   does not install.
-- `make flow-images` draws the placed pictures from `3_place.def`, which
-  no make rule writes; for release 1.4.1 it was written by hand from
-  `3_place.odb` (floorplan, section 7). The placed and routed pictures are
-  of the 1.125 GHz grade only; the merged tops are of both.
+- The placed and routed pictures are of the 1.125 GHz grade only; the
+  merged tops are of both.
 - Releases up to 1.2 carry an earlier bench, so a rebuild of them today
   fails the sign-off's lock item on the bench alone. They were signed off
   under the locks of their time.
