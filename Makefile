@@ -305,6 +305,56 @@ clock-gating-selftest:
 	test ! -e $(GATING_TEST)/missing/top.rpt && test ! -e $(GATING_TEST)/open_clock/top.rpt
 	@echo "clock-gating-selftest: the script failed on both bad inputs"
 
+# Sources of every clock gate's enable, in each level's netlist as handed
+# off: registers and ties only, never an input pin of the level, an SRAM
+# output or a hardened block's output (plan, power section).
+GATE_ENABLES_DIR          = $(OWN_DIR)/gate_enables
+GATE_ENABLES_SLICE_NETLIST ?= $(SLICE_VIEWS)/dbu_slice.v
+GATE_ENABLES_TOP_NETLIST   ?= $(TOP_VIEWS)/dbu_top.v
+
+# $(1) netlist, $(2) top module, $(3) Liberty files, $(4) report
+define gate_enables
+	GE_NETLIST=$(1) GE_TOP=$(2) GE_LIBS="$(3)" GE_REPORT=$(4) \
+	    $(CHECK_EXE) $(CURDIR)/scripts/gate_enables.tcl > $(basename $(4)).log 2>&1 \
+	    || { tail -n 3 $(basename $(4)).log; exit 1; }
+	tail -n 1 $(4)
+endef
+
+.PHONY: gate-enables gate-enables-selftest
+gate-enables:
+	rm -rf $(GATE_ENABLES_DIR) && mkdir -p $(GATE_ENABLES_DIR)
+	$(call gate_enables,$(GATE_ENABLES_SLICE_NETLIST),dbu_slice,$(call slice_libs,SS),$(GATE_ENABLES_DIR)/slice.rpt)
+	$(call gate_enables,$(GATE_ENABLES_TOP_NETLIST),dbu_top,$(call top_libs,SS) $(SLICE_VIEWS)/dbu_slice_SS.lib,$(GATE_ENABLES_DIR)/top.rpt)
+
+# The check must fail on a slice netlist in which one gate's enable is an
+# input pin, on one in which it is an SRAM's read data, and on a missing
+# netlist.
+GATE_ENABLES_TEST = $(GATE_ENABLES_DIR)_selftest
+
+gate-enables-selftest:
+	rm -rf $(GATE_ENABLES_TEST) && mkdir -p $(GATE_ENABLES_TEST)
+	perl -pe 'if (!$$done && /^ *ICG/ && s/[.]ENA[(][^)]*[)]/.ENA(req0_valid)/) { $$done = 1 }' \
+	    $(GATE_ENABLES_SLICE_NETLIST) > $(GATE_ENABLES_TEST)/input.v
+	sram=$$(sed -n 's/^ *fakeram[^ ]* .*[.]rd_out[(][{]\([^,]*\),.*/\1/p' $(GATE_ENABLES_SLICE_NETLIST) | head -n 1); \
+	test -n "$$sram" && \
+	perl -pe 'if (!$$done && /^ *ICG/ && s/[.]ENA[(][^)]*[)]/.ENA('"$$sram"')/) { $$done = 1 }' \
+	    $(GATE_ENABLES_SLICE_NETLIST) > $(GATE_ENABLES_TEST)/sram.v
+	for bad in input sram; do \
+	    test $$(cmp -l $(GATE_ENABLES_SLICE_NETLIST) $(GATE_ENABLES_TEST)/$$bad.v | wc -l) -gt 0 || exit 1; \
+	    ! GE_NETLIST=$(GATE_ENABLES_TEST)/$$bad.v GE_TOP=dbu_slice GE_LIBS="$(call slice_libs,SS)" \
+	      GE_REPORT=$(GATE_ENABLES_TEST)/$$bad.rpt $(CHECK_EXE) $(CURDIR)/scripts/gate_enables.tcl \
+	      > $(GATE_ENABLES_TEST)/$$bad.log 2>&1 || exit 1; \
+	    test $$(grep -c '^FAIL ' $(GATE_ENABLES_TEST)/$$bad.rpt) -eq 2 || exit 1; \
+	done
+	grep -q '^FAIL .*: input req0_valid$$' $(GATE_ENABLES_TEST)/input.rpt
+	grep -q '^FAIL .*: sram .*(fakeram' $(GATE_ENABLES_TEST)/sram.rpt
+	! GE_NETLIST=$(GATE_ENABLES_TEST)/missing.v GE_TOP=dbu_slice GE_LIBS="$(call slice_libs,SS)" \
+	  GE_REPORT=$(GATE_ENABLES_TEST)/missing.rpt $(CHECK_EXE) $(CURDIR)/scripts/gate_enables.tcl \
+	  > $(GATE_ENABLES_TEST)/missing.log 2>&1
+	grep -q 'missing or empty input .*missing.v' $(GATE_ENABLES_TEST)/missing.log
+	test ! -e $(GATE_ENABLES_TEST)/missing.rpt
+	@echo "gate-enables-selftest: the check failed on an enable from an input pin, on one from an SRAM and on a missing netlist"
+
 # Each grade's layout SDC types the slice's clock tree at SS, from the
 # budget file that both SDCs source. It must lie within 5 ps of the tree measured on the final layouts: the late
 # arrival at the slice's reference register, flat, less the late arrival
@@ -456,6 +506,7 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_3_place_gp.def
 OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              vt-share-final vt-share-selftest vt-share-bar-selftest utilization utilization-selftest \
              clock-tree offset-bar offset-bar-selftest clock-tree-selftest clock-gating clock-gating-selftest \
+             gate-enables gate-enables-selftest \
              xcheck-final xcheck-final-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
              mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest \

@@ -1433,6 +1433,17 @@ below. Results of the release itself are those of run records 054 and
      - ``vt-share-final``, the sign-off's drop analysis, ``scan-sim``
      - run records 054 and 055
 
-No check reads the netlist for the rule that an enable comes only from
-registers of its level. An enable taken from a pin or an SRAM output
-would be seen only if its enable check then failed in timing.
+``make gate-enables`` reads the rule that an enable comes only from
+registers of its level in each level's hand-off netlist (plan, section
+5.1). From each gate's ``ENA`` pin it walks back through combinational
+cells to the starts of the cone, and fails on a start that is an input
+pin of the level, an SRAM output, a slice output at the top, another
+gate, an undriven net or a cell of no known kind, and on a gate with no
+register behind it. Its self-test gives it the slice netlist with the
+first gate's enable moved to the input ``req0_valid`` and, in a second
+copy, to bit 127 of an SRAM's read data, and a missing netlist; the check
+fails on each, naming the gate and the start. On the release databases
+of release 1.4.1 (run 058's release runs, commit ecd56dc, read again in
+run 059) it passed with 93 and 115 gates at 1.125 GHz and 87 and 121 at
+1.2 GHz (slice and top). It joined the own checks after release 1.4.1, whose release runs
+therefore did not run it.

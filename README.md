@@ -184,9 +184,9 @@ Open, and known weaknesses:
 - The layout mode of both levels leaves out setup from `scan_en` and
   `test_mode`, which neither sign-off mode times; the power check
   `scan_enable_static` backs it.
-- No check reads the netlist for the rule that gate enables come only
-  from registers; three gate conditions in the power checks are read
-  from the design's own signals.
+- Three gate conditions in the power checks are read from the design's
+  own signals; `gate-enables` reads only where each enable starts, not
+  the condition that it computes.
 - `make register-activity` needs the Python package `pywellen`, which CI
   does not install.
 - The placed and routed pictures are of the 1.125 GHz grade only; the
@@ -246,12 +246,13 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 | `make model` | the two protocol models (outside CI) |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make slice-final slice-views slice-mode-views top-final` | both levels to GDS, with the slice's timing views of the layout mode and of each sign-off mode |
-| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share (with the unit's bar), utilization, clock tree with the slice-to-spine offset, four-state and floorplan checks, the typed slice clock tree, the equivalence checker's proof of the routed top (`top-equiv`), and the proofs of the top's two mutants that no port test can show, each with its self-test |
+| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share (with the unit's bar), utilization, clock tree with the slice-to-spine offset, the clock gates' enable sources, four-state and floorplan checks, the typed slice clock tree, the equivalence checker's proof of the routed top (`top-equiv`), and the proofs of the top's two mutants that no port test can show, each with its self-test |
 | `make power-checks power-checks-selftest` | the power checks bound to the RTL in all twelve runs, in the simulator and in Verilator, and their 30 mutants |
 | `make power-breakdown logic-power` | a sign-off run's power by level and the unit's logic power against its limit |
 | `make ir-bar ir-bar-selftest` | each rail's static IR drop of a sign-off run at both levels against release 1.3's, with its self-test |
 | `make register-activity` | each register group's load share in the workload run (needs `pywellen`) |
 | `make clock-gating` | gates, the share of flip-flops behind them and their clock arrival against the ungated ones |
+| `make gate-enables gate-enables-selftest` | each level's clock gates, with the enable of each traced back to registers and never to an input pin, an SRAM output or the slice's outputs, with its self-test |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
 | `make signoff` | the release from a clean checkout: both levels to GDS, the slice's whole sign-off with the release bars, the own checks, the top's whole sign-off with the release bars, logic power and IR drop against their bars, and the hand-off |
 | `make signoff-record` | the slice's and the top's whole sign-off writing `runs/signoff.csv`, which a release run only compares with, as the sign-off requires |
