@@ -15,6 +15,7 @@ module dbu_bank_env
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         test_enable,
   input  logic                         spill_enable,
   input  logic                         req_valid,
   input  logic [1:0]                   req_op,
@@ -31,6 +32,7 @@ module dbu_bank_env
   output logic                         evt_ecc_single,
   output logic                         evt_ecc_double,
   output logic [SET_W-1:0]             evt_ecc_set,
+  output logic                         search_valid,
   output logic [SET_W-1:0]             search_set,
   output logic [TAG_W-1:0]             search_tag,
   output logic [CTX_W-1:0]             search_ctx,

@@ -7,7 +7,8 @@
 # proof or 1 for a self-test that must end NOT-EQUIVALENT. The environment
 # gives GATESYN, EQCHECK, YOSYS, THREADS, WALL, RESET, RESET_CYCLES,
 # CLOCKS, BOXES (modules kept as black boxes, as words), LIBS (the Liberty
-# files, as words) and LIB_LIST (the same as a job list).
+# files, as words), LIB_LIST (the same as a job list) and JOB, the job file
+# (tools/eqcheck_release.yaml unless given).
 set -uo pipefail
 
 dir=$1
@@ -72,7 +73,7 @@ fi
 # runs in the real folder with its inputs in in/.
 sed -e "s|@LIBS@|$LIB_LIST|" -e "s|@THREADS@|${THREADS:-3}|" -e "s|@TOP@|$top|" \
     -e "s|@RESET@|$RESET|" -e "s|@RESET_CYCLES@|$RESET_CYCLES|" -e "s|@CLOCKS@|$CLOCKS|" \
-    -e "s|@WALL@|${WALL:-1200}|" "$here/tools/eqcheck_release.yaml" > "$dir/release.yaml"
+    -e "s|@WALL@|${WALL:-1200}|" "$here/${JOB:-tools/eqcheck_release.yaml}" > "$dir/release.yaml"
 cd "$(realpath "$dir")" || exit 1
 "$eqcheck" --config release.yaml > release.out 2>&1
 status=$?

@@ -388,6 +388,21 @@ equiv-release-slice:
 	RESET='{rst_n: 0}' RESET_CYCLES=2 CLOCKS="['clk']" $(EQ_RELEASE) $(RELEASE_EQ_DIR)/slice dbu_slice_ports 0 \
 	    -- $$golden $(RELEASE_MASKED) tests/equiv/dbu_slice_ports.sv -- $(SLICE_EQ_RTL)
 
+# The whole unit against release 1.3's, with both clocks and both resets,
+# the SRAMs behind the masked wrapper and the top's outputs through
+# RELEASE_TOP_WRAPPER, the port wrapper named as its top module (the bare
+# top when empty).
+RELEASE_TOP_WRAPPER ?= tests/equiv/dbu_top_ports.sv
+RELEASE_TOP_MODULE   = $(if $(RELEASE_TOP_WRAPPER),$(basename $(notdir $(RELEASE_TOP_WRAPPER))),dbu_top)
+TOP_EQ_RELEASE_RTL   = $(filter-out rtl/dbu_sram.sv,$(TOP_RTL)) $(RELEASE_MASKED) $(RELEASE_TOP_WRAPPER)
+
+.PHONY: equiv-release-top
+equiv-release-top:
+	@golden="$$($(call release_sources,design.json,$(RELEASE_EQ_DIR)/rtl-top-$(RELEASE_COMMIT)))" || exit 1; \
+	JOB=tools/eqcheck_release_top.yaml RESET='{rst_n: 0, hresetn: 0}' RESET_CYCLES=2 CLOCKS="['clk', 'hclk']" \
+	    $(EQ_RELEASE) $(RELEASE_EQ_DIR)/top $(RELEASE_TOP_MODULE) 0 \
+	    -- $$golden $(RELEASE_MASKED) $(RELEASE_TOP_WRAPPER) -- $(TOP_EQ_RELEASE_RTL)
+
 # The bad input shortens the SRAM sweep after reset from 256 sets to 4 in
 # a copy of the current bank, so init_done rises and requests are answered
 # some 250 cycles early. The job must end NOT-EQUIVALENT with exit 1.
