@@ -157,8 +157,12 @@ Open, and known weaknesses:
   4 ps later (+16.5 ps). The ECO's margin therefore overstates port
   paths; timing its setup with one corner loaded is not yet done.
 - Flat shift setup fell from +88.9 and +91.4 ps (release 1.4) to +59.1
-  and +59.2 ps on the `rst_n` to `dw*_ready` paths; no bar covers it, and
-  the cause was not looked into.
+  and +59.2 ps on the `rst_n` to `dw*_ready` paths; no bar covers it.
+  The path runs as straight down the spine as in release 1.4, but the
+  repair left 12 and 11 buffers on it where release 1.4 had 10 and 8, and
+  it arrives 30 and 34 ps later. The slew repair after global routing
+  added six of the 1.125 GHz buffers, and two of the 1.2 GHz ones, whose
+  repair after the tree added two more (run 059, section 2).
 - The 1.2 GHz slice's own hold is +1.5 ps at SS, at the first flip-flop
   of a scan chain from `scan_in`, whose earliest change the SDC types as
   20 ps; flat timing has that port change 48.8 ps or more after the
