@@ -403,6 +403,19 @@ equiv-release-top:
 	    $(EQ_RELEASE) $(RELEASE_EQ_DIR)/top $(RELEASE_TOP_MODULE) 0 \
 	    -- $$golden $(RELEASE_MASKED) $(RELEASE_TOP_WRAPPER) -- $(TOP_EQ_RELEASE_RTL)
 
+# The slice self-test's bad bank, in the whole unit: the job must end
+# NOT-EQUIVALENT with exit 1.
+.PHONY: equiv-release-top-selftest
+equiv-release-top-selftest:
+	@golden="$$($(call release_sources,design.json,$(RELEASE_EQ_DIR)/rtl-top-$(RELEASE_COMMIT)))" || exit 1; \
+	mkdir -p $(RELEASE_BAD_DIR) && cp rtl/dbu_bank.sv $(RELEASE_BAD_DIR)/ && \
+	sed -i 's/assign sweeping = !sweep_count\[SET_W\];/assign sweeping = !sweep_count[2];/' $(RELEASE_BAD_DIR)/dbu_bank.sv && \
+	grep -q 'sweep_count\[2\]' $(RELEASE_BAD_DIR)/dbu_bank.sv || { echo "equiv-release-top-selftest: mutant not made"; exit 1; }; \
+	JOB=tools/eqcheck_release_top.yaml RESET='{rst_n: 0, hresetn: 0}' RESET_CYCLES=2 CLOCKS="['clk', 'hclk']" \
+	    $(EQ_RELEASE) $(RELEASE_EQ_DIR)/top_bad $(RELEASE_TOP_MODULE) 1 \
+	    -- $$golden $(RELEASE_MASKED) $(RELEASE_TOP_WRAPPER) \
+	    -- $(patsubst rtl/dbu_bank.sv,$(RELEASE_BAD_DIR)/dbu_bank.sv,$(TOP_EQ_RELEASE_RTL))
+
 # The bad input shortens the SRAM sweep after reset from 256 sets to 4 in
 # a copy of the current bank, so init_done rises and requests are answered
 # some 250 cycles early. The job must end NOT-EQUIVALENT with exit 1.
