@@ -374,8 +374,10 @@ below were all taken, and the plan was changed as each fix says.
        from a register inside its level (Implementation Plan, section
        5.2).
      - the spill keys, unreset and gated, the four-state run
-       (``xcheck-final``, no control output unknown after reset) and the
-       bench's core reset runs
+       (``xcheck-final``, no control output unknown after reset), the
+       bench's core reset runs, and ``gate-enables``, which fails on a gate
+       whose enable starts at an input pin such as the slice's ``rst_n``
+       (run 059; release 1.4.1's netlists pass)
    * - P5
      - The plan named 9 cycles as the latency to keep, which reads as a
        limit with room below it. A designer who gets a gate's enable a

@@ -601,6 +601,17 @@ figure that the stage does not give.
      - 0
      - 0
      - 5,153 / 5,291
+   * - 059
+     - 2026-12-24
+     - ecd56dc (databases), 8d4b367 to HEAD
+     - release 1.4.1's release databases, both grades; proof attempts
+     - no layout: placed DEFs written by make, the flat shift path traced (slew repair after global routing), clock-gate enable sources checked (all from registers), survivor 2 retried (undecided), survivor 20's kinds 1 and 3 and the whole unit against release 1.3 tried (record 059)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2 Releases
 ==========

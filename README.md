@@ -95,6 +95,25 @@ A CI dry run of `.ci/run` in a fresh clone of commit ecd56dc, started
 with an empty environment and no `HOME`, beside both release runs,
 printed `ci: 18 passed, 0 failed` in 16 min 17 s (run 058).
 
+After release 1.4.1 (run 059, no layout changed; its figures come from
+release 1.4.1's release databases of commit ecd56dc):
+- `make flow-images` writes each level's placed DEF from its placed
+  database, and drew the committed placed pictures byte for byte.
+- The own check `gate-enables` traces every clock gate's enable back to
+  registers in both levels' hand-off netlists, and fails on an enable
+  from an input pin, an SRAM output or a slice output, as its self-test
+  shows; release 1.4.1 passes it in both grades (93 and 115 gates at
+  1.125 GHz, 87 and 121 at 1.2 GHz). It joined the own checks after
+  release 1.4.1's release runs.
+- The flat shift setup path was traced (weaknesses below).
+- A CI dry run of `.ci/run` in a fresh clone of commit 2487eaa, with an
+  empty environment and no `HOME`, printed `ci: 18 passed, 0 failed` in
+  15 min 41 s.
+- `mutant-equiv` was tried a third time and stays pending (tools/README.rst,
+  section 5). Survivor 20's reads of kinds 1 and 3 and the whole unit
+  against release 1.3 were tried with the equivalence checker (section 5
+  and 5.1 there); none was decided.
+
 Closed in release 1.4.1 (runs 056 to 058):
 - The slice's M5 pairs start 0.15 um inside the core, so the last VDD
   strap fits at the east edge, and M5 pairs stand at every slice row end
@@ -176,9 +195,9 @@ Open, and known weaknesses:
   under their margins; the net change is set by the order of the two
   passes, not by an optimization.
 - The proof of release 1.4's slice against release 1.3's at the ports was
-  undecided (tools/README.rst, section 5.1), and the top was not tried;
-  the locked bench and a trace comparison of every port stand as the
-  evidence.
+  undecided (tools/README.rst, section 5.1), and so was the whole unit's,
+  tried in run 059 at budgets of 900 and 3600 s; the locked bench and a
+  trace comparison of every port stand as the evidence.
 - The slice's input FIFO entries load at the write pointer in every cycle,
   because their valid is an input pin that no gate enable may use; the
   spine holds the bus between requests. The ready map (512 flip-flops) and
