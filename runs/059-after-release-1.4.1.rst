@@ -107,8 +107,8 @@ for the smallest load, so the fast view carries the fast delays.
 
 The sign-off's notice asked again for every 'tool:' row to be tried.
 ``mutant-equiv`` was run by hand on the reset job's folder, with the same
-equivalence checker build (tools/README.rst, section 5, and
-``tools/logs/eqcheck_mutants.txt`` give the tool's answers):
+equivalence checker build (tools/README.rst, section 5, and the log
+it names give the tool's answers):
 
 - Hint files now reach a chain of middle netlists (``middle``, ``chain``,
   ``link``), and the checker proved the link from a middle copy of the
@@ -129,11 +129,15 @@ reason. ``mutant-proofs`` (SymbiYosys) still proves survivor 2.
 ======================================
 
 The bank wrapper that passes the spine's lookup sources
-(``tools/eqcheck_bank_env.sv``) still had release 1.3's bank ports; it
+(tools/README.rst, section 5) still had release 1.3's bank ports; it
 now takes release 1.4's ``test_enable`` and ``search_valid``, and the job
 holds ``test_enable`` at 0. With three threads each, beside the other
 runs, kinds 1 and 3 ended INCONCLUSIVE after 3260 and 3261 s at a budget
-of 3600 s ("no relation between the registers was found").
+of 3600 s ("no relation between the registers was found"), and again
+after 4971 and 4969 s at a budget of 5400 s with four threads each. Kind 0,
+which the equivalence checker had proved on release 1.3's bank, ended INCONCLUSIVE on
+release 1.4's after 3297 s at 3600 s. ``bank_kind0`` to ``bank_kind3`` of
+``make mutant-proofs`` (SymbiYosys) still prove all four reads.
 
 7 The whole unit against release 1.3
 ====================================

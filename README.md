@@ -222,7 +222,8 @@ Open, and known weaknesses:
   mode views keep the scan flip-flops' checks in the mode SDC files; the
   top's views have no driving cell; the sampled DRC windows; the SRAM
   estimates; the `ecc_slots` limits; the argued steps of the survivor-20
-  proof and the undecided kinds 1 and 3.
+  proof and the undecided kinds 1 and 3, undecided again at 5400 s on
+  release 1.4's bank, where kind 0 is now undecided too (run 059).
 
 ## Releases
 
