@@ -198,7 +198,7 @@ LAYOUT_VIEWER ?= openroad
 # $(1) level, $(2) DEF, $(3) macro LEF, $(4) microns a pixel
 define save_image
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(2) IMAGE_LEFS="$(PLATFORM_LEFS) $(3)" \
-	IMAGE_OUT=$(CURDIR)/doc/images/$(1)_placed.png IMAGE_RESOLUTION=$(4) \
+	IMAGE_OUT=$(CURDIR)/doc/images/$(1)_placed$(IMAGE_SUFFIX).png IMAGE_RESOLUTION=$(4) \
 	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_SCRIPTS)/save_image.tcl
 endef
 

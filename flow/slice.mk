@@ -243,5 +243,5 @@ slice-budgets: slice-budget-measure
 slice-image: $(SLICE_FINAL)/dbu_slice.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(PLATFORM_LEFS) $(SLICE_SRAM_LEF)" \
-	IMAGE_OUT=$(CURDIR)/doc/images/dbu_slice_routed.png IMAGE_RESOLUTION=0.3 \
+	IMAGE_OUT=$(CURDIR)/doc/images/dbu_slice_routed$(IMAGE_SUFFIX).png IMAGE_RESOLUTION=0.3 \
 	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_SCRIPTS)/save_image.tcl

@@ -278,7 +278,7 @@ scan-sim-selftest: $(TOP_FINAL)/dbu_top.v $(SLICE_LIB_SLOW)
 top-image: $(TOP_FINAL)/dbu_top.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(PLATFORM_LEFS) $(SLICE_LEF)" \
-	IMAGE_OUT=$(CURDIR)/doc/images/dbu_top_routed.png IMAGE_RESOLUTION=0.45 \
+	IMAGE_OUT=$(CURDIR)/doc/images/dbu_top_routed$(IMAGE_SUFFIX).png IMAGE_RESOLUTION=0.45 \
 	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_SCRIPTS)/save_image.tcl
 
 # ----------------------------------------------------------------------------
