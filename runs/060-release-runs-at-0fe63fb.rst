@@ -44,7 +44,7 @@ dcf0c32, so ``gate-enables`` has not passed inside a release run.
 ===========================
 
 The hint statements of the equivalence checker were searched again
-(tools/README.rst, section 5, and ``tools/logs/eqcheck_mutants.txt``).
+(the tools' notes, section 5, and their log of the mutant runs).
 Two more statements were found: one that skips the search and pairs the
 registers by name, which gave the same open relation in 2.5 s that the
 search gives in about 900 s (entry 7's answered and status bits without a
