@@ -377,7 +377,8 @@ below were all taken, and the plan was changed as each fix says.
        (``xcheck-final``, no control output unknown after reset), the
        bench's core reset runs, and ``gate-enables``, which fails on a gate
        whose enable starts at an input pin such as the slice's ``rst_n``
-       (run 059; release 1.4.1's netlists pass)
+       (run 059; release 1.4.1's netlists pass, and release 1.4.2's
+       release runs pass it, run 061)
    * - P5
      - The plan named 9 cycles as the latency to keep, which reads as a
        limit with room below it. A designer who gets a gate's enable a

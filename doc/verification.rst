@@ -1446,4 +1446,6 @@ fails on each, naming the gate and the start. On the release databases
 of release 1.4.1 (run 058's release runs, commit ecd56dc, read again in
 run 059) it passed with 93 and 115 gates at 1.125 GHz and 87 and 121 at
 1.2 GHz (slice and top). It joined the own checks after release 1.4.1, whose release runs
-therefore did not run it.
+therefore did not run it. Release 1.4.2's release runs (run 061, commit
+a1b1cd2) ran it after both hand-off netlists were written, and it passed
+with the same counts in both grades.

@@ -623,6 +623,17 @@ figure that the stage does not give.
      - 0
      - 0
      - 5,153 / 5,291
+   * - 061
+     - 2026-12-24
+     - a1b1cd2
+     - slice and top, both grades
+     - release 1.4.2's release runs, ``make signoff`` and ``make signoff GRADE=1200`` in fresh clones of a1b1cd2: SIGNOFF PASS at both levels of both grades under the release bars, record items equal (release 1.4.1's layouts and figures), logic power 29.167 and 32.361 mW, own checks 33 of 34 with ``gate-enables`` passing and ``mutant-equiv`` pending, exit 0 after 7,278 and 7,448 s; CI dry run 18 passed in 952 s (record 061)
+     - +34.1 / +16.5
+     - 0
+     - +9.5 / +9.8
+     - 0
+     - 0
+     - 5,153 / 5,291
 
 2 Releases
 ==========
@@ -710,3 +721,12 @@ The releases are listed below.
      - applied at both levels; own checks pass but ``mutant-equiv``,
        pending with a 'tool:' reason; drop, offset, SLVT, timing and
        power bars met (README)
+   * - 1.4.2 (release 1.4.1's layouts with every own check, both grades, ``make signoff`` and ``make signoff GRADE=1200``)
+     - a1b1cd2
+     - a1b1cd2
+     - 061 (record 061; record runs of 058, whose items the release runs equal)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels; own checks pass but ``mutant-equiv``,
+       pending with a 'tool:' reason, ``gate-enables`` included; the
+       figures are release 1.4.1's (README)

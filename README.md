@@ -15,17 +15,23 @@ launch registers, counters and arm order now load only when they change,
 and both levels of both grades are laid out again from that RTL. Release
 1.4.1 lays both grades out again from the same RTL with mended power grids,
 a slice clock aim that balances slices and spine, and a slice ECO that
-keeps the flat budgets and the SLVT share.
+keeps the flat budgets and the SLVT share. Release 1.4.2 is release
+1.4.1's layouts and figures, with every own check but the pending one,
+the clock gates' enable sources included, passing in its release runs.
 
 ![Release 1.4.1's top at 1.125 GHz from its merged GDS: SRAMs in blue, the spine between the slices](doc/images/dbu_top_layout.png)
 
 ## Targets and results
 
-Release 1.4.1 is commit ecd56dc. Its figures come from the record runs (record commit 5d346c9),
+Release 1.4.2 is commit a1b1cd2 (run 061, record
+[runs/061-release-1.4.2.rst](runs/061-release-1.4.2.rst)). Its release
+runs, `make signoff` and `make signoff GRADE=1200` in fresh clones of
+a1b1cd2, found every record item equal to release 1.4.1's record runs, so
+the figures of both are the same. They come from those record runs (record commit 5d346c9),
 `make signoff-record` and `make signoff-record GRADE=1200` on the layouts
-of commits 0ed15fc and d52f8a8 (runs 057 and 058), which its release runs,
-`make signoff` and `make signoff GRADE=1200` in fresh clones of ecd56dc,
-compare with (run 058, record [runs/058-release-1.4.1.rst](runs/058-release-1.4.1.rst)).
+of commits 0ed15fc and d52f8a8 (runs 057 and 058), which the release runs
+of release 1.4.1 (commit ecd56dc) and of 1.4.2 compare with (record
+[runs/058-release-1.4.1.rst](runs/058-release-1.4.1.rst)).
 Release 1.3's figures come from runs 050 and 051 (commit 9758d60), and
 release 1.4's (commit 832e7d0) from run 055. Logic power is the top's
 workload power at TT less four times the slice's SRAM power, both from the
@@ -33,7 +39,7 @@ same sign-off run (run 052 gives release 1.3's). Slack is in ps, at SS for
 setup and at FF for hold; the offset is the slices' mean register arrival
 at SS less the spine's.
 
-| Target | Limit | 1.4.1 at 1.125 GHz | 1.4.1 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
+| Target | Limit | 1.4.2 and 1.4.1 at 1.125 GHz | 1.4.2 and 1.4.1 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
 |---|---|---|---|---|---|
 | Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
 | Logic power, workload at TT | at least 15% below release 1.3 | 29.167 mW (-38.7%) | 32.361 mW (-36.8%) | 47.550 mW | 51.188 mW |
@@ -53,7 +59,7 @@ at SS less the spine's.
 | Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.2% | 100% / 99.2% |
 | Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | 31 of 32 pass; `mutant-equiv` pending (**not met**) | 31 of 32 pass; `mutant-equiv` pending (**not met**) | 23 of 23 | 23 of 23 |
+| Own checks | pass, `signoff/pending` empty | 1.4.2: 33 of 34 pass; 1.4.1: 31 of 32; `mutant-equiv` pending (**not met**) | the same (**not met**) | 23 of 23 | 23 of 23 |
 
 Release 1.4 (commit 832e7d0, run 055) had logic power of 29.313 and
 32.137 mW, flat func setup of +33.4 and +20.4 ps and SLVT shares of
@@ -67,17 +73,26 @@ again on the gated RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.4.1 (commit ecd56dc) is signed off by the sign-off at both
+Release 1.4.2 (commit a1b1cd2) is signed off by the sign-off at both
 levels of both grades: its release runs, `make signoff` and `make signoff
 GRADE=1200` in fresh clones of that commit with default options, printed
 SIGNOFF PASS for `dbu_slice`, `dbu_top`, `dbu_slice-1200` and
 `dbu_top-1200` under the release bars, with every record item equal to
-the record runs' (17 of 17 and 19 of 19), and ended with exit 0 after
-6,939 s and 7,040 s (run 058). Its own checks pass but `mutant-equiv`,
-31 of 32 in each grade, the new unit SLVT, IR drop and offset checks
-included. Its logic power is 38.7% and 36.8% below release 1.3's.
+release 1.4.1's record runs (17 of 17 and 19 of 19), and ended with
+exit 0 after 7,278 s and 7,448 s (run 061). Its own checks pass but
+`mutant-equiv`, 33 of 34 in each grade, `gate-enables` (93 slice and 115
+top gates at 1.125 GHz, 87 and 121 at 1.2 GHz, every enable from
+registers) and the unit SLVT, IR drop and offset checks included. Its
+logic power is 38.7% and 36.8% below release 1.3's. A CI dry run of
+`.ci/run` in a fresh clone of a1b1cd2, with an empty environment and no
+`HOME`, beside both release runs, printed `ci: 18 passed, 0 failed` in
+15 min 52 s.
 
-The layouts of release 1.4.1 meet the bars that release 1.4 missed: every
+Release 1.4.1 (commit ecd56dc, run 058) is the same layouts; its release
+runs passed the same way, with 31 of 32 own checks, before `gate-enables`
+joined them.
+
+The layouts of releases 1.4.1 and 1.4.2 meet the bars that release 1.4 missed: every
 rail's static IR drop is below release 1.3's at both levels of both grades
 (0.85% or less), and the slices are clocked 8.1 ps (1.125 GHz) and 3.8 ps
 (1.2 GHz) after the spine, within the 10 ps (run 057). One bar stays
@@ -85,59 +100,37 @@ open:
 
 - `signoff/pending` is not empty: `mutant-equiv` stays there with a
   'tool:' reason, since the equivalence checker gives no answer on
-  survivor 2 of the arm order. It was tried again for release 1.4.1: the
-  hint statements were read off the checker's own answers, but no form
-  was found that names a design's storage cell, so the invariant it lacks
-  could not be given (tools/README.rst, section 5). `mutant-proofs`
-  proves that survivor.
+  survivor 2 of the arm order. It was tried again five times, the last
+  in run 061: the hint statements were read off the checker's own
+  answers, but no form was found that names a design's storage cell, so
+  the invariant it lacks could not be given (tools/README.rst, section 5).
+  `mutant-proofs` proves that survivor.
 
-A CI dry run of `.ci/run` in a fresh clone of commit ecd56dc, started
-with an empty environment and no `HOME`, beside both release runs,
-printed `ci: 18 passed, 0 failed` in 16 min 17 s (run 058).
-
-After release 1.4.1 (run 059, no layout changed; its figures come from
-release 1.4.1's release databases of commit ecd56dc):
-- `make flow-images` writes each level's placed DEF from its placed
-  database, and drew the committed placed pictures byte for byte.
+Closed in release 1.4.2 (runs 059 to 061, no layout changed; records
+[059](runs/059-after-release-1.4.1.rst),
+[060](runs/060-release-runs-at-0fe63fb.rst) and
+[061](runs/061-release-1.4.2.rst)):
 - The own check `gate-enables` traces every clock gate's enable back to
   registers in both levels' hand-off netlists, and fails on an enable
   from an input pin, an SRAM output or a slice output, as its self-test
-  shows; release 1.4.1 passes it in both grades (93 and 115 gates at
-  1.125 GHz, 87 and 121 at 1.2 GHz). It joined the own checks after
-  release 1.4.1's release runs.
+  shows. It passes inside release 1.4.2's release runs in both grades.
+  The first release runs with it, at commit 0fe63fb (run 060), ran it
+  before the top's hand-off netlist was written and failed it with exit 2;
+  commit dcf0c32 makes both netlists its prerequisites.
+- `make flow-images` writes each level's placed DEF from its placed
+  database and drew the committed placed pictures byte for byte; the
+  placed and routed pictures take a grade suffix (commit 3c7b278), and
+  `make flow-images slice-image top-image GRADE=1200` drew the 1.2 GHz
+  ones (`doc/images/*_1200.png`) from the 1.2 GHz release databases of
+  0fe63fb, whose layouts are release 1.4.1's and 1.4.2's.
 - The flat shift setup path was traced (weaknesses below).
-- A CI dry run of `.ci/run` in a fresh clone of commit 2487eaa, with an
-  empty environment and no `HOME`, printed `ci: 18 passed, 0 failed` in
-  15 min 41 s.
-- `mutant-equiv` was tried a third time and stays pending (tools/README.rst,
-  section 5). Survivor 20's reads of kinds 1 and 3 and the whole unit
-  against release 1.3 were tried with the equivalence checker (section 5
-  and 5.1 there); none was decided.
-
-After run 059 (run 060, no layout changed, record
-[runs/060-release-runs-at-0fe63fb.rst](runs/060-release-runs-at-0fe63fb.rst)):
-- Release runs at commit 0fe63fb, `make signoff` and `make signoff
-  GRADE=1200` in fresh clones with default options, printed SIGNOFF PASS
-  at both levels of both grades with every record item equal (17 of 17
-  and 19 of 19) and logic power of 29.167 and 32.361 mW, but ended with
-  exit 2 after 7,273 and 7,274 s: 32 of 34 own checks passed,
-  `mutant-equiv` stayed pending, and `gate-enables` failed on the top's
-  hand-off netlist, which was not yet written when the own checks ran.
-  Commit dcf0c32 makes both netlists the check's prerequisites; run by hand
-  in the same clones afterwards, it passed in both grades. No release run
-  has been made on dcf0c32, so release 1.4.1 (ecd56dc) stays the release.
-- `mutant-equiv` was tried a fourth time: two more hint statements of the
-  equivalence checker were found, but neither lets an invariant name a
-  storage cell (tools/README.rst, section 5). Survivor 20's kind 1 was
-  undecided again at a budget of 10,800 s.
-- The placed and routed pictures take a grade suffix (commit 3c7b278), and
-  `make flow-images slice-image top-image GRADE=1200` drew the 1.2 GHz ones
-  (`doc/images/*_1200.png`) from the 1.2 GHz release databases of 0fe63fb,
-  whose layouts are release 1.4.1's.
-- A CI dry run of `.ci/run` in a fresh clone of commit dcf0c32 (later
-  commits change only documents, pictures and tools notes), with an empty
-  environment and no `HOME`, printed `ci: 18 passed, 0 failed` in
-  16 min 39 s.
+- Survivor 20's reads of kinds 1 and 3 and the whole unit against release
+  1.3 were tried with the equivalence checker (tools/README.rst, sections
+  5 and 5.1); none was decided, kind 1 not even at a budget of 10,800 s.
+- CI dry runs of `.ci/run` with an empty environment and no `HOME`:
+  18 passed, 0 failed on ecd56dc (16 min 17 s, run 058), 2487eaa
+  (15 min 41 s), dcf0c32 (16 min 39 s) and a1b1cd2 (15 min 52 s,
+  run 061).
 
 Closed in release 1.4.1 (runs 056 to 058):
 - The slice's M5 pairs start 0.15 um inside the core, so the last VDD
@@ -191,9 +184,6 @@ Closed in release 1.4 (run 055), and kept in 1.4.1:
 
 Open, and known weaknesses:
 - `mutant-equiv` is pending, as above.
-- `gate-enables` has not yet passed inside a release run: at 0fe63fb it
-  ran before the top's views were written (run 060); dcf0c32 mends the
-  order, and the check passes by hand on the release databases.
 - The 1.2 GHz flat func setup is +16.5 ps against the bar of +15.1, set by
   the device-write address ports into their port registers
   (`dw2_addr[30]` to `gen_dw[2].u_port_dw.main_data_q[30]`), which the
@@ -270,12 +260,14 @@ folder or a link to one. The releases are listed below, and in
 | 1.3 (revision B in the RTL, 1.2 GHz) | 9758d60 | `make signoff GRADE=1200` | 051 | SIGNOFF PASS | SIGNOFF PASS | applied at both levels, own checks pass |
 | 1.4 (clock gating, both grades) | 832e7d0 | `make signoff`, `make signoff GRADE=1200` | 055 (record runs 054 on ec86ce0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending); drop bar missed on two rails and offset bar in both grades |
 | 1.4.1 (release 1.4 laid out again, both grades) | ecd56dc | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057, record runs on 0ed15fc and d52f8a8) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending) |
+| 1.4.2 (release 1.4.1's layouts with every own check, both grades) | a1b1cd2 | `make signoff`, `make signoff GRADE=1200` | 061 (record runs of 058, equal item for item) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass, `gate-enables` included, but `mutant-equiv` (pending) |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). Release
 1.4's release runs took 2 h 12 min each, side by side and beside other
-runs on 15 cores (run 055), and release 1.4.1's 1 h 56 min and 1 h 57 min,
-side by side with the CI dry run (run 058); its own checks now include the power checks
+runs on 15 cores (run 055), release 1.4.1's 1 h 56 min and 1 h 57 min,
+side by side with the CI dry run (run 058), and release 1.4.2's 2 h 1 min
+and 2 h 4 min, the same way (run 061); their own checks include the power checks
 and the mutant proofs. From release
 1.3 on, the tree holds no ECO stage: release 1.2 and earlier are rebuilt
 from their own commits by the commands above. Releases up to 1.2 carry
@@ -321,7 +313,8 @@ step takes the release run's thread and job counts by default (layout and
 synthesis 8 threads, sign-off 5 jobs for the slice and 8 for the top), set
 at the top of the [Makefile](Makefile), because a layout repeats exactly
 only at the thread count that built it. A release is therefore rebuilt by
-`make signoff` with no options. It takes about an hour on 8 cores.
+`make signoff` with no options. It takes about two hours on 15 cores with
+both grades side by side (run 061).
 
 ## Documents
 
