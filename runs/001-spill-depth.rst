@@ -2,9 +2,9 @@
 .. 001-spill-depth.rst : slice size against the spill depth
 .. ============================================================================
 
-==========================================
+===========================================
 Run 001: Slice Size Against the Spill Depth
-==========================================
+===========================================
 
 The slice was synthesized at the slow corner with LVT, RVT and SLVT cells
 for every spill depth of interest, by the parameter and without editing the

@@ -2,9 +2,9 @@
 .. 005-mutants.rst : first mutant and coverage run
 .. ============================================================================
 
-=====================================
+======================================
 Run 005: First Mutant and Coverage Run
-=====================================
+======================================
 
 The sign-off command's coverage and mutant checks ran on the top with the
 testbench of commit 87fceb9 and the RTL of commit 94b3070 (14 minutes at 4

@@ -2,9 +2,9 @@
 .. 024-whole-signoff.rst : whole sign-off of both levels on 90985cf
 .. ============================================================================
 
-=============================================
+===============================================
 Runs 024 and 025: Whole Sign-off of Both Levels
-=============================================
+===============================================
 
 Both levels were rebuilt from commit 90985cf into an empty build folder
 (``make slice-final slice-views top-final``) and judged by the sign-off

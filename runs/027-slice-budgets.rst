@@ -116,15 +116,15 @@ shift FF    +192.2         +208.3         +10.3          +9.9
 The worst path of each class in layout C is listed below, setup at SS and
 hold at FF, in ps. Func and shift share every hold figure.
 
-================= ========== ========== ========== ==========================================================
+================= ========== =========== ========== ===============================================================
 Class             func setup shift setup hold       Worst func path
-================= ========== ========== ========== ==========================================================
-inside a slice    +29.5      +9,140.7   +10.2      ``u_slice1/u_bank0.wb_tag[4]`` to its SRAM's ``wd_in[63]``
-spine to slice    +157.7     +9,268.9   +60.6      ``core_rst_n_q`` to ``u_slice3/reset_n_pin``
-slice to spine    +94.3      +9,205.5   +49.6      ``u_slice3`` ``wake_vec[38]`` to ``u_ready_map.eligible_q[38]``
-inside the spine  +40.7      +521.2     +9.9       ``u_ready_map.eligible_q[132]`` to ``bitmap_q[247]``
-port to register  +65.9      +230.8     +19.5      ``dw0_valid`` to ``gen_dw[0].u_port_dw.main_data_q[21]``
-================= ========== ========== ========== ==========================================================
+================= ========== =========== ========== ===============================================================
+inside a slice    +29.5      +9,140.7    +10.2      ``u_slice1/u_bank0.wb_tag[4]`` to its SRAM's ``wd_in[63]``
+spine to slice    +157.7     +9,268.9    +60.6      ``core_rst_n_q`` to ``u_slice3/reset_n_pin``
+slice to spine    +94.3      +9,205.5    +49.6      ``u_slice3`` ``wake_vec[38]`` to ``u_ready_map.eligible_q[38]``
+inside the spine  +40.7      +521.2      +9.9       ``u_ready_map.eligible_q[132]`` to ``bitmap_q[247]``
+port to register  +65.9      +230.8      +19.5      ``dw0_valid`` to ``gen_dw[0].u_port_dw.main_data_q[21]``
+================= ========== =========== ========== ===============================================================
 
 Every outside part of layout C lay 50.1 ps or more below its budget
 (``wake_vec``), and every inside part 14.1 ps or more below the period

@@ -2,9 +2,9 @@
 .. 040-grade-1200-record.rst : first whole sign-off of the 1.2 GHz grade
 .. ============================================================================
 
-=====================================================
+======================================================
 Runs 040 and 041: Sign-off Record of the 1.2 GHz Grade
-=====================================================
+======================================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. 056-layout-trials.rst : layout trials against the drop and offset misses
 .. ============================================================================
 
-======================================================
+=========================================================
 Run 056: Layout Trials Against the Drop and Offset Misses
-======================================================
+=========================================================
 
 1 Purpose and method
 ====================

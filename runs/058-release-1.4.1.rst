@@ -2,9 +2,9 @@
 .. 058-release-1.4.1.rst : record runs and release runs of release 1.4.1
 .. ============================================================================
 
-==========================================
+===========================================
 Run 058: Release 1.4.1's Record and Release
-==========================================
+===========================================
 
 1 Record runs
 =============
@@ -85,21 +85,20 @@ both grades, and ``slice-mode-views`` with ``handoff`` at 1.125 GHz.
 The three checks that commits 175200d, 3fe8212 and ecd56dc add were run
 on the same layouts with the Makefile of those commits:
 
-======================= ======================== ========================
-Check                   1.125 GHz                1.2 GHz
-======================= ======================== ========================
-``vt-share-final``,     9.7% against 11.8%,      15.5% against 17.0%,
-unit bar                pass                     pass
-``vt-share-bar-         fails at 15.0%           fails at 20.3%
-selftest``
-``ir-bar``              every rail under         every rail under
-                        release 1.3's, pass      release 1.3's, pass
-``ir-bar-selftest``     fails on each of three   the same
-                        bad inputs
-``offset-bar``          +8.1 ps within 10, pass  +3.8 ps within 10, pass
-``offset-bar-selftest`` fails at -16.7 ps and    the same
-                        without the flat rows
-======================= ======================== ========================
+========================= ======================== ========================
+Check                     1.125 GHz                1.2 GHz
+========================= ======================== ========================
+``vt-share-final``,       9.7% against 11.8%,      15.5% against 17.0%,
+unit bar                  pass                     pass
+``vt-share-bar-selftest`` fails at 15.0%           fails at 20.3%
+``ir-bar``                every rail under         every rail under
+                          release 1.3's, pass      release 1.3's, pass
+``ir-bar-selftest``       fails on each of three   the same
+                          bad inputs
+``offset-bar``            +8.1 ps within 10, pass  +3.8 ps within 10, pass
+``offset-bar-selftest``   fails at -16.7 ps and    the same
+                          without the flat rows
+========================= ======================== ========================
 
 4 Release runs
 ==============

@@ -25,7 +25,9 @@ Sign-off, both levels        SIGNOFF PASS ``dbu_slice``,  SIGNOFF PASS
                                                           ``dbu_top-1200``
 Record items                 17 of 17 and 19 of 19 equal  17 of 17 and 19 of 19 equal
 Logic power                  29.167 mW                    32.361 mW
-Own checks                   32 of 34 pass; ``gate-enables`` FAIL, ``mutant-equiv`` OPEN (both grades)
+Own checks                   32 of 34 pass;               32 of 34 pass;
+                             ``gate-enables`` FAIL,       ``gate-enables`` FAIL,
+                             ``mutant-equiv`` OPEN        ``mutant-equiv`` OPEN
 Exit, wall time              2 after 7,273 s              2 after 7,274 s
 ============================ ============================ ============================
 

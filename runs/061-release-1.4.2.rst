@@ -31,7 +31,9 @@ release bars                 (29 passed), ``dbu_top``     ``dbu_slice-1200`` (29
                              (30 passed)                  ``dbu_top-1200`` (30)
 Record items                 17 of 17 and 19 of 19 equal  17 of 17 and 19 of 19 equal
 Logic power                  29.167 mW, limit 40.417 mW   32.361 mW, limit 43.509 mW
-Own checks                   33 of 34 pass; ``mutant-equiv`` OPEN, listed in ``signoff/pending``
+Own checks                   33 of 34 pass;               33 of 34 pass;
+                             ``mutant-equiv`` OPEN,       ``mutant-equiv`` OPEN,
+                             in ``signoff/pending``       in ``signoff/pending``
 ``gate-enables``             PASS: slice 93 gates, top    PASS: slice 87 gates, top
                              115, none with an enable     121, none with an enable
                              from an input, an SRAM, a    from an input, an SRAM, a
