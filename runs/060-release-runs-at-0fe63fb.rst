@@ -64,7 +64,7 @@ four threads, ended undecided after 10,079 s ("no relation between the
 registers was found"), as at 3,600 and 5,400 s in run 059.
 
 4 Pictures of the 1.2 GHz grade
-==============================
+===============================
 
 From commit 3c7b278 the placed and routed pictures take the grade's
 suffix. ``make flow-images slice-image top-image GRADE=1200`` in the
