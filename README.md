@@ -100,9 +100,9 @@ open:
 
 - `signoff/pending` is not empty: `mutant-equiv` stays there with a
   'tool:' reason, since the equivalence checker gives no answer on
-  survivor 2 of the arm order. It was tried again five times, the last
-  in run 061: the hint statements were read off the checker's own
-  answers, but no form was found that names a design's storage cell, so
+  survivor 2 of the arm order. It has been tried five times, the last
+  in run 061 (a short probe of three more hint statements): the hint
+  statements were read off the checker's own answers, but no form was found that names a design's storage cell, so
   the invariant it lacks could not be given (tools/README.rst, section 5).
   `mutant-proofs` proves that survivor.
 
@@ -192,7 +192,12 @@ Open, and known weaknesses:
   with the slow corner alone launches the port 5.9 ps later (+20.5 ps),
   and flat timing, with the slice's own reference register, another
   4 ps later (+16.5 ps). The ECO's margin therefore overstates port
-  paths; timing its setup with one corner loaded is not yet done.
+  paths; timing its setup with one corner loaded is not yet done. By
+  itself it would not have changed this layout: the 1.2 GHz ECO's margin
+  is 15 ps, and the path reads +20.5 ps with the slow corner alone (the
+  ECO log of the 1.2 GHz release run of run 061 starts at +29.9 ps,
+  finds no setup violation, puts in 351 hold buffers and ends at
+  +26.3 ps).
 - Flat shift setup fell from +88.9 and +91.4 ps (release 1.4) to +59.1
   and +59.2 ps on the `rst_n` to `dw*_ready` paths; no bar covers it.
   The path runs as straight down the spine as in release 1.4, but the
