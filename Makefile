@@ -89,7 +89,7 @@ CI_STEPS ?= function-top function-slice power-checks :: \
             equiv-top-rtl equiv-top-rtl-selftest \
             check-floorplan-slice check-floorplan-selftest vt-share vt-share-selftest \
             xcheck xcheck-selftest :: \
-            grade-early
+            grade-early register-activity-selftest
 
 # The 1.2 GHz grade's slice through global placement, with its early
 # sign-off and floorplan check, in the grade's own build folder

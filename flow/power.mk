@@ -49,6 +49,21 @@ ACTIVITY_PERIOD  ?= $(if $(filter 1200,$(GRADE)),0.8333,0.8888)
 ACTIVITY_READY   := snp_ready dw0_ready dw1_ready dw2_ready dw3_ready arm_ready
 VERILATOR        ?= verilator
 
+# The trace is read with the Python package pywellen, installed at a pinned
+# version into a virtual environment of the build folder, so that CI and a
+# fresh machine read traces with the same reader.
+PYWELLEN_VERSION := 0.25.7
+ACTIVITY_VENV     = $(BUILD_DIR)/activity-venv
+ACTIVITY_PYTHON  ?= $(ACTIVITY_VENV)/bin/python
+
+$(ACTIVITY_VENV)/bin/python:
+	rm -rf $(ACTIVITY_VENV)
+	python3 -m venv $(ACTIVITY_VENV)
+	$(ACTIVITY_VENV)/bin/python -m pip install --quiet --disable-pip-version-check \
+	    --no-cache-dir pywellen==$(PYWELLEN_VERSION) > $(ACTIVITY_VENV).log 2>&1 \
+	    || { tail -n 20 $(ACTIVITY_VENV).log; rm -f $@; exit 1; }
+	$(ACTIVITY_VENV)/bin/python -c 'import pywellen'
+
 $(ACTIVITY_DIR)/files.f: design.json tests/activity/dbu_trace_tb.sv
 	mkdir -p $(ACTIVITY_DIR)
 	printf '$(CURDIR)/%s\n' $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES) tests/activity/dbu_trace_tb.sv > $@
@@ -66,14 +81,15 @@ $(ACTIVITY_TRACE): $(ACTIVITY_DIR)/obj/bench
 	    || { tail -n 20 run.log; rm -f $@; echo "register-activity: the workload run did not pass"; exit 1; }
 
 .PHONY: register-activity register-activity-selftest
-register-activity: $(ACTIVITY_TRACE) $(TOP_NETLIST) $(SLICE_NETLIST)
-	set -o pipefail; python3 scripts/register_activity.py $(ACTIVITY_TRACE) $(TOP_NETLIST) $(SLICE_NETLIST) \
+register-activity: $(ACTIVITY_TRACE) $(TOP_NETLIST) $(SLICE_NETLIST) $(ACTIVITY_PYTHON)
+	set -o pipefail; $(ACTIVITY_PYTHON) scripts/register_activity.py $(ACTIVITY_TRACE) $(TOP_NETLIST) $(SLICE_NETLIST) \
 	    $(addprefix --slice-instance ,u_slice0 u_slice1 u_slice2 u_slice3) --other-clock hclk \
 	    --ready $(ACTIVITY_READY) --power $(POWER_SIGNOFF)/top-full/power/instances.tsv \
 	    --slice-power $(POWER_SIGNOFF)/slice-full/power/instances.tsv | tee $(ACTIVITY_DIR)/groups.rpt
 
-register-activity-selftest:
-	SELFTEST_DIR=$(BUILD)/selftest/register_activity bash scripts/register_activity_selftest.sh
+register-activity-selftest: $(ACTIVITY_PYTHON)
+	SELFTEST_DIR=$(BUILD)/selftest/register_activity ACTIVITY_PYTHON=$(ACTIVITY_PYTHON) \
+	    bash scripts/register_activity_selftest.sh
 
 # ----------------------------------------------------------------------------
 # Static IR drop against release 1.3's

@@ -73,7 +73,7 @@ VERILOG
 } > "$work/trace.vcd"
 
 run() {
-    python3 scripts/register_activity.py "$1" "$2" "$work/slice.v" --scope tb.dut \
+    "${ACTIVITY_PYTHON:-python3}" scripts/register_activity.py "$1" "$2" "$work/slice.v" --scope tb.dut \
         --slice-instance u_slice0 --ready ready > "$3" 2>&1
 }
 

@@ -233,8 +233,10 @@ Open, and known weaknesses:
 - Three gate conditions in the power checks are read from the design's
   own signals; `gate-enables` reads only where each enable starts, not
   the condition that it computes.
-- `make register-activity` needs the Python package `pywellen`, which CI
-  does not install.
+- `make register-activity` reads a sign-off run's power tables, so CI
+  runs only its self-test (from commit after release 1.4.2, which makes
+  the trace reader's environment); the groups' shares themselves come
+  from run 052.
 - Releases up to 1.2 carry an earlier bench, so a rebuild of them today
   fails the sign-off's lock item on the bench alone. They were signed off
   under the locks of their time.
@@ -288,7 +290,7 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench and mutants, the power checks, synthesis, slice placement, the proofs of the slice's placed netlist and of the top's synthesis netlist against the RTL, early sign-off, floorplan checks, and the 1.2 GHz grade's slice placement with its early sign-off |
+| `make ci` | what CI runs: bench and mutants, the power checks, synthesis, slice placement, the proofs of the slice's placed netlist and of the top's synthesis netlist against the RTL, early sign-off, floorplan checks, the 1.2 GHz grade's slice placement with its early sign-off, and the register-activity self-test |
 | `make sim` | every testbench run in the simulator |
 | `make model` | the two protocol models (outside CI) |
 | `make synth-slice synth-top` | synthesis of both levels |
@@ -297,7 +299,7 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 | `make power-checks power-checks-selftest` | the power checks bound to the RTL in all twelve runs, in the simulator and in Verilator, and their 30 mutants |
 | `make power-breakdown logic-power` | a sign-off run's power by level and the unit's logic power against its limit |
 | `make ir-bar ir-bar-selftest` | each rail's static IR drop of a sign-off run at both levels against release 1.3's, with its self-test |
-| `make register-activity` | each register group's load share in the workload run (needs `pywellen`) |
+| `make register-activity register-activity-selftest` | each register group's load share in the workload run, and its self-test on a hand-made trace; make installs the trace reader `pywellen` 0.25.7 into a virtual environment in the build folder (Python's `venv` and the package registry are needed) |
 | `make clock-gating` | gates, the share of flip-flops behind them and their clock arrival against the ungated ones |
 | `make gate-enables gate-enables-selftest` | each level's clock gates, with the enable of each traced back to registers and never to an input pin, an SRAM output or the slice's outputs, with its self-test |
 | `make handoff` | the hand-off files of both levels in `build/handoff`, with a manifest |
