@@ -106,7 +106,20 @@ environment (``env -i`` with only ``PATH``) and no ``HOME``, beside both
 release runs: ``ci: 18 passed, 0 failed``, exit 0 after 952 s
 (15 min 52 s).
 
-4 Not done
+4 After the release: the register-activity self-test in CI
+==========================================================
+
+Commit 4e2f901 has make install the trace reader ``pywellen`` 0.25.7
+into a virtual environment of the build folder, for ``make
+register-activity`` and its self-test, and adds the self-test to CI.
+The self-test passed on its hand-made trace and failed on each of its
+three bad inputs; the environment step failed on a version that does
+not exist (0.0.999). ``.ci/run`` in a fresh clone of 4e2f901, with an
+empty environment and no ``HOME``: ``ci: 19 passed, 0 failed``, exit 0
+after 936 s (15 min 36 s), the self-test 5 s of it. The commit changes
+no build input of a layout or of the release runs' checks.
+
+5 Not done
 ==========
 
 - ``mutant-equiv`` stays pending, as above.

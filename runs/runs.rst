@@ -627,7 +627,7 @@ figure that the stage does not give.
      - 2026-12-24
      - a1b1cd2
      - slice and top, both grades
-     - release 1.4.2's release runs, ``make signoff`` and ``make signoff GRADE=1200`` in fresh clones of a1b1cd2: SIGNOFF PASS at both levels of both grades under the release bars, record items equal (release 1.4.1's layouts and figures), logic power 29.167 and 32.361 mW, own checks 33 of 34 with ``gate-enables`` passing and ``mutant-equiv`` pending, exit 0 after 7,278 and 7,448 s; CI dry run 18 passed in 952 s (record 061)
+     - release 1.4.2's release runs, ``make signoff`` and ``make signoff GRADE=1200`` in fresh clones of a1b1cd2: SIGNOFF PASS at both levels of both grades under the release bars, record items equal (release 1.4.1's layouts and figures), logic power 29.167 and 32.361 mW, own checks 33 of 34 with ``gate-enables`` passing and ``mutant-equiv`` pending, exit 0 after 7,278 and 7,448 s; CI dry run 18 passed in 952 s; after it, CI runs the register-activity self-test (4e2f901, 19 passed in 936 s) (record 061)
      - +34.1 / +16.5
      - 0
      - +9.5 / +9.8

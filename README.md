@@ -132,6 +132,13 @@ Closed in release 1.4.2 (runs 059 to 061, no layout changed; records
   (15 min 41 s), dcf0c32 (16 min 39 s) and a1b1cd2 (15 min 52 s,
   run 061).
 
+After release 1.4.2 (run 061, no build input of a layout changed):
+- CI runs the register-activity self-test (commit 4e2f901): make installs
+  the trace reader `pywellen` 0.25.7 into a virtual environment of the
+  build folder and fails when it cannot. A CI dry run of `.ci/run` in a
+  fresh clone of 4e2f901, with an empty environment and no `HOME`,
+  printed `ci: 19 passed, 0 failed` in 15 min 36 s.
+
 Closed in release 1.4.1 (runs 056 to 058):
 - The slice's M5 pairs start 0.15 um inside the core, so the last VDD
   strap fits at the east edge, and M5 pairs stand at every slice row end
@@ -234,9 +241,8 @@ Open, and known weaknesses:
   own signals; `gate-enables` reads only where each enable starts, not
   the condition that it computes.
 - `make register-activity` reads a sign-off run's power tables, so CI
-  runs only its self-test (from commit after release 1.4.2, which makes
-  the trace reader's environment); the groups' shares themselves come
-  from run 052.
+  runs only its self-test; the groups' shares themselves come from
+  run 052.
 - Releases up to 1.2 carry an earlier bench, so a rebuild of them today
   fails the sign-off's lock item on the bench alone. They were signed off
   under the locks of their time.
