@@ -429,3 +429,10 @@ equiv-release-slice-selftest:
 	RESET='{rst_n: 0}' RESET_CYCLES=2 CLOCKS="['clk']" $(EQ_RELEASE) $(RELEASE_EQ_DIR)/slice_bad dbu_slice_ports 1 \
 	    -- $$golden $(RELEASE_MASKED) tests/equiv/dbu_slice_ports.sv \
 	    -- $(patsubst rtl/dbu_bank.sv,$(RELEASE_BAD_DIR)/dbu_bank.sv,$(SLICE_EQ_RTL))
+
+# ----------------------------------------------------------------------------
+# Reset benches of the fabric slave
+# ----------------------------------------------------------------------------
+
+include tools/fabric_reset.mk
+include tools/power_up.mk
