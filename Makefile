@@ -81,7 +81,8 @@ early-top: synth-top
 
 # Three lanes side by side: the bench, its mutants and the power checks,
 # synthesis of both levels and the slice's layout through global placement
-# with everything that reads them, and the same start of the 1.2 GHz grade. A target that
+# with everything that reads them, and the same start of the 1.2 GHz grade
+# with the trace reader's self-test and the reset benches. A target that
 # reads a synthesis netlist stays in the lane that builds it, because two
 # lanes would otherwise write the same netlist at once.
 CI_STEPS ?= function-top function-slice power-checks :: \
@@ -89,7 +90,8 @@ CI_STEPS ?= function-top function-slice power-checks :: \
             equiv-top-rtl equiv-top-rtl-selftest \
             check-floorplan-slice check-floorplan-selftest vt-share vt-share-selftest \
             xcheck xcheck-selftest :: \
-            grade-early register-activity-selftest
+            grade-early register-activity-selftest fabric-reset fabric-reset-selftest \
+            power-up power-up-selftest
 
 # The 1.2 GHz grade's slice through global placement, with its early
 # sign-off and floorplan check, in the grade's own build folder
@@ -513,7 +515,8 @@ OWN_CHECKS = flat-timing flat-timing-selftest scan-sim scan-sim-selftest \
              check-floorplan-final check-floorplan-selftest flat-budgets-selftest \
              mutant-equiv mutant-equiv-selftest mutant-proofs mutant-proofs-selftest \
              slice-tree-estimate slice-tree-estimate-selftest top-equiv top-equiv-selftest \
-             power-checks power-checks-selftest
+             power-checks power-checks-selftest \
+             fabric-reset fabric-reset-selftest power-up power-up-selftest
 
 .PHONY: own-checks
 own-checks:
