@@ -127,13 +127,21 @@ foreach {clock first count} $::env(SCAN_PLAN) {
 
     # A chain ends on a free-running flip-flop, the one nearest its end. A
     # gated one is clocked later by its gate and tree, and the scan output
-    # then misses its functional budget.
+    # then misses its functional budget. A stretch of gated flip-flops only
+    # borrows the next free one along the serpentine from the chains after it.
     for {set index $stop} {$index >= $start} {incr index -1} {
       if {![behind_gate [lindex $ordered $index 2]]} {
         break
       }
     }
     if {$index < $start} {
+      for {set index [expr {$stop + 1}]} {$index < $total} {incr index} {
+        if {![behind_gate [lindex $ordered $index 2]]} {
+          break
+        }
+      }
+    }
+    if {$index < $start || $index >= $total} {
       error "scan_stitch: chain $port has no flip-flop outside a clock gate"
     }
     if {$index != $stop} {
