@@ -208,7 +208,8 @@ buffer. Several contexts may watch one line.
 
 * An arm of a line and context that is already held updates its kind where
   it is held and reports ARMED or ARMED_SPILL.
-* Otherwise the arm takes the lowest free way of its set (ARMED).
+* Otherwise the arm takes the lowest free way of its set (ARMED). A slot
+  in which the arm's own read finds a double-bit error counts as free.
 * If the set is full and the spill buffer is enabled (``CTRL.SPILL_EN``)
   and has a free entry, the arm takes the lowest free entry (ARMED_SPILL).
 * Otherwise the arm is refused (REFUSED). A refused arm stores nothing and
@@ -239,7 +240,16 @@ that context. It is 9 for every observed port and every bank.
 
 An arm or disarm accepted at edge 0 and not delayed is answered with
 ``arm_rsp_valid`` high after edge 8, unless an older request is still
-unanswered.
+unanswered. It takes effect at its bank's write-back edge 6, as a lookup
+does.
+
+When all six sources send to one bank in every cycle and every operation
+writes its row, the bank reads an operation every two cycles and its
+arbiter takes each source once in 12 cycles. An observed port's ready
+output is then low for at most 11 cycles in a row, and a lookup is read at
+most 52 edges after its acceptance. An arm or disarm is answered after
+edge 45 at the latest, or after edge 22 when no other arm or disarm is in
+flight. Operations that write nothing only shorten these waits.
 
 3.4 Wake handoff
 ----------------
@@ -247,17 +257,19 @@ unanswered.
 The ready bitmap has one bit for each context. Whenever the wake output
 register is empty or is being handed off, the selection picks, among the
 bits that are set and not withheld, the first at or after the context
-following the last one handed off, wrapping from 255 to 0. It clears that
+following the last one handed off, wrapping from 255 to 0. After a core
+reset the search starts at context 0. It clears that
 bit and loads the context into the output register, where it stays offered
 until it is taken. While ``wake_ready`` is low, the context first loaded
 therefore stays in front of contexts woken later.
 
-A context is *withheld* from the edge after the acceptance of an arm or
-disarm of that context until its response has been presented. Its bit
-stays set, and it can be offered from the cycle after the last such
-response is presented. A context that becomes withheld while it waits in
-the wake output register is taken back into the bitmap, and
-``wake_valid`` is low from the next edge. A handoff at the acceptance edge
+At the acceptance edge of an arm or disarm of a context, the context is
+taken back into the bitmap if it is offered and not handed off at that
+edge, and ``wake_valid`` is low after it. A selection at that edge that
+picks the context loads nothing in that cycle. From the next edge the
+context is *withheld* until the response of the request has been
+presented. Its bit stays set, and it can be offered from the cycle after
+the last such response is presented. A handoff at the acceptance edge
 of an arm of the same context precedes that arm. A scheduler therefore never receives a wake for a context
 before the response of the arm that put it to sleep.
 
@@ -293,7 +305,15 @@ error.
 
 A write of 1 or 2 to ``INJECT`` marks the next arm that the arm ordering
 unit sends to its bank after the request has crossed into the core clock
-domain, a few core cycles after the write. If that arm writes a new slot
+domain. The request is raised at the ``hclk`` edge after the one that
+completes the write and passes a two-stage synchronizer. The marked arm is
+the first that a bank's arbiter takes at or after the third ``clk`` edge
+after the synchronizer's first stage has taken the request, and an arm
+that is not delayed is taken at its edge 2. With ``clk`` edges counted
+from the ``hclk`` edge that completes the write, edge 1 being the first
+after it, the first arm accepted at or after edge 4 or 5 is marked at
+1.125 GHz, and at or after edge 5, or rarely 6, at 1.2 GHz, as the phase
+between the clocks falls. If that arm writes a new slot
 into the table, one (1) or two (2) bits of
 the slot's tag field are inverted as it is written. An arm that updates an
 existing monitor, spills or is refused writes no new slot, and the marking
@@ -364,21 +384,25 @@ which the bank issues them.
 transfer completes at or after the first edge of the reset. The reset is
 released through a two-stage synchronizer. It clears every monitor, spill
 entry, queue, bitmap bit, counter, snapshot and outstanding request.
-Requests in flight get no response. The fabric side sees ``STATUS.
-CORE_READY`` drop at once, and an AHB-Lite access to a core-side register
-completes with an ERROR response until the core is ready again. Fabric-side
-registers keep their values and stay accessible. A pending injection or
-snapshot request is cancelled, and ``INJ_BUSY`` and ``SNAP_BUSY`` clear
-without ``INJ_DONE``.
+Requests in flight get no response. The fabric side takes the fall at the
+next ``hclk`` edge, or at the edge after it when the fall comes just ahead
+of that edge. A read of ``STATUS`` accepted at or after the edge that
+takes it returns ``CORE_READY`` 0, and an AHB-Lite access to a core-side
+register accepted after that edge completes with an ERROR response until
+the core is ready again. A core-side read accepted at that edge ends with
+an ERROR response as below, and a write of ``INJECT`` or ``SNAPSHOT``
+accepted at it completes OKAY and is ignored.
+Fabric-side registers keep their values and stay accessible. A pending
+injection or snapshot request is cancelled, and ``INJ_BUSY`` and
+``SNAP_BUSY`` clear without ``INJ_DONE``.
 
-A read of a core-side register that was accepted while
-``STATUS.CORE_READY`` was 1 can meet the core reset in its wait state. In
-revision B, if ``rst_n`` falls after the read was accepted and before the
-``hclk`` edge that ends its wait state, the read completes with an ERROR
-response. A fall just ahead of that edge may be seen one edge later, and
-the read then completes OKAY with the data from before the reset. In
-revision A the read completes OKAY, and its data can be partly cleared. A core
-reset clears ``ECC_CORRECTED`` and its snapshot copy (revision B).
+A read of a core-side register that was accepted before the fabric took
+the fall can meet the core reset in its wait state. In revision B, if
+``rst_n`` falls before the ``hclk`` edge that ends the wait state, the
+read completes with a two-cycle ERROR response. A fall just ahead of that
+edge may be seen one edge later, and the read then completes OKAY with the
+data from before the reset. In revision A the read completes OKAY, and its
+data can be partly cleared. A core reset clears ``ECC_CORRECTED`` and its snapshot copy (revision B).
 
 ``rst_n`` must be low at two rising edges of ``clk`` at least. The port
 and output registers clear at the second edge, and after a shorter pulse a
@@ -432,9 +456,17 @@ reset of the fabric registers, so the slave leaves reset in the same cycle
 as its master and takes the first access after release. It resets the
 AHB-Lite slave and the fabric registers (``CTRL``, ``IRQ_STATUS``,
 ``STATUS.INJ_DONE``). A pending injection or snapshot request is cancelled.
-The core keeps running, and ``CTRL.SPILL_EN`` returns to 1 for it within
-three ``clk`` cycles. The counters, ``ECC_RECORD`` and ``ECC_CORRECTED``
-keep their values and their snapshot copies.
+The core keeps running, and ``CTRL.SPILL_EN`` returns to 1 for it as
+after a write (section 6). The counters, ``ECC_RECORD`` and ``ECC_CORRECTED``
+keep their values and their snapshot copies. A double-bit error that
+occurs while ``hresetn`` is low sets ``IRQ_STATUS.ECC_DOUBLE`` after the
+release. One that is crossing when ``hresetn`` falls may set it or not.
+
+``hclk`` may stop between AHB-Lite transfers while the core runs. A
+double-bit error in that time sets ``IRQ_STATUS.ECC_DOUBLE`` once ``hclk``
+runs again. The fabric takes the core's double-error request only while
+the core is out of reset as the fabric sees it, so the power-up state of
+either domain never sets ``IRQ_STATUS.ECC_DOUBLE``.
 
 6 Registers
 ===========
@@ -474,7 +506,18 @@ Offset Name          Access Side   Rev  Fields
 0x03C  COUNT7        RO     core   A, B double-bit errors cleared
 ====== ============= ====== ====== ==== ========================================
 
-``ahb_irq`` is ``IRQ_STATUS.ECC_DOUBLE & CTRL.IRQ_EN``, from a register.
+A write of ``CTRL.SPILL_EN`` reaches the core's synchronizer output within
+three ``clk`` cycles of the ``hclk`` edge that completes it, and the
+slices' pin registers at the third or fourth ``clk`` edge after that
+``hclk`` edge. An arm uses the setting at its edge 5, counted from its
+acceptance at the top, which ends its match stage. Counted from the edge
+at which the slice's input FIFO takes the request, that is the second
+edge when the bank reads it at once, and otherwise the edge after the
+read. An arm whose edge 5 is the fourth ``clk`` edge after the write may
+see either value, and one whose edge 5 comes later sees the new value.
+
+``ahb_irq`` is ``IRQ_STATUS.ECC_DOUBLE & CTRL.IRQ_EN``, from a register,
+one ``hclk`` edge after ``IRQ_STATUS.ECC_DOUBLE`` and ``CTRL.IRQ_EN``.
 
 The counters are 32 bits and wrap. They are read through a snapshot. A
 write to ``SNAPSHOT`` sets ``STATUS.SNAP_BUSY``, the core copies every
@@ -489,8 +532,19 @@ A write of 1 or 2 to ``INJECT`` sets ``INJ_BUSY`` and clears ``INJ_DONE``.
 When the core has marked an arm, ``INJ_BUSY`` clears and ``INJ_DONE`` is
 set. A write to ``INJECT`` while ``INJ_BUSY`` is 1, or of 0 or 3, is
 ignored. Requests cross in both directions as level request and
-acknowledge pairs that idle at 0, so a reset of either domain cancels a
-request and never creates one.
+acknowledge pairs that idle at 0, so a reset of either domain cancels an
+injection or snapshot request and never creates one.
+
+Each request and acknowledge passes a two-stage synchronizer into the
+register that acts on it, which takes two or three cycles of the
+receiving clock. ``SNAP_BUSY`` clears at most 7 ``hclk`` plus 6 ``clk``
+cycles after the ``hclk`` edge that completes the write to ``SNAPSHOT``.
+``INJ_BUSY`` clears at most 6 ``hclk`` plus 3 ``clk`` cycles after the
+bank's arbiter takes the marked arm, and stays set until an arm is
+marked. ``IRQ_STATUS.ECC_DOUBLE`` is set at most 3 ``hclk`` plus 2 ``clk``
+cycles after the write-back edge of the operation that finds a double-bit
+error, or at most 9 ``hclk`` plus 7 ``clk`` cycles after it while the
+previous double-bit error is still being passed to the fabric.
 
 7 Slice ports
 =============
@@ -522,7 +576,9 @@ evt{b}_ecc_single   out   1     a read corrected a single-bit error
 evt{b}_ecc_double   out   1     a double-bit error was cleared
 evt{b}_ecc_set      out   8     its set, valid with evt{b}_ecc_single
                                 and with evt{b}_ecc_double
-cfg_spill_en        in    1     spill buffer enabled
+cfg_spill_en        in    1     spill buffer enabled, registered at the
+                                pin and used at the edge that ends an
+                                arm's match stage
 init_done           out   1     both banks have ended their sweep
 wake_vec            out   256   contexts woken in this cycle
 =================== ===== ===== ==========================================
@@ -543,3 +599,6 @@ spine holds 4 credits for each bank, spends one for each request it
 launches and gets one back for each ``req{b}_credit`` pulse. ``rsp{b}``
 answers arms and disarms in the order in which that bank received them.
 ``wake_vec`` is a pulse for each woken context, one cycle long.
+``evt{b}_ecc_single``, ``evt{b}_ecc_double`` and ``evt{b}_ecc_set`` are
+registered at the bank's write-back edge, with ``wake_vec`` and
+``rsp{b}``.

@@ -106,10 +106,12 @@ At every edge with 8 requests in flight after the responses of that edge,
 longest run of cycles with its valid high and its ready low, and for the arm
 port the longest run of cycles with requests in flight and no response. The
 ``order`` run holds these waits to 32 cycles while all six sources contend
-for one bank. Six sources served in turn, each op holding the bank for at
-most two cycles, with two queue entries ahead give a wait of about 24
-cycles. A source that the arbiter passes over waits for the whole stream of
-the others, which in that run is 96 lookups or more.
+for one bank. The interface specification, section 3.3, bounds them at 11
+cycles for a port and 22 for the arm port with no other arm in flight,
+because the arbiter takes each source once in 12 cycles when every
+operation holds the bank for two. A source that the arbiter passes over
+waits for the whole stream of the others, which in that run is 96 lookups
+or more.
 
 2.4 Counters and registers
 --------------------------
@@ -942,6 +944,9 @@ grade's build folder. The checks are listed below.
      - The power checks of section 9 on the RTL with the bench's twelve
        runs, and their self-test
      - both
+   * - ``fabric-reset``, ``power-up``
+     - The reset benches of section 11 and their self-tests
+     - both
 
 From release 1.4 ``make signoff`` also checks the unit's logic power
 against the grade's target once the top is signed off, since the figure
@@ -1449,3 +1454,49 @@ run 059) it passed with 93 and 115 gates at 1.125 GHz and 87 and 121 at
 therefore did not run it. Release 1.4.2's release runs (run 061, commit
 a1b1cd2) ran it after both hand-off netlists were written, and it passed
 with the same counts in both grades.
+
+11 Reset benches
+================
+
+Two benches beside the locked one check how the fabric slave meets the
+core reset. Each runs in CI and among the own checks, and each self-test
+applies a patch of ``tests/reset/`` that restores the slave from before
+its reset mend and must see the bench fail there. The benches are listed
+below.
+
+.. list-table:: Reset benches
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Target
+     - Check
+     - Result in development
+   * - ``fabric-reset``
+     - The slave alone, mapped to a generic netlist in which each
+       flip-flop sees its D input through a delay of its own (0 to 40 ps,
+       16 draws), so that a fall of ``rst_n`` close to an ``hclk`` edge
+       reaches some flip-flops in time and others late. The fall is swept
+       in 1 ps steps from 50 ps before to 10 ps after five edges of a
+       core-side read (held address, acceptance, end of the wait state
+       and the two edges after it). HREADYOUT must never stay low more
+       than four cycles, every ERROR must take two cycles, an OKAY read
+       must return the data from before the reset, and the CTRL write
+       and read behind it must be taken once the core is ready again.
+     - 4,880 trials pass. Before the mend 591 fail, with HREADYOUT held
+       low, one-cycle ERRORs and stale OKAY reads
+   * - ``power-up``
+     - The whole unit powered up in four sequences (both clocks running
+       with ``rst_n`` low for 2 or 40 ``clk`` edges and a one-edge
+       ``hresetn``, and ``hclk`` alone first with ``hresetn`` low for 20
+       or 1 edges), 16 times each from a random two-state start and once
+       in four states, with every flip-flop of the double-error handshake
+       starting at 1. Once ``STATUS.CORE_READY`` is set, ``IRQ_STATUS``
+       must read 0, ``ahb_irq`` must stay low, and a snapshot must show
+       ``COUNT7`` at 0 and ``ECC_RECORD`` not valid.
+     - 68 runs pass. Before the mend all 68 read ``IRQ_STATUS`` 1
+
+The delays model only the spread of paths to the D pins. Logic and the
+clock have no delay and no flip-flop goes metastable, so the benches show
+which decisions can split, not how often. The generic netlist is not the
+release netlist, although which flip-flops can split follows from the RTL
+alone.
