@@ -32,37 +32,37 @@ dbu_slice-1200,wire_length_um,278922
 dbu_top,bench_lookups_per_kcycle,4883
 dbu_top,bench_wake_latency_max,9
 dbu_top,bench_wake_latency_min,9
-dbu_top,cell_area_um2,5152.73
+dbu_top,cell_area_um2,5288.31
 dbu_top,core_area_um2,14741.6
 dbu_top,die_area_um2,84174.6
-dbu_top,excepted_endpoints,254
+dbu_top,excepted_endpoints,228
 dbu_top,exceptions,14
-dbu_top,hold_slack_ns,0.00948
+dbu_top,hold_slack_ns,0.009293
 dbu_top,max_delays_ns,0.8888
 dbu_top,period_ns,0.8888
-dbu_top,power_mw,127.833
-dbu_top,setup_slack_ns,0.034059
-dbu_top,synth_cells,20249
-dbu_top,timed_endpoints,28322
+dbu_top,power_mw,128.134
+dbu_top,setup_slack_ns,0.030038
+dbu_top,synth_cells,20521
+dbu_top,timed_endpoints,28330
 dbu_top,wake_latency_spread,0
-dbu_top,wire_length_um,417868
+dbu_top,wire_length_um,435607
 dbu_top-1200,bench_lookups_per_kcycle,4883
 dbu_top-1200,bench_wake_latency_max,9
 dbu_top-1200,bench_wake_latency_min,9
-dbu_top-1200,cell_area_um2,5290.99
+dbu_top-1200,cell_area_um2,5310.17
 dbu_top-1200,core_area_um2,13749.9
 dbu_top-1200,die_area_um2,84174.6
-dbu_top-1200,excepted_endpoints,254
+dbu_top-1200,excepted_endpoints,228
 dbu_top-1200,exceptions,14
-dbu_top-1200,hold_slack_ns,0.009839
+dbu_top-1200,hold_slack_ns,0.009709
 dbu_top-1200,max_delays_ns,0.8333
 dbu_top-1200,period_ns,0.8333
-dbu_top-1200,power_mw,134.177
-dbu_top-1200,setup_slack_ns,0.016525
-dbu_top-1200,synth_cells,20383
-dbu_top-1200,timed_endpoints,28334
+dbu_top-1200,power_mw,134.338
+dbu_top-1200,setup_slack_ns,0.02743
+dbu_top-1200,synth_cells,20427
+dbu_top-1200,timed_endpoints,28328
 dbu_top-1200,wake_latency_spread,0
-dbu_top-1200,wire_length_um,420276
+dbu_top-1200,wire_length_um,426457
 dbu_top-revb,bench_lookups_per_kcycle,4883
 dbu_top-revb,bench_wake_latency_max,9
 dbu_top-revb,bench_wake_latency_min,9
