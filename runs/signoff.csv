@@ -49,20 +49,20 @@ dbu_top,wire_length_um,435607
 dbu_top-1200,bench_lookups_per_kcycle,4883
 dbu_top-1200,bench_wake_latency_max,9
 dbu_top-1200,bench_wake_latency_min,9
-dbu_top-1200,cell_area_um2,5310.17
+dbu_top-1200,cell_area_um2,5306.58
 dbu_top-1200,core_area_um2,13749.9
 dbu_top-1200,die_area_um2,84174.6
 dbu_top-1200,excepted_endpoints,228
 dbu_top-1200,exceptions,14
-dbu_top-1200,hold_slack_ns,0.009709
+dbu_top-1200,hold_slack_ns,0.009822
 dbu_top-1200,max_delays_ns,0.8333
 dbu_top-1200,period_ns,0.8333
-dbu_top-1200,power_mw,134.338
-dbu_top-1200,setup_slack_ns,0.02743
+dbu_top-1200,power_mw,134.334
+dbu_top-1200,setup_slack_ns,0.022481
 dbu_top-1200,synth_cells,20427
 dbu_top-1200,timed_endpoints,28328
 dbu_top-1200,wake_latency_spread,0
-dbu_top-1200,wire_length_um,426457
+dbu_top-1200,wire_length_um,427459
 dbu_top-revb,bench_lookups_per_kcycle,4883
 dbu_top-revb,bench_wake_latency_max,9
 dbu_top-revb,bench_wake_latency_min,9
