@@ -634,6 +634,17 @@ figure that the stage does not give.
      - 0
      - 0
      - 5,153 / 5,291
+   * - 062
+     - 2026-12-25
+     - 30430e0 (1.125 GHz), c64a2ad (1.2 GHz)
+     - top of both grades laid out again, slices rebuilt unchanged
+     - fabric slave reset mend (``alive_q``, ``read_fail_q``, double-error request taken only while the core is out of reset) with the benches ``fabric-reset`` and ``power-up``; scan stitch borrows a free-running end flip-flop (f5af481); 1.2 GHz slice clock pins aimed on time (9f0e671, offset +14.2 to -1.5 ps); record runs SIGNOFF PASS at both levels of both grades; release run at 30430e0 (1.125 GHz) SIGNOFF PASS at both levels, record items equal, own checks 37 of 38 with ``mutant-equiv`` pending, exit 0 after 6,516 s; release run at c64a2ad (1.2 GHz) not ended when recorded; CI dry run on 111e697 23 passed in 938 s (record 062)
+     - +30.0 / +22.5
+     - 0
+     - +9.3 / +9.8
+     - 0
+     - 0
+     - 5,288 / 5,307
 
 2 Releases
 ==========
@@ -730,3 +741,18 @@ The releases are listed below.
      - applied at both levels; own checks pass but ``mutant-equiv``,
        pending with a 'tool:' reason, ``gate-enables`` included; the
        figures are release 1.4.1's (README)
+   * - 1.4.3 (fabric reset mend, new tops, 1.125 GHz, ``make signoff``)
+     - 30430e0
+     - 30430e0
+     - 062 (record 062; record run on 30430e0)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - applied at both levels; own checks pass, the reset benches
+       included, but ``mutant-equiv``, pending with a 'tool:' reason
+   * - 1.4.3 (fabric reset mend, new tops, 1.2 GHz, ``make signoff GRADE=1200``)
+     - c64a2ad
+     - c64a2ad
+     - 062 (record 062; record runs on 30430e0 and, for the top, c64a2ad)
+     - SIGNOFF PASS
+     - not ended
+     - release run not ended

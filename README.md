@@ -18,48 +18,54 @@ a slice clock aim that balances slices and spine, and a slice ECO that
 keeps the flat budgets and the SLVT share. Release 1.4.2 is release
 1.4.1's layouts and figures, with every own check but the pending one,
 the clock gates' enable sources included, passing in its release runs.
+Release 1.4.3 mends the fabric slave's handling of the core reset (a fall
+of `rst_n` near an `hclk` edge could hang the AHB-Lite bus, and a power-up
+could set `IRQ_STATUS.ECC_DOUBLE` with no error), adds a bench for each
+fault, and lays out the top of both grades again; the slices are release
+1.4.2's.
 
-![Release 1.4.1's top at 1.125 GHz from its merged GDS: SRAMs in blue, the spine between the slices](doc/images/dbu_top_layout.png)
+![Release 1.4.3's top at 1.125 GHz from its merged GDS: SRAMs in blue, the spine between the slices](doc/images/dbu_top_layout.png)
 
 ## Targets and results
 
-Release 1.4.2 is commit a1b1cd2 (run 061, record
-[runs/061-release-1.4.2.rst](runs/061-release-1.4.2.rst)). Its release
-runs, `make signoff` and `make signoff GRADE=1200` in fresh clones of
-a1b1cd2, found every record item equal to release 1.4.1's record runs, so
-the figures of both are the same. They come from those record runs (record commit 5d346c9),
-`make signoff-record` and `make signoff-record GRADE=1200` on the layouts
-of commits 0ed15fc and d52f8a8 (runs 057 and 058), which the release runs
-of release 1.4.1 (commit ecd56dc) and of 1.4.2 compare with (record
-[runs/058-release-1.4.1.rst](runs/058-release-1.4.1.rst)).
-Release 1.3's figures come from runs 050 and 051 (commit 9758d60), and
-release 1.4's (commit 832e7d0) from run 055. Logic power is the top's
-workload power at TT less four times the slice's SRAM power, both from the
-same sign-off run (run 052 gives release 1.3's). Slack is in ps, at SS for
+Release 1.4.3 is commit 30430e0 at 1.125 GHz and commit c64a2ad at
+1.2 GHz (run 062, record
+[runs/062-release-1.4.3.rst](runs/062-release-1.4.3.rst)); the two
+differ only in the 1.2 GHz top's clock aim (commit 9f0e671). Its figures
+come from the record runs of run 062, `make signoff-record` at 30430e0
+and, for the 1.2 GHz top laid out again with the new aim, the top's
+sign-off with `--record` at c64a2ad, with `make flat-timing`, `make
+own-checks`, `make power-breakdown logic-power` and `make ir-bar` on the
+same layouts. Release 1.4.2's figures (commit a1b1cd2, run 061) are
+release 1.4.1's, from the record runs of run 058. Release 1.3's come from
+runs 050 and 051 (commit 9758d60). Logic power is the top's workload
+power at TT less four times the slice's SRAM power, both from the same
+sign-off run (run 052 gives release 1.3's). Slack is in ps, at SS for
 setup and at FF for hold; the offset is the slices' mean register arrival
 at SS less the spine's.
 
-| Target | Limit | 1.4.2 and 1.4.1 at 1.125 GHz | 1.4.2 and 1.4.1 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
-|---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
-| Logic power, workload at TT | at least 15% below release 1.3 | 29.167 mW (-38.7%) | 32.361 mW (-36.8%) | 47.550 mW | 51.188 mW |
-| Workload power, whole unit | reported | 127.83 mW | 134.18 mW | 146.22 mW | 153.00 mW |
-| Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +21.9 / +34.1 / +27.7 | +32.2 / +16.5 / +16.5 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
-| Hold, slice / top / flat func | WNS >= 0; flat >= +8.2 / +6.0 in both modes | +9.3 / +9.5 / +9.6 | +1.5 / +9.8 / +8.5 | +9.9 / +10.5 / +10.2 | +9.1 / +9.5 / +9.4 |
-| Flat shift setup / hold | WNS >= 0; hold as above | +59.1 / +9.6 | +59.2 / +8.5 | +99.6 / +10.2 | +44.9 / +9.4 |
-| Sustained lookups, workload run | 4,883 per 1,000 cycles, as release 1.3 | 4,883 | 4,883 | 4,883 | 4,883 |
-| Lookup accepted to wake offered | 9 and 9, as release 1.3 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 |
-| Static IR drop, slice VDD / VSS | no higher than release 1.3 | 0.268% / 0.245% | 0.240% / 0.239% | 0.511% / 0.652% | 0.618% / 0.614% |
-| Static IR drop, top VDD / VSS | no higher than release 1.3 | 0.737% / 0.784% | 0.775% / 0.848% | 1.155% / 1.236% | 1.205% / 1.179% |
-| SLVT share of the unit | <= 11.8% / <= 17.0% | 9.7% (slice 8.2%) | 15.5% (slice 14.7%) | 10.8% | 16.0% |
-| Clock gates, flip-flops behind a gate | recorded | slice 93 gates, 89.6%; top 115 gates, 71.6%; gated less ungated at SS -2.7 / +0.1 ps | slice 87 gates, 89.6%; top 121 gates, 71.6%; gated less ungated at SS -2.1 / +2.1 ps | top 81 gates, 55.5% of its flip-flops; slice none | the same |
-| Slice clock tree, typed / measured | within 5 ps | 197.7 / 195.9 | 194.7 / 194.9 | 143.7 / 143.7 | 130.0 / 133.2 |
-| Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | +8.1 ps (374.0 against 365.9) | +3.8 ps (377.8 against 374.0) | 40.5 ps (kept) | 5.7 ps |
-| Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, slice 738 x 3 and 739; all 21 shift | the same; all 21 shift | all 21 shift | all 21 shift |
-| Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.2% | 100% / 99.2% |
-| Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
-| Own checks | pass, `signoff/pending` empty | 1.4.2: 33 of 34 pass; 1.4.1: 31 of 32; `mutant-equiv` pending (**not met**) | the same (**not met**) | 23 of 23 | 23 of 23 |
+| Target | Limit | 1.4.3 at 1.125 GHz | 1.4.3 at 1.2 GHz | 1.4.2 at 1.125 GHz | 1.4.2 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
+|---|---|---|---|---|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | record runs: slice PASS, top PASS; release run not ended (see Status) | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
+| Logic power, workload at TT | at least 15% below release 1.3 | 29.468 mW (-38.0%) | 32.518 mW (-36.5%) | 29.167 mW (-38.7%) | 32.361 mW (-36.8%) | 47.550 mW | 51.188 mW |
+| Workload power, whole unit | reported | 128.13 mW | 134.33 mW | 127.83 mW | 134.18 mW | 146.22 mW | 153.00 mW |
+| Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +21.9 / +30.0 / +27.0 | +32.2 / +22.5 / +22.8 | +21.9 / +34.1 / +27.7 | +32.2 / +16.5 / +16.5 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
+| Hold, slice / top / flat func | WNS >= 0; flat >= +8.2 / +6.0 in both modes | +9.3 / +9.3 / +9.4 | +1.5 / +9.8 / +8.5 | +9.3 / +9.5 / +9.6 | +1.5 / +9.8 / +8.5 | +9.9 / +10.5 / +10.2 | +9.1 / +9.5 / +9.4 |
+| Flat shift setup / hold | WNS >= 0; hold as above | +90.9 / +9.4 | +64.6 / +8.5 | +59.1 / +9.6 | +59.2 / +8.5 | +99.6 / +10.2 | +44.9 / +9.4 |
+| Sustained lookups, workload run | 4,883 per 1,000 cycles, as release 1.3 | 4,883 | 4,883 | 4,883 | 4,883 | 4,883 | 4,883 |
+| Lookup accepted to wake offered | 9 and 9, as release 1.3 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 | 9 and 9 |
+| Static IR drop, slice VDD / VSS | no higher than release 1.3 | 0.268% / 0.245% | 0.240% / 0.239% | 0.268% / 0.245% | 0.240% / 0.239% | 0.511% / 0.652% | 0.618% / 0.614% |
+| Static IR drop, top VDD / VSS | no higher than release 1.3 | 0.875% / 0.736% | 0.815% / 0.973% | 0.737% / 0.784% | 0.775% / 0.848% | 1.155% / 1.236% | 1.205% / 1.179% |
+| SLVT share of the unit | <= 11.8% / <= 17.0% | 10.5% (slice 8.2%) | 15.7% (slice 14.7%) | 9.7% (slice 8.2%) | 15.5% (slice 14.7%) | 10.8% | 16.0% |
+| Clock gates, flip-flops behind a gate | recorded | slice 93 gates, 89.6%; top 115 gates, 71.6%; gated less ungated at SS -2.7 / +1.8 ps | slice 87 gates, 89.6%; top 114 gates, 71.6%; gated less ungated at SS -2.1 / +6.9 ps | slice 93, 89.6%; top 115, 71.6%; -2.7 / +0.1 ps | slice 87, 89.6%; top 121, 71.6%; -2.1 / +2.1 ps | top 81 gates, 55.5% of its flip-flops; slice none | the same |
+| Slice clock tree, typed / measured | within 5 ps | 197.7 / 195.9 | 194.7 / 195.3 | 197.7 / 195.9 | 194.7 / 194.9 | 143.7 / 143.7 | 130.0 / 133.2 |
+| Slice-to-spine offset, mean register arrival at SS | balanced to 10 ps where the boundary paths allow | +2.6 ps (373.9 against 371.3) | -1.5 ps (373.7 against 375.2) | +8.1 ps | +3.8 ps | 40.5 ps (kept) | 5.7 ps |
+| Chains | every chain shifts; lengths differ by at most 1 | spine 1,663 x 3 and 1,664, fabric 67, slice 738 x 3 and 739; all 21 shift | the same; all 21 shift | spine 1,663 x 3 and 1,664, fabric 65; all 21 shift | the same | all 21 shift | all 21 shift |
+| Mutants of the top's RTL | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.2% | 100% / 99.2% |
+| Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
+| Reset benches (fabric reset sweep, power-ups) | pass, and fail before the mend | 4,880 of 4,880 and 68 of 68 pass; 591 and 68 fail before the mend | the same RTL | not run | not run | not run | not run |
+| Own checks | pass, `signoff/pending` empty | 37 of 38 with logic power and IR drop; `mutant-equiv` pending (**not met**) | 35 of 36 on the record layouts, `offset-bar` included; `mutant-equiv` pending (**not met**) | 33 of 34; `mutant-equiv` pending (**not met**) | the same (**not met**) | 23 of 23 | 23 of 23 |
 
 Release 1.4 (commit 832e7d0, run 055) had logic power of 29.313 and
 32.137 mW, flat func setup of +33.4 and +20.4 ps and SLVT shares of
@@ -69,42 +75,77 @@ Release 1.4 (commit 832e7d0, run 055) had logic power of 29.313 and
 
 The top's two mutant survivors of the default draw (2 and 20) are the
 same as release 1.3's, and `make mutant-proofs` proves both equivalent
-again on the gated RTL (the verification plan, section 6).
+again on the gated and mended RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.4.2 (commit a1b1cd2) is signed off by the sign-off at both
-levels of both grades: its release runs, `make signoff` and `make signoff
-GRADE=1200` in fresh clones of that commit with default options, printed
-SIGNOFF PASS for `dbu_slice`, `dbu_top`, `dbu_slice-1200` and
-`dbu_top-1200` under the release bars, with every record item equal to
-release 1.4.1's record runs (17 of 17 and 19 of 19), and ended with
-exit 0 after 7,278 s and 7,448 s (run 061). Its own checks pass but
-`mutant-equiv`, 33 of 34 in each grade, `gate-enables` (93 slice and 115
-top gates at 1.125 GHz, 87 and 121 at 1.2 GHz, every enable from
-registers) and the unit SLVT, IR drop and offset checks included. Its
-logic power is 38.7% and 36.8% below release 1.3's. A CI dry run of
-`.ci/run` in a fresh clone of a1b1cd2, with an empty environment and no
-`HOME`, beside both release runs, printed `ci: 18 passed, 0 failed` in
-15 min 52 s.
+Release 1.4.3 at 1.125 GHz (commit 30430e0) is signed off by the
+sign-off at both levels: its release run, `make signoff` in a fresh clone
+of that commit with default options, printed SIGNOFF PASS for
+`dbu_slice` and `dbu_top` under the release bars, with every record item
+equal to the record run (17 of 17 and 19 of 19) and a top DEF identical
+to the record run's, and ended with exit 0 after 6,516 s (run 062). Its
+own checks pass but `mutant-equiv`, 37 of 38 with logic power and the
+IR drop bars, the two reset benches and their self-tests included. Its
+logic power is 38.0% below release 1.3's.
 
-Release 1.4.1 (commit ecd56dc, run 058) is the same layouts; its release
-runs passed the same way, with 31 of 32 own checks, before `gate-enables`
-joined them.
+Release 1.4.3 at 1.2 GHz (commit c64a2ad) passed the sign-off at both
+levels in its record runs, and its own checks on the same layouts pass
+but `mutant-equiv`; its release run, `make signoff GRADE=1200` in a
+fresh clone of c64a2ad, had passed the slice's sign-off and had not
+ended when this was written. A release run of the same grade at 30430e0
+was stopped once the own checks of its layout had failed `offset-bar`
+(+14.2 ps); commit 9f0e671 mends that.
 
-The layouts of releases 1.4.1 and 1.4.2 meet the bars that release 1.4 missed: every
-rail's static IR drop is below release 1.3's at both levels of both grades
-(0.85% or less), and the slices are clocked 8.1 ps (1.125 GHz) and 3.8 ps
-(1.2 GHz) after the spine, within the 10 ps (run 057). One bar stays
-open:
+A CI dry run of `.ci/run` in a fresh clone of 111e697 (the release
+commits' code with the pictures), with an empty environment and no
+`HOME`, printed `ci: 23 passed, 0 failed` in 15 min 38 s.
+
+Release 1.4.2 (commit a1b1cd2, run 061) was signed off at both levels of
+both grades with 33 of 34 own checks; its layouts are release 1.4.1's
+(commit ecd56dc, run 058), which met the drop and offset bars that
+release 1.4 had missed.
+
+One bar stays open:
 
 - `signoff/pending` is not empty: `mutant-equiv` stays there with a
   'tool:' reason, since the equivalence checker gives no answer on
-  survivor 2 of the arm order. It has been tried five times, the last
-  in run 061 (a short probe of three more hint statements): the hint
-  statements were read off the checker's own answers, but no form was found that names a design's storage cell, so
-  the invariant it lacks could not be given (tools/README.rst, section 5).
-  `mutant-proofs` proves that survivor.
+  survivor 2 of the arm order. It has been tried five times with new
+  hints, the last in run 061, and runs again in every own-checks and
+  release run of run 062 (INCONCLUSIVE after 486 s); no hint statement
+  names a design's storage cell, so the invariant it lacks could not be
+  given (tools/README.rst, section 5). `mutant-proofs` proves that
+  survivor.
+
+Closed in release 1.4.3 (run 062, record
+[062](runs/062-release-1.4.3.rst)):
+- A fall of `rst_n` near an `hclk` edge no longer splits the fabric
+  slave's decisions: one register (`alive_q`) takes the reset
+  synchronizer's output for every decision but the one that ends a
+  core-side read's wait state, which one flip-flop (`read_fail_q`) takes
+  from the raw output, so a read that meets the reset still ends in a
+  two-cycle ERROR (design review B5). `STATUS.CORE_READY` and the ERROR
+  of core-side registers now follow the fall at the next `hclk` edge
+  (interface specification, section 5.1). The bench `fabric-reset`
+  sweeps the fall across five edges of a core-side read on a netlist
+  whose flip-flops each see their D input through a delay of their own:
+  4,880 trials pass, and the slave before the mend fails 591.
+- A power-up no longer sets `IRQ_STATUS.ECC_DOUBLE`: the fabric takes and
+  acknowledges the double-error request only while `alive_q` is high.
+  The bench `power-up` runs 68 power-ups with the handshake's flip-flops
+  at 1; all pass, and all 68 fail before the mend.
+- Both benches and their self-tests run in CI and among the own checks.
+- The locked bench passes unchanged, the mutant draw and its survivors
+  are unchanged, and the tops of both grades are laid out again. The
+  scan stitch now lets a chain whose stretch holds only gated flip-flops
+  end on the next free-running one (commit f5af481), and the 1.2 GHz top
+  aims its slice clock pins on time, which took its offset from +14.2 to
+  -1.5 ps (commit 9f0e671, run 062, section 3).
+- The interface specification gives the figures that users and tests
+  need: the wait at a bank under full contention, the arm that `INJECT`
+  marks, when `CTRL.SPILL_EN` reaches the slices, and the crossing times
+  of `SNAP_BUSY`, `INJ_BUSY` and `ECC_DOUBLE` (run 062, section 6). The
+  integration notes say which core registers have no reset.
 
 Closed in release 1.4.2 (runs 059 to 061, no layout changed; records
 [059](runs/059-after-release-1.4.1.rst),
@@ -191,27 +232,38 @@ Closed in release 1.4 (run 055), and kept in 1.4.1:
 
 Open, and known weaknesses:
 - `mutant-equiv` is pending, as above.
-- The 1.2 GHz flat func setup is +16.5 ps against the bar of +15.1, set by
-  the device-write address ports into their port registers
-  (`dw2_addr[30]` to `gen_dw[2].u_port_dw.main_data_q[30]`), which the
-  top's fixed port budget times. The top ECO read that path at +26.3 ps
-  because it times with both corners loaded: a session of the routed top
-  with the slow corner alone launches the port 5.9 ps later (+20.5 ps),
-  and flat timing, with the slice's own reference register, another
-  4 ps later (+16.5 ps). The ECO's margin therefore overstates port
-  paths; timing its setup with one corner loaded is not yet done. By
-  itself it would not have changed this layout: the 1.2 GHz ECO's margin
-  is 15 ps, and the path reads +20.5 ps with the slow corner alone (the
-  ECO log of the 1.2 GHz release run of run 061 starts at +29.9 ps,
-  finds no setup violation, puts in 351 hold buffers and ends at
-  +26.3 ps).
-- Flat shift setup fell from +88.9 and +91.4 ps (release 1.4) to +59.1
-  and +59.2 ps on the `rst_n` to `dw*_ready` paths; no bar covers it.
-  The path runs as straight down the spine as in release 1.4, but the
-  repair left 12 and 11 buffers on it where release 1.4 had 10 and 8, and
-  it arrives 30 and 34 ps later. The slew repair after global routing
-  added six of the 1.125 GHz buffers, and two of the 1.2 GHz ones, whose
-  repair after the tree added two more (run 059, section 2).
+- The top ECO times setup with both corners loaded, which overstates port
+  paths: in release 1.4.2's 1.2 GHz top it read the device-write address
+  path (`dw2_addr[30]` to `gen_dw[2].u_port_dw.main_data_q[30]`) at
+  +26.3 ps, a session with the slow corner alone at +20.5 ps and flat
+  timing at +16.5 ps. Timing its setup with one corner loaded is not yet
+  done. Release 1.4.3's 1.2 GHz flat func setup is +22.8 ps against the
+  bar of +15.1.
+- Flat shift setup has no bar. It reads +90.9 and +64.6 ps in release
+  1.4.3, against +59.1 and +59.2 ps in release 1.4.2, where the `rst_n`
+  to `dw*_ready` paths set it (run 059, section 2); release 1.4.3's shift
+  paths were not traced.
+- The reset benches model only the spread of paths to the D pins, on a
+  generic netlist of the fabric slave, with no logic or clock delay and
+  no metastability, and the fabric bench leaves the snapshot and
+  injection handshakes idle. The power-up bench starts the double-error
+  handshake's flip-flops at 1 and draws the rest; with all of them drawn,
+  a one-off run outside the tree failed 15 of 28 power-ups before the
+  mend.
+- `ahb_readyout` and `ahb_resp` now pass one gate after their registers
+  (with `read_fail_q`), so they are no longer straight register outputs;
+  the AHB-Lite port budget of 1,250 ps holds them.
+- The core sees a power-up value of `CTRL.SPILL_EN` if it leaves reset
+  before `hclk` has had an edge with `hresetn` low. It is a setting, not a
+  request, so no event follows, but arms that need the spill buffer can
+  be refused until the fabric is reset.
+- The interface figures for a change that falls inside a synchronizer's
+  sampling window (one edge later) and the double-error time while an
+  earlier one is still crossing were reasoned, not simulated.
+- Release 1.4.3's two grades stand at two commits, 30430e0 and c64a2ad,
+  which differ only in the 1.2 GHz top's clock aim; the 1.125 GHz unit's
+  SLVT share rose from 9.7% to 10.5% with the new top, under its bar of
+  11.8%.
 - The 1.2 GHz slice's own hold is +1.5 ps at SS, at the first flip-flop
   of a scan chain from `scan_in`, whose earliest change the SDC types as
   20 ps; flat timing has that port change 48.8 ps or more after the
@@ -274,6 +326,8 @@ folder or a link to one. The releases are listed below, and in
 | 1.4 (clock gating, both grades) | 832e7d0 | `make signoff`, `make signoff GRADE=1200` | 055 (record runs 054 on ec86ce0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending); drop bar missed on two rails and offset bar in both grades |
 | 1.4.1 (release 1.4 laid out again, both grades) | ecd56dc | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057, record runs on 0ed15fc and d52f8a8) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending) |
 | 1.4.2 (release 1.4.1's layouts with every own check, both grades) | a1b1cd2 | `make signoff`, `make signoff GRADE=1200` | 061 (record runs of 058, equal item for item) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass, `gate-enables` included, but `mutant-equiv` (pending) |
+| 1.4.3 (fabric reset mend, new tops, 1.125 GHz) | 30430e0 | `make signoff` | 062 (record run on 30430e0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass, the reset benches included, but `mutant-equiv` (pending) |
+| 1.4.3 (fabric reset mend, new tops, 1.2 GHz) | c64a2ad | `make signoff GRADE=1200` | 062 (record runs on 30430e0 and, for the top, c64a2ad) | SIGNOFF PASS | not ended | release run not ended |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). Release
@@ -296,12 +350,13 @@ steps each one runs are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench and mutants, the power checks, synthesis, slice placement, the proofs of the slice's placed netlist and of the top's synthesis netlist against the RTL, early sign-off, floorplan checks, the 1.2 GHz grade's slice placement with its early sign-off, and the register-activity self-test |
+| `make ci` | what CI runs: bench and mutants, the power checks, synthesis, slice placement, the proofs of the slice's placed netlist and of the top's synthesis netlist against the RTL, early sign-off, floorplan checks, the 1.2 GHz grade's slice placement with its early sign-off, the register-activity self-test and the two reset benches with their self-tests |
+| `make fabric-reset power-up` | the reset benches of the fabric slave (verification plan, section 11); each `-selftest` runs its bench on the slave from before the mend and passes only when it fails |
 | `make sim` | every testbench run in the simulator |
 | `make model` | the two protocol models (outside CI) |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make slice-final slice-views slice-mode-views top-final` | both levels to GDS, with the slice's timing views of the layout mode and of each sign-off mode |
-| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share (with the unit's bar), utilization, clock tree with the slice-to-spine offset, the clock gates' enable sources, four-state and floorplan checks, the typed slice clock tree, the equivalence checker's proof of the routed top (`top-equiv`), and the proofs of the top's two mutants that no port test can show, each with its self-test |
+| `make own-checks` | flat timing with the slice budget check, scan shift, SLVT share (with the unit's bar), utilization, clock tree with the slice-to-spine offset, the clock gates' enable sources, four-state and floorplan checks, the typed slice clock tree, the equivalence checker's proof of the routed top (`top-equiv`), the proofs of the top's two mutants that no port test can show, the power checks and the reset benches, each with its self-test |
 | `make power-checks power-checks-selftest` | the power checks bound to the RTL in all twelve runs, in the simulator and in Verilator, and their 30 mutants |
 | `make power-breakdown logic-power` | a sign-off run's power by level and the unit's logic power against its limit |
 | `make ir-bar ir-bar-selftest` | each rail's static IR drop of a sign-off run at both levels against release 1.3's, with its self-test |
