@@ -155,23 +155,27 @@ grade's build inputs are the same at both.
 ============================ ============================ ============================
 Item                         1.125 GHz, 30430e0           1.2 GHz, c64a2ad
 ============================ ============================ ============================
-Sign-off, both levels,       SIGNOFF PASS ``dbu_slice``   slice: SIGNOFF PASS
-release bars                 (29 passed), ``dbu_top``
-                             (30 passed)
-Record items                 17 of 17 and 19 of 19 equal  not ended
-Top DEF                      identical to the record      not ended
-                             run's
-Logic power                  29.468 mW, limit 40.417 mW   not ended
-Own checks                   37 of 38 pass;               not ended
-                             ``mutant-equiv`` OPEN,
-                             in ``signoff/pending``
-Exit, wall time              0 after 6,516 s              not ended
+Sign-off, both levels,       SIGNOFF PASS ``dbu_slice``   SIGNOFF PASS
+release bars                 (29 passed), ``dbu_top``     ``dbu_slice-1200`` (29),
+                             (30 passed)                  ``dbu_top-1200`` (30)
+Record items                 17 of 17 and 19 of 19 equal  17 of 17 and 19 of 19 equal
+Top DEF                      identical to the record      identical to the record
+                             run's                        run's
+Logic power                  29.468 mW, limit 40.417 mW   32.518 mW, limit 43.509 mW
+Offset                       +2.6 ps                      -1.5 ps
+Own checks                   37 of 38 pass;               37 of 38 pass;
+                             ``mutant-equiv`` OPEN,       ``mutant-equiv`` OPEN,
+                             in ``signoff/pending``       in ``signoff/pending``
+Exit, wall time              0 after 6,516 s              0 after 6,703 s
 ============================ ============================ ============================
 
-The 1.125 GHz verdicts, as the log gives them::
+The verdicts, as the logs give them::
 
     SIGNOFF PASS dbu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dbu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: own checks open: mutant-equiv
+    SIGNOFF PASS dbu_slice-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dbu_top-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     signoff: own checks open: mutant-equiv
 
 The 1.125 GHz top's run (seconds from its start)::
@@ -189,7 +193,10 @@ The 1.125 GHz top's run (seconds from its start)::
 
 A first release run of the 1.2 GHz grade at 30430e0 was started beside
 the 1.125 GHz one and stopped during its slice sign-off, once the own
-checks of its layout in the working build had failed ``offset-bar``.
+checks of its layout in the working build had failed ``offset-bar``. The
+1.2 GHz top of the release run at c64a2ad came out identical to the
+layout that the trial of section 3 built with the aim set on the command
+line, which the record run judged.
 
 A CI dry run of ``.ci/run`` in a fresh clone of 111e697 (the release
 commits' code with the new pictures), with an empty environment

@@ -638,7 +638,7 @@ figure that the stage does not give.
      - 2026-12-25
      - 30430e0 (1.125 GHz), c64a2ad (1.2 GHz)
      - top of both grades laid out again, slices rebuilt unchanged
-     - fabric slave reset mend (``alive_q``, ``read_fail_q``, double-error request taken only while the core is out of reset) with the benches ``fabric-reset`` and ``power-up``; scan stitch borrows a free-running end flip-flop (f5af481); 1.2 GHz slice clock pins aimed on time (9f0e671, offset +14.2 to -1.5 ps); record runs SIGNOFF PASS at both levels of both grades; release run at 30430e0 (1.125 GHz) SIGNOFF PASS at both levels, record items equal, own checks 37 of 38 with ``mutant-equiv`` pending, exit 0 after 6,516 s; release run at c64a2ad (1.2 GHz) not ended when recorded; CI dry run on 111e697 23 passed in 938 s (record 062)
+     - fabric slave reset mend (``alive_q``, ``read_fail_q``, double-error request taken only while the core is out of reset) with the benches ``fabric-reset`` and ``power-up``; scan stitch borrows a free-running end flip-flop (f5af481); 1.2 GHz slice clock pins aimed on time (9f0e671, offset +14.2 to -1.5 ps); record runs SIGNOFF PASS at both levels of both grades; release run at 30430e0 (1.125 GHz) SIGNOFF PASS at both levels, record items equal, own checks 37 of 38 with ``mutant-equiv`` pending, exit 0 after 6,516 s; release run at c64a2ad (1.2 GHz) SIGNOFF PASS at both levels, record items equal, own checks 37 of 38, exit 0 after 6,703 s; CI dry run on 111e697 23 passed in 938 s (record 062)
      - +30.0 / +22.5
      - 0
      - +9.3 / +9.8
@@ -754,5 +754,6 @@ The releases are listed below.
      - c64a2ad
      - 062 (record 062; record runs on 30430e0 and, for the top, c64a2ad)
      - SIGNOFF PASS
-     - not ended
-     - release run not ended
+     - SIGNOFF PASS
+     - applied at both levels; own checks pass, the reset benches
+       included, but ``mutant-equiv``, pending with a 'tool:' reason

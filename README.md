@@ -46,7 +46,7 @@ at SS less the spine's.
 
 | Target | Limit | 1.4.3 at 1.125 GHz | 1.4.3 at 1.2 GHz | 1.4.2 at 1.125 GHz | 1.4.2 at 1.2 GHz | 1.3 at 1.125 GHz | 1.3 at 1.2 GHz |
 |---|---|---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | record runs: slice PASS, top PASS; release run not ended (see Status) | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
+| Sign-off, release bars | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS |
 | Logic power, workload at TT | at least 15% below release 1.3 | 29.468 mW (-38.0%) | 32.518 mW (-36.5%) | 29.167 mW (-38.7%) | 32.361 mW (-36.8%) | 47.550 mW | 51.188 mW |
 | Workload power, whole unit | reported | 128.13 mW | 134.33 mW | 127.83 mW | 134.18 mW | 146.22 mW | 153.00 mW |
 | Setup, slice / top / flat func | WNS >= 0; flat >= +26.5 / +15.1 | +21.9 / +30.0 / +27.0 | +32.2 / +22.5 / +22.8 | +21.9 / +34.1 / +27.7 | +32.2 / +16.5 / +16.5 | +19.5 / +19.3 / +29.5 | +15.2 / +30.3 / +18.1 |
@@ -65,7 +65,7 @@ at SS less the spine's.
 | Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.2% | 100% / 99.2% |
 | Gate-level runs | all pass | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 |
 | Reset benches (fabric reset sweep, power-ups) | pass, and fail before the mend | 4,880 of 4,880 and 68 of 68 pass; 591 and 68 fail before the mend | the same RTL | not run | not run | not run | not run |
-| Own checks | pass, `signoff/pending` empty | 37 of 38 with logic power and IR drop; `mutant-equiv` pending (**not met**) | 35 of 36 on the record layouts, `offset-bar` included; `mutant-equiv` pending (**not met**) | 33 of 34; `mutant-equiv` pending (**not met**) | the same (**not met**) | 23 of 23 | 23 of 23 |
+| Own checks | pass, `signoff/pending` empty | 37 of 38 with logic power and IR drop; `mutant-equiv` pending (**not met**) | 37 of 38 with logic power and IR drop; `mutant-equiv` pending (**not met**) | 33 of 34; `mutant-equiv` pending (**not met**) | the same (**not met**) | 23 of 23 | 23 of 23 |
 
 Release 1.4 (commit 832e7d0, run 055) had logic power of 29.313 and
 32.137 mW, flat func setup of +33.4 and +20.4 ps and SLVT shares of
@@ -79,23 +79,19 @@ again on the gated and mended RTL (the verification plan, section 6).
 
 ## Status
 
-Release 1.4.3 at 1.125 GHz (commit 30430e0) is signed off by the
-sign-off at both levels: its release run, `make signoff` in a fresh clone
-of that commit with default options, printed SIGNOFF PASS for
-`dbu_slice` and `dbu_top` under the release bars, with every record item
-equal to the record run (17 of 17 and 19 of 19) and a top DEF identical
-to the record run's, and ended with exit 0 after 6,516 s (run 062). Its
-own checks pass but `mutant-equiv`, 37 of 38 with logic power and the
-IR drop bars, the two reset benches and their self-tests included. Its
-logic power is 38.0% below release 1.3's.
-
-Release 1.4.3 at 1.2 GHz (commit c64a2ad) passed the sign-off at both
-levels in its record runs, and its own checks on the same layouts pass
-but `mutant-equiv`; its release run, `make signoff GRADE=1200` in a
-fresh clone of c64a2ad, had passed the slice's sign-off and had not
-ended when this was written. A release run of the same grade at 30430e0
-was stopped once the own checks of its layout had failed `offset-bar`
-(+14.2 ps); commit 9f0e671 mends that.
+Release 1.4.3 is signed off by the sign-off at both levels of both
+grades: its release runs, `make signoff` in a fresh clone of 30430e0 and
+`make signoff GRADE=1200` in a fresh clone of c64a2ad, with default
+options, printed SIGNOFF PASS for `dbu_slice`, `dbu_top`,
+`dbu_slice-1200` and `dbu_top-1200` under the release bars, with every
+record item equal to the record runs (17 of 17 and 19 of 19) and each
+top's DEF identical to the record run's, and ended with exit 0 after
+6,516 s and 6,703 s (run 062). Its own checks pass but `mutant-equiv`,
+37 of 38 in each grade with logic power and the IR drop bars, the two
+reset benches and their self-tests included. Its logic power is 38.0%
+and 36.5% below release 1.3's. A release run of the 1.2 GHz grade at
+30430e0 was stopped once the own checks of its layout had failed
+`offset-bar` (+14.2 ps); commit 9f0e671 mends that.
 
 A CI dry run of `.ci/run` in a fresh clone of 111e697 (the release
 commits' code with the pictures), with an empty environment and no
@@ -327,14 +323,15 @@ folder or a link to one. The releases are listed below, and in
 | 1.4.1 (release 1.4 laid out again, both grades) | ecd56dc | `make signoff`, `make signoff GRADE=1200` | 058 (layouts 057, record runs on 0ed15fc and d52f8a8) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass but `mutant-equiv` (pending) |
 | 1.4.2 (release 1.4.1's layouts with every own check, both grades) | a1b1cd2 | `make signoff`, `make signoff GRADE=1200` | 061 (record runs of 058, equal item for item) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass, `gate-enables` included, but `mutant-equiv` (pending) |
 | 1.4.3 (fabric reset mend, new tops, 1.125 GHz) | 30430e0 | `make signoff` | 062 (record run on 30430e0) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass, the reset benches included, but `mutant-equiv` (pending) |
-| 1.4.3 (fabric reset mend, new tops, 1.2 GHz) | c64a2ad | `make signoff GRADE=1200` | 062 (record runs on 30430e0 and, for the top, c64a2ad) | SIGNOFF PASS | not ended | release run not ended |
+| 1.4.3 (fabric reset mend, new tops, 1.2 GHz) | c64a2ad | `make signoff GRADE=1200` | 062 (record runs on 30430e0 and, for the top, c64a2ad) | SIGNOFF PASS | SIGNOFF PASS | applied at both levels; own checks pass, the reset benches included, but `mutant-equiv` (pending) |
 
 Release 1.3 took 45 min 40 s and 46 min 19 s on 8 cores, side by side
 (record [runs/050-release-1.3.rst](runs/050-release-1.3.rst)). Release
 1.4's release runs took 2 h 12 min each, side by side and beside other
 runs on 15 cores (run 055), release 1.4.1's 1 h 56 min and 1 h 57 min,
 side by side with the CI dry run (run 058), and release 1.4.2's 2 h 1 min
-and 2 h 4 min, the same way (run 061); their own checks include the power checks
+and 2 h 4 min, the same way (run 061), and release 1.4.3's 1 h 49 min
+and 1 h 52 min, started an hour apart (run 062); their own checks include the power checks
 and the mutant proofs. From release
 1.3 on, the tree holds no ECO stage: release 1.2 and earlier are rebuilt
 from their own commits by the commands above. Releases up to 1.2 carry
